@@ -1,0 +1,786 @@
+Interface specification
+=======================
+
+The chip reads sixteen interferometer channels from four quad 12-bit ADCs,
+turns each channel into an unwrapped optical phase, calibrates the reference
+channel against the gas cell's absorption lines and fits every channel's phase
+against the reference phase. It sends one 32-bit length per channel and sweep
+pair over a daisy-chained ring. This document gives what is seen at the pins,
+the ports of the partition, every register, every transfer and every rounding
+rule. The reference model (``model/fsi_model.py``) implements the same rules
+and the testbench is written against this document.
+
+Channels are numbered 0 to 15. Channel ``4p + c`` is channel ``c`` of ADC
+``p``, which partition ``u_part<p>`` reads. Widths are in bits, numbers are
+two's complement unless a table says unsigned, and "round" always names its
+rule.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - rule
+   * - ``TAPS``
+     - 31
+     - Hilbert filter length, ``TAPS = 4k + 3`` with 11 <= ``TAPS`` <= 39
+   * - ``NPAIRS``
+     - 8
+     - ``(TAPS + 1) / 4`` nonzero coefficient pairs
+   * - ``HALF``
+     - 15
+     - ``(TAPS - 1) / 2``, the centre tap
+   * - ``P``
+     - 1 to 128
+     - points per sweep, register ``SWEEP_POINTS``
+
+Chip pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - timing
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - 150 MHz
+     - core clock; 25 MHz scan clock of every domain in shift mode
+   * - ``adc_clk0`` .. ``adc_clk3``
+     - in
+     - 1
+     - 50 MHz, DDR
+     - forwarded clock of ADC 0 to 3; may stop at any time
+   * - ``adc_lane0`` .. ``adc_lane3``
+     - in
+     - 12
+     - 3.0 ns either side of each ``adc_clk<k>`` edge
+     - sample lanes, lane ``3c + j`` carries bit group ``j`` of channel ``c``
+   * - ``adc_frame0`` .. ``adc_frame3``
+     - in
+     - 1
+     - as the lanes
+     - frame lane
+   * - ``ring_clk``
+     - in
+     - 1
+     - 20 MHz
+     - ring clock
+   * - ``ring_in``, ``ring_in_frame``
+     - in
+     - 4, 1
+     - input delay 20 ns against ``ring_clk``
+     - ring from the previous chip
+   * - ``ring_out``, ``ring_out_frame``
+     - out
+     - 4, 1
+     - output delay 25 ns against ``ring_clk``
+     - ring to the next chip
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - chip reset, active low
+   * - ``sweep_trig``
+     - in
+     - 1
+     - asynchronous
+     - a rising edge starts a sweep
+   * - ``sweep_dir``
+     - in
+     - 1
+     - asynchronous, set up before ``sweep_trig``
+     - 1 for an up-sweep, 0 for a down-sweep
+   * - ``result_ready``
+     - out
+     - 1
+     - asynchronous level
+     - at least one whole record waits in the result buffer
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static in functional mode (0)
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - shift mode only
+     - scan chains; chains 0 and 1 are the top's, chains ``2p + 2`` and
+       ``2p + 3`` are partition ``p``'s
+
+Supply pads (core and I/O) are not ports of the RTL.
+
+ADC lanes
+---------
+
+Each ADC sends one frame every 40 ns, which holds one 12-bit sample of each of
+its four channels. A frame takes two ``adc_clk`` periods and four bit times,
+one on each clock edge. The frame lane is 1 during the first two bit times
+and 0 during the last two, so a frame begins at a rising clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit time
+     - clock edge
+     - ``adc_frame``
+     - lane ``3c + j`` carries
+   * - 0
+     - rising
+     - 1
+     - bit ``4j + 3`` of channel ``c``
+   * - 1
+     - falling
+     - 1
+     - bit ``4j + 2``
+   * - 2
+     - rising
+     - 0
+     - bit ``4j + 1``
+   * - 3
+     - falling
+     - 0
+     - bit ``4j``
+
+Samples are two's complement. Data is sampled on the edge named in the table
+and is valid 3.0 ns before and after it at the pins. A frame is taken only
+when the frame lane reads 1, 1, 0, 0 over its four bit times. A wrong frame
+pattern drops that frame and is not counted. The ADC stops its clock while
+it sleeps, and restarts it on a frame boundary.
+
+Each partition counts the frames that it takes in a 32-bit frame counter,
+which reset clears. While the partition is not armed (no sweep in capture),
+frames are counted and dropped.
+
+Sweep framing
+-------------
+
+A sweep of ``P`` points takes ``128 P + TAPS - 1`` samples of every channel,
+that is ``128 P + TAPS - 1`` frames from each ADC. The first ``HALF`` samples
+of each channel only fill the filter, then ``128 P`` filter outputs follow,
+and the last ``HALF`` samples give the last outputs their support. Point
+``k`` (0 to ``P - 1``) of a channel is made from the filter outputs centred
+on samples ``HALF + 128 k`` to ``HALF + 128 k + 127``. No sample of another
+sweep enters a point.
+
+The first frame of a sweep is the first frame that the partition takes after
+its arm signal reaches the ``adc_clk`` domain. Each partition reports that
+frame's counter value in ``START_FRAME``, so that a model can be aligned to
+the chip.
+
+Partition datapath
+------------------
+
+Filter
+~~~~~~
+
+Per channel the filter keeps the last ``TAPS`` samples ``z[0..TAPS-1]``
+(``z[0]`` newest). With coefficient ``h[i]`` (register ``COEF<i>``, 16 bits,
+``i = 0 .. NPAIRS - 1``) at the odd offset ``m = 2i + 1`` from the centre:
+
+.. code-block:: text
+
+   I   = z[HALF]                                       12 bits
+   d_i = z[HALF + 2i + 1] - z[HALF - 2i - 1]            13 bits, exact
+   acc = sum over i of h[i] * d_i                       32 bits, exact
+   X0  = I * 16                                         16 bits
+   Y0  = (acc + 1024) >>> 11                            21 bits, round half up
+
+An output is made for each sample of a channel once that channel holds
+``TAPS`` samples of the current sweep, so the first output of a sweep is
+centred on sample ``HALF``.
+
+The reset values of ``COEF<i>`` are ``round(2 / (pi (2i + 1)) * 32768)``,
+the ideal Hilbert transformer in Q1.15: 20861, 6954, 4172, 2980, 2318, 1896,
+1605, 1391, 1227 and 1098 for ``i = 0 .. 9``.
+
+CORDIC
+~~~~~~
+
+Vectoring CORDIC with 16 iterations, 24-bit ``X`` and ``Y`` and an 18-bit
+angle ``Z`` in units of 2^-18 turn, taken modulo one turn:
+
+.. code-block:: text
+
+   if X0 < 0:  X = -X0, Y = -Y0, Z = 2^17    else  X = X0, Y = Y0, Z = 0
+   for i in 0 .. 15:
+       a_i = round(atan(2^-i) / (2 pi) * 2^18)          round half up
+       if Y >= 0:  X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + a_i
+       else:       X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - a_i
+   phase     = ((Z + 8) >> 4) mod 2^14                  14 bits unsigned, turns
+   magnitude = (X + 32) >> 6                            16 bits unsigned
+
+``>>>`` is an arithmetic shift (floor). The table ``a_i`` is 32768, 19344,
+10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1. No value
+overflows its width for any input and any coefficients.
+
+Unwrap and decimation
+~~~~~~~~~~~~~~~~~~~~~
+
+Per channel, for its ``n``-th output of the sweep (``n = 0 .. 128 P - 1``):
+
+.. code-block:: text
+
+   n = 0:   u = phase                                   28 bits, zero-extended
+   n > 0:   step = (phase - phase_prev) mod 2^14, read as 14-bit signed
+            u = (u + step) mod 2^28, read as 28-bit signed
+   S_k = sum of u over outputs 128k .. 128k + 127       35 bits, exact
+   M_k = sum of magnitude over the same outputs         23 bits unsigned
+   D_k = (S_k - S_(k-1)) mod 2^32, read as signed       32 bits, S_(-1) = 0
+
+``D_k`` is what the sweep buffer stores and what the top receives. A sum is
+rebuilt as ``S_k = (S_(k-1) + D_k) mod 2^35`` with ``D_k`` sign-extended, which
+gives ``S_k`` exactly because ``|S_k - S_(k-1)| <= 2^27``.
+
+Sweep buffer
+~~~~~~~~~~~~
+
+Two buffers (channels 0 and 1, channels 2 and 3), each of two halves, each
+half one 256x32 SRAM. Point ``k`` of channel ``c`` lies in buffer ``c / 2``,
+at address ``{c[0], k[6:0]}`` of the half that ``swp_half`` named at the
+sweep's start. The fit reads the half that ``ref_half`` names. The top never
+names the same half for a live sweep and a replay.
+
+Fit accumulator
+~~~~~~~~~~~~~~~
+
+On ``ref_start`` the accumulator clears. For each broadcast point ``k``
+(``ref_valid``, in order from 0, at most one every four cycles) it reads
+``D_k`` of its four channels from the replay half and rebuilds ``y_k = S_k``
+as above. For points with ``ref_window`` set:
+
+.. code-block:: text
+
+   Sy  += y_k                                           42 bits, exact
+   Sxy += x_k * y_k                                     77 bits, exact
+
+``x_k`` is ``ref_x``. ``stat_fit_done`` rises once the point marked
+``ref_last`` is in the sums, and stays until the next ``ref_start``.
+
+Top datapath
+------------
+
+Reference capture and line finding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ref_capture`` watches the four partitions' ``dec_`` streams for the channels
+named in ``CHANNEL_SELECT``. It writes the reference channel's ``D_k`` into the
+64x64 half of the sweep (word ``k >> 1``, low half-word for even ``k``) and
+passes the gas channel's ``M_k`` to the line finder in point order.
+
+The line finder takes ``w_k = T - M_k`` where ``M_k < T`` and 0 elsewhere,
+with ``T = LINE_THRESHOLD``. A dip is a maximal run of points with
+``w_k > 0``, also at either end of the sweep. For each dip:
+
+.. code-block:: text
+
+   W = sum of w_k                                       31 bits unsigned
+   A = sum of k * w_k                                   38 bits unsigned
+   c = floor((A * 256 + floor(W / 2)) / W)               15 bits unsigned, 1/256 point
+
+Dips are numbered in time order. The first eight centres are kept and the
+count of dips saturates at 15.
+
+Calibration
+~~~~~~~~~~~
+
+With ``E = LINE_COUNT`` and the count ``n`` of dips found:
+
+1. If ``n != E`` or ``E < 2`` the calibration fails.
+2. The first and the last dip are lines 0 and ``E - 1`` of the sweep. In an
+   up-sweep line ``i`` has frequency ``LINE_FREQ<i>``; a down-sweep meets the
+   lines in reverse order. ``df = |LINE_FREQ<E-1> - LINE_FREQ<0>|``.
+3. ``k_lo = (c_first + 255) >> 8`` and ``k_hi = c_last >> 8``, the points
+   inside the window, ``N = k_hi - k_lo + 1``. If ``N < 2`` it fails.
+4. The reference sums ``x_k`` are rebuilt from the 64x64 half. The reference
+   phase at a centre ``c`` is, with ``i = c >> 8`` and ``f = c & 255``,
+   ``x_i`` when ``f = 0``, otherwise
+   ``x_i + ((x_(i+1) - x_i) * f + 128) >>> 8`` (round half up).
+5. ``dphi = |phi(c_last) - phi(c_first)|``. If ``df = 0`` or ``dphi = 0`` it
+   fails.
+6. ``L_ref = floor((dphi * LENGTH_SCALE + floor(df / 2)) / df)``. If
+   ``L_ref >= 2^32`` it fails.
+
+A failed calibration skips the divider and the solver, sets all 16 bits of
+the sweep's interrupted mask, and gives lengths of 0.
+
+Reference broadcast
+~~~~~~~~~~~~~~~~~~~
+
+``ref_broadcast`` sends ``ref_start``, then points ``k = 0 .. P - 1`` in order,
+one every four core cycles, with ``ref_x = x_k``, ``ref_window`` set for
+``k_lo <= k <= k_hi`` and ``ref_last`` on ``k = P - 1``. It forms
+
+.. code-block:: text
+
+   Sx  = sum over the window of x_k                     42 bits
+   Sxx = sum over the window of x_k * x_k               77 bits
+
+Solver
+~~~~~~
+
+For each channel ``ch = 0 .. 15`` with its partition's ``Sy`` and ``Sxy``:
+
+.. code-block:: text
+
+   num = N * Sxy - Sx * Sy                              86 bits
+   den = N * Sxx - Sx * Sx                              86 bits, >= 0
+   q   = floor((|num| * 2^24 + floor(den / 2)) / den)
+   R   = sign(num) * q                                  ratio, 24 fraction bits
+   l   = (q * L_ref + 2^23) >> 24
+   L   = sign(num) * l                                  length, 32 bits
+
+If ``den = 0`` the sweep fails as a calibration does. If ``q >= 2^47`` or
+``l >= 2^31`` that channel's mask bit is set and its length is 0. Rounding is
+half away from zero in both steps.
+
+Up and down average
+~~~~~~~~~~~~~~~~~~~
+
+``result_writer`` holds the last solved sweep. When a solved sweep's direction
+differs from the held one's, the two form a pair: each length is
+``(L_up + L_down + 1) >>> 1`` of their 33-bit sum (round half up), the mask
+is the OR of both, and a record is written. Otherwise the new sweep replaces
+the held one and ``UNPAIRED`` counts the one dropped.
+
+Result record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 0
+     - 31:16
+     - pair number, counted from 0 after reset
+   * - 0
+     - 15:0
+     - interrupted mask, bit ``ch`` for channel ``ch``
+   * - 1 .. 16
+     - 31:0
+     - averaged length of channel 0 .. 15
+
+The 256-word buffer is a circular queue of 17-word records. A record that
+does not fit whole (more than 255 words would be held) is dropped and
+counted in ``RECORDS_DROPPED``. ``result_ready`` is 1 while a whole record is
+unread. Reading ``RESULT_DATA`` pops one word; reading it with no whole
+record waiting returns 0 and pops nothing.
+
+Sweeps
+------
+
+A rising edge of ``sweep_trig`` (after its synchronizer) with ``ENABLE`` set
+is accepted when no capture is running and the half that the sweep would
+write holds no sweep still waiting for its solve. Halves alternate with each
+accepted sweep. Otherwise the trigger is refused and counted in
+``TRIGGERS_REFUSED``. ``sweep_dir`` is sampled with the trigger and must be
+stable from 20 ns before the rising edge of ``sweep_trig`` to 20 ns after it.
+
+An accepted sweep clears the mask of its half and starts capture in every
+partition. Capture ends when every partition has finished or aborted. The
+sweep is then calibrated, replayed and solved as soon as the previous
+sweep's solve has ended. The replay and solve of sweep ``n`` run while sweep
+``n + 1`` is captured into the other half. The first edge of a gated branch
+follows the pad's rising edge within 5 core cycles.
+
+Interrupted mask
+~~~~~~~~~~~~~~~~
+
+Each half has its own 16-bit mask, cleared when a sweep starts in it, and
+carried into that sweep's record. A partition's four bits are set by:
+
+- its ADC stopping (no frame for 64 core cycles while armed),
+- a FIFO overflow or a gap in the word sequence during its capture,
+- its soft reset or forced clock gate while its half is in capture or replay
+  (both halves' masks when both are busy),
+- it not being ready when the sweep starts.
+
+All 16 bits are set when the partition hit holds the reference or the gas
+channel, and when calibration or the solver fails. A partition hit during
+capture or replay counts as finished there. It discards leftover FIFO words
+before it rejoins, and its next sweep starts clean.
+
+Partition ports
+---------------
+
+Every port except the clocks, ``rst_n`` and the ADC pins is registered inside
+the partition. ``core_clk`` is the partition's gated branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``adc_clk``
+     - in
+     - 1, 1
+     - gated core clock, ADC clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous reset of both domains
+   * - ``adc_lane``, ``adc_frame``
+     - in
+     - 12, 1
+     - ADC lanes
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - configuration request, held until ``cfg_ack``
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - four-phase acknowledge and read data
+   * - ``swp_start``, ``swp_half``, ``swp_points``
+     - in
+     - 1, 1, 8
+     - one-cycle start of capture, the half it writes, ``P``
+   * - ``swp_abort``
+     - in
+     - 1
+     - level: abandon the capture in progress and drain the FIFO
+   * - ``dec_valid``, ``dec_channel``, ``dec_point``
+     - out
+     - 1, 2, 7
+     - one decimated point per ``dec_valid`` cycle
+   * - ``dec_diff``, ``dec_mag``
+     - out
+     - 32, 23
+     - ``D_k`` and ``M_k``
+   * - ``ref_start``, ``ref_half``
+     - in
+     - 1, 1
+     - one-cycle start of a replay, the half it reads
+   * - ``ref_valid``, ``ref_point``, ``ref_window``, ``ref_last``
+     - in
+     - 1, 7, 1, 1
+     - broadcast point
+   * - ``ref_x``
+     - in
+     - 35
+     - reference sum ``x_k``
+   * - ``fit_sel``
+     - in
+     - 2
+     - channel whose sums appear on ``fit_`` three cycles later
+   * - ``fit_sum_y``, ``fit_sum_xy``
+     - out
+     - 42, 77
+     - ``Sy`` and ``Sxy``
+   * - ``stat_ready``
+     - out
+     - 1
+     - both domains out of reset
+   * - ``stat_capture_done``
+     - out
+     - 1
+     - capture of the last started sweep has ended (also after an abort)
+   * - ``stat_fit_done``
+     - out
+     - 1
+     - replay sums complete
+   * - ``stat_flag``
+     - out
+     - 1
+     - the last started sweep was interrupted in this partition
+   * - ``stat_clk_req``
+     - out
+     - 1
+     - the partition has work and needs its clock
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - test
+
+``cfg_`` is four-phase: the top raises ``cfg_req`` with the other request
+signals held, the partition performs the access once and raises ``cfg_ack``
+with ``cfg_rdata``, the top drops ``cfg_req``, the partition drops
+``cfg_ack``. A partition in reset holds ``cfg_ack`` at 0, so a request that
+meets a reset waits and is performed in the first cycle after the reset.
+
+ADC crossing
+~~~~~~~~~~~~
+
+``adc_capture`` writes one FIFO word per frame while armed. A word holds the
+four samples, a 4-bit sequence tag counted from 0 at arming, a flag for the
+first word after arming, and the sticky overflow bit, which a write that
+found the FIFO full sets and the next written word carries. The FIFO holds 8
+words with Gray-coded pointers. The core side counts ``128 P + TAPS - 1``
+words and then disarms. It discards every word before the first-word flag
+and every word while disarmed, so stale words never enter a sweep. The arm
+signal stays low for at least 16 core cycles between two sweeps.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00 + i
+     - ``COEF<i>``
+     - RW
+     - see Filter
+     - 16-bit coefficient, ``i < NPAIRS``; above that reads 0, writes ignored
+   * - 0x10
+     - ``SAMPLE_COUNT``
+     - RO
+     - 0
+     - samples taken into sweeps, all four channels, 32-bit wrapping
+   * - 0x11
+     - ``START_FRAME``
+     - RO
+     - 0
+     - frame counter value of the last sweep's first frame
+   * - 0x12
+     - ``PART_STATUS``
+     - RO
+     - 0
+     - bit 0 ADC domain ready, 1 capture running, 2 ADC stop, 3 FIFO
+       overflow, 4 sequence gap, 5 aborted (all of the last sweep)
+   * - 0x13
+     - ``PART_ID``
+     - RO
+     - ``0x5A00 + TAPS``
+     - constant
+   * - other
+     -
+     - RO
+     -
+     - reads 0, writes ignored
+
+Clocks and gating
+-----------------
+
+The clock hub holds five root gates (``sg13g2_slgcp_1``): one per partition
+and one for the top's gated logic. Each enable is a register beside its gate.
+A partition's gate is open while its capture or a replay runs, while a
+configuration access to it is pending, while it is not ready (so that its
+reset synchronizer can release) and while it raises ``stat_clk_req``, unless
+``FORCE_GATE`` names it. The top's gate is open while a sweep is in capture,
+calibration, replay, solve or record writing. The synchronized trigger opens
+every gate directly, so the first gated edge is the fourth core edge after
+the pad's edge is sampled. In ``test_mode`` or with ``scan_en`` every gate is
+open.
+
+The result buffer, ``reg_bank``, ``sweep_ctrl`` and the clock hub run on the
+ungated branch.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - asserted by
+     - released
+     - minimum length
+   * - top ``core_clk``
+     - ``rst_n``
+     - second ``core_clk`` edge after ``rst_n`` rises
+     - 400 ns with ``core_clk`` and ``ring_clk`` running
+   * - ``ring_clk``
+     - ``rst_n``
+     - second ``ring_clk`` edge after ``rst_n`` rises
+     - as above
+   * - partition ``core_clk``
+     - ``rst_n`` or ``SOFT_RESET<p>``
+     - second edge of its gated branch after release
+     - as above; a soft reset lasts while its bit is set
+   * - partition ``adc_clk``
+     - ``rst_n`` or ``SOFT_RESET<p>``
+     - second ``adc_clk<p>`` edge after release
+     - as above, and only once ``adc_clk<p>`` runs
+
+In ``test_mode`` every synchronizer is bypassed by the ``rst_n`` pad and the
+soft reset bits are masked.
+
+What each reset does:
+
+- ``rst_n`` clears every register, counter and mask, empties the result
+  buffer and drops any ring access in progress. Ring packets that arrive in
+  reset are dropped (``ring_out_frame`` stays 0). The first packet whose frame
+  nibble arrives on or after the third ``ring_clk`` edge after ``rst_n`` rises
+  is handled.
+- A soft reset of partition ``p`` clears its registers, coefficients
+  included, its FIFO and counters. It sets the masks of the halves that are
+  in capture or replay, and the partition counts as finished there. The
+  top's registers and the other partitions are unaffected.
+- A partition whose ADC clock is stopped while it leaves reset keeps its
+  ``adc_clk`` domain in reset and reports ``stat_ready = 0``. Sweeps started
+  meanwhile set its mask bits.
+
+Top registers
+-------------
+
+Addresses are 16-bit word addresses on the ring. Addresses ``0x1000 + 0x100 p
++ a`` reach register ``a`` of partition ``p`` over ``cfg_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``CHIP_ID``
+     - RO
+     - 0xF5100001
+     - constant
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``, bits 7:4 ``SOFT_RESET<3:0>``, bits 11:8
+       ``FORCE_GATE<3:0>``
+   * - 0x0002
+     - ``SWEEP_POINTS``
+     - RW
+     - 128
+     - ``P``, 8 bits; 0 and values over 128 read back as written and act as 128
+   * - 0x0003
+     - ``CHANNEL_SELECT``
+     - RW
+     - 0x10
+     - bits 3:0 reference channel, bits 7:4 gas channel
+   * - 0x0004
+     - ``LINE_THRESHOLD``
+     - RW
+     - 0
+     - ``T``, 23 bits
+   * - 0x0005
+     - ``LINE_COUNT``
+     - RW
+     - 2
+     - ``E``, 4 bits, 2 to 8
+   * - 0x0006
+     - ``LENGTH_SCALE``
+     - RW
+     - 142952
+     - 32 bits unsigned
+   * - 0x0008 + i
+     - ``LINE_FREQ<i>``
+     - RW
+     - 0
+     - 32 bits unsigned, ``i = 0 .. 7``
+   * - 0x0010
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 3:0 partitions ready, 4 capture running, 5 replay or solve
+       running, 6 ``result_ready``, 7 a record is held for pairing
+   * - 0x0011
+     - ``TRIGGERS_REFUSED``
+     - RO
+     - 0
+     - 16-bit count
+   * - 0x0012
+     - ``SWEEPS``
+     - RO
+     - 0
+     - 16-bit count of accepted sweeps
+   * - 0x0013
+     - ``UNPAIRED``
+     - RO
+     - 0
+     - 16-bit count
+   * - 0x0014
+     - ``RESULT_DATA``
+     - RO, pops
+     - 0
+     - next word of the result buffer
+   * - 0x0015
+     - ``RESULT_WORDS``
+     - RO
+     - 0
+     - words held, 9 bits
+   * - 0x0016
+     - ``RECORDS_DROPPED``
+     - RO
+     - 0
+     - 16-bit count
+   * - 0x0017
+     - ``LAST_MASK``
+     - RO
+     - 0
+     - bits 15:0 mask of the last solved sweep, bits 19:16 its line count,
+       bit 20 its calibration failed, bit 21 its direction
+   * - 0x0018
+     - ``REF_LENGTH``
+     - RO
+     - 0
+     - ``L_ref`` of the last solved sweep
+
+Reads of an unmapped address complete with data 0. Writes to a read-only or
+unmapped address complete and change nothing.
+
+Ring
+----
+
+The ring carries 16-nibble packets, most significant nibble first, with
+``ring_in_frame`` 1 on nibble 0 only. Between packets the frame lane is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nibbles
+     - field
+   * - 0
+     - hop count
+   * - 1
+     - command or status
+   * - 2 .. 5
+     - address
+   * - 6 .. 13
+     - data
+   * - 14 .. 15
+     - tag, returned unchanged
+
+Every nibble leaves on ``ring_out`` exactly two ``ring_clk`` cycles after it
+arrived. A chip that receives a hop count other than 0 forwards the packet
+with the hop count less one. A chip that receives hop count 0 takes the
+packet, sends it on with hop count 0xF and replaces the command with a
+status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - status when no access is pending
+     - status when an access is pending
+   * - 0x1 write
+     - 0x8 accepted; the write is performed
+     - 0x9 busy; nothing is done
+   * - 0x2 read
+     - 0x8 accepted; the read is performed
+     - 0x9 busy; nothing is done
+   * - 0x3 fetch
+     - 0xA done, data is the last read's (0 after a write)
+     - 0x9 busy
+   * - other
+     - 0xB error, nothing is done
+     - 0xB error
+
+An accepted access stays pending until the register or the partition has
+acknowledged it, so the ring never reports an access that did not happen. An
+access to a partition that is gated, in reset or forced off waits for it.
+Address and data are returned unchanged except in a done fetch.
+Packets that a chip does not take keep all their other nibbles.
