@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was worked through the plan later. Each row gives the
+failing case, its severity, the fix now in the design and the test or run
+that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
+``model`` names the reference model's unit tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A fringe at fs/4 gains 4,096 turns in a 16,384-sample sweep. A 25-bit
+       phase with 14 fraction bits holds 1,024 turns, so it wraps at point 32.
+       The 128-sample sum of a 28-bit phase needs 35 bits, more than an SRAM
+       word.
+     - high
+     - 28-bit unwrapped phase, 35-bit point sums stored as 32-bit
+       differences (at most 2^27) and rebuilt exactly; 35 x 35 multiplier,
+       42- and 77-bit fit sums.
+     - ``+test=fringe``; ``model`` (fringe near fs/4 over 128 points)
+   * - R2
+     - The reference partition is soft-reset at point 4 of 8. Its own flag
+       is cleared by the reset and the other channels are solved against a
+       truncated reference without a mark. Gating a partition during replay
+       shortens its sums unseen.
+     - high
+     - Interrupted masks in the ungated ``sweep_ctrl``, set by soft reset,
+       forced gate, ADC stop, FIFO overflow and failed calibration; all 16
+       bits when the reference or gas partition is hit; carried into the
+       record.
+     - ``+test=restart``
+   * - R3
+     - With the core clock gated mid-sweep the 8-word FIFO fills in 48
+       cycles. A gap of exactly 2^k words leaves a k-bit tag consecutive,
+       and the full FIFO keeps the ADC-stop timeout from firing.
+     - high
+     - Sticky overflow bit in the ``adc_clk`` domain, carried by the next
+       word into the mask.
+     - ``+test=restart`` (forced gate long enough to drop more than 16 words)
+   * - R4
+     - The soft-reset bit is a scan flop. A flush pattern sets it within
+       four shifts, the partition's reset asserts and its chains unload
+       zeros.
+     - high
+     - In ``test_mode`` each partition's reset is the ``rst_n`` pad alone.
+     - scan shift simulation through every chain (not yet built)
+   * - R5
+     - A ring write to an idle-gated partition drives ``cfg_`` for one cycle
+       with no clock edge behind it, and the ring reports success. The same
+       happens in reset and just after it.
+     - high
+     - Four-phase ``cfg_``; the hub opens the target's gate while an access
+       is pending; no acknowledge in reset; the ring answers busy until the
+       access is done. The result buffer's read side is ungated.
+     - ``+test=ring``, ``+test=resets``
+   * - R6
+     - 1,300 x 970 um leaves 0.62 mm2 for cells at 64% after the SRAMs,
+       but cells grow 15 to 20% through the tree and repair, which needs
+       1,052 to 1,088 um and a core over 2,645 um.
+     - high
+     - Spine of 450 to 550 um; partition height from post-tree cell area at
+       64%; ``TAPS`` or the floorplan revisited if the core binds.
+     - first placement of each level, utilization and core size in
+       ``runs/``
+   * - R7
+     - With 31 taps the output for sample s needs s + 15. Arming for exactly
+       16,384 samples leaves point 127 short, back-to-back sweeps complete
+       it in the wrong half, and the first outputs use the previous sweep's
+       samples.
+     - medium
+     - A sweep takes ``TAPS`` - 1 extra samples, half each end; only outputs
+       with full support are decimated; halves swap after the last point;
+       a trigger during capture is refused and counted.
+     - ``+test=workload`` (back-to-back up and down sweeps), ``+test=trigger``
+   * - R8
+     - An up length of 1,001 and a down length of 1,002 sum to 2,003;
+       truncation gives 1,001 and rounding 1,002, and the quotient and the
+       product round too, so RTL and model disagree on about half the
+       results.
+     - medium
+     - The interface specification and the model state width and rounding
+       of every rounded value.
+     - ``model`` (rounding boundaries); exact match in every testbench run
+   * - R9
+     - The arm signal crosses into each ``adc_clk`` asynchronously; a frame
+       edge near it makes RTL start at frame f and a netlist at f + 1.
+     - medium
+     - Each partition reports the frame at which its sweep began
+       (``START_FRAME``); the testbench keeps the ADC quiet around a trigger,
+       so the first frame is fixed, and checks the reported frame.
+     - gate-level runs from random starts; ``START_FRAME`` checks in the
+       model-driven runs
+   * - R10
+     - One gas line gives a one-point window, a zero denominator and a zero
+       phase difference; a restoring divider returns all ones, written as a
+       valid length.
+     - medium
+     - The calibrator checks the line count, ``N >= 2`` and nonzero
+       denominators, and otherwise skips the divider and flags the sweep.
+     - ``+test=lines`` (zero and one gas line)
+   * - R11
+     - In a 2 x 2 SRAM block the lower pair's 186 pins face the boundary or
+       a 40 um gap under macros that block Metal1 to Metal4, and ``A_DOUT``
+       (5.1 to 5.4 ns at slow) must be captured beside the macro.
+     - medium
+     - Two rows facing a shared 120 um band with the interface registers;
+       ``A_DOUT`` registered there; useful skew on the macro clock if needed.
+     - partition global route without overflow and read-path slack in
+       ``runs/`` (not yet run)
+   * - S1
+     - A 128-point sweep runs and ADC2 sleeps after point 40. Its partition
+       never finishes, halves swap only after the last point and triggers
+       are refused during capture, so every later sweep is refused.
+     - high
+     - A stopped, reset or force-gated partition counts as finished in
+       capture and replay. ``sweep_ctrl`` drives both half selects, and the
+       partition drops leftover FIFO words before it rejoins.
+     - ``+test=restart``
+   * - S2
+     - ADC1 pauses during sweep n and sets its mask bits. The trigger for
+       n + 1 follows at once and clears the single mask before sweep n is
+       solved, so n is recorded clean; an interruption of n + 1 marks n.
+     - high
+     - One mask per half, cleared when a sweep starts in that half and read
+       with that sweep's result. A reset or forced gate sets the masks of
+       both the live and the replayed sweep.
+     - ``+test=restart``
+   * - S3
+     - Lines at 0, 100, 250 and 400 GHz; one dip stays above the threshold,
+       three are found, and the last is taken as 250 GHz, so every length is
+       1.6 times too long without a flag. A down-sweep meets the lines in
+       reverse order.
+     - high
+     - ``LINE_COUNT`` holds the expected count, and a different count found
+       fails the calibration. Down-sweeps take the frequencies in reverse
+       order, and the frequency difference is a magnitude.
+     - ``+test=lines``; ``model``
+   * - S4
+     - 3-point sweeps with 31 taps take 2,484 cycles of capture, less than
+       replay and solve. Sweep n + 1 ends while n is solved, and replay
+       n + 1 overwrites sums that the solver still needs.
+     - high
+     - A trigger is accepted only when the half that it needs no longer
+       waits for its solve, and replay waits for the previous solve.
+       Refused triggers are counted.
+     - ``+test=restart`` (back-to-back short sweeps), ``+test=trigger``
