@@ -197,6 +197,10 @@ An output is made for each sample of a channel once that channel holds
 ``TAPS`` samples of the current sweep, so the first output of a sweep is
 centred on sample ``HALF``.
 
+Coefficients are read by the filter without a local copy, so they must not
+be written while the partition captures a sweep. A sample that arrives in
+the cycle of a sweep's start is the first sample of that sweep.
+
 The reset values of ``COEF<i>`` are ``round(2 / (pi (2i + 1)) * 32768)``,
 the ideal Hilbert transformer in Q1.15: 20861, 6954, 4172, 2980, 2318, 1896,
 1605, 1391, 1227 and 1098 for ``i = 0 .. 9``.
