@@ -25,13 +25,13 @@ Parameters
      - value
      - rule
    * - ``TAPS``
-     - 31
+     - 11
      - Hilbert filter length, ``TAPS = 4k + 3`` with 11 <= ``TAPS`` <= 39
    * - ``NPAIRS``
-     - 8
+     - 3
      - ``(TAPS + 1) / 4`` nonzero coefficient pairs
    * - ``HALF``
-     - 15
+     - 5
      - ``(TAPS - 1) / 2``, the centre tap
    * - ``P``
      - 1 to 128
@@ -349,9 +349,11 @@ Up and down average
 ~~~~~~~~~~~~~~~~~~~
 
 ``result_writer`` holds the last solved sweep. When a solved sweep's direction
-differs from the held one's, the two form a pair: each length is
+differs from the held one's, the two form a pair (failed and fully flagged sweeps pair
+too): each length is
 ``(L_up + L_down + 1) >>> 1`` of their 33-bit sum (round half up), the mask
-is the OR of both, and a record is written. Otherwise the new sweep replaces
+is the OR of both, a record is written and the held slot empties. The pair
+number counts every pair, also one whose record is dropped. Otherwise the new sweep replaces
 the held one and ``UNPAIRED`` counts the one dropped.
 
 Result record
@@ -402,10 +404,13 @@ Interrupted mask
 Each half has its own 16-bit mask, cleared when a sweep starts in it, and
 carried into that sweep's record. A partition's four bits are set by:
 
-- its ADC stopping (no frame for 64 core cycles while armed),
+- its ADC stopping (no word for 64 core cycles while armed, counted from
+  arming),
 - a FIFO overflow or a gap in the word sequence during its capture,
-- its soft reset or forced clock gate while its half is in capture or replay
-  (both halves' masks when both are busy),
+- its soft reset or forced clock gate while its half is in capture, or
+  between the end of capture and the end of that sweep's solve, because the
+  solver reads the partition's sums through ``fit_sel`` (both halves' masks
+  when both are busy),
 - it not being ready when the sweep starts.
 
 All 16 bits are set when the partition hit holds the reference or the gas
@@ -540,7 +545,8 @@ Partition registers
      - ``COEF<i>``
      - RW
      - see Filter
-     - 16-bit coefficient, ``i < NPAIRS``; above that reads 0, writes ignored
+     - 16-bit two's complement coefficient, ``i < NPAIRS``; bits 31:16 of
+       a write are dropped; above ``NPAIRS`` reads 0, writes ignored
    * - 0x10
      - ``SAMPLE_COUNT``
      - RO
@@ -674,7 +680,7 @@ Addresses are 16-bit word addresses on the ring. Addresses ``0x1000 + 0x100 p
      - ``LINE_COUNT``
      - RW
      - 2
-     - ``E``, 4 bits, 2 to 8
+     - ``E``, 4 bits, 2 to 8; above 8 every calibration fails
    * - 0x0006
      - ``LENGTH_SCALE``
      - RW
@@ -732,6 +738,13 @@ Addresses are 16-bit word addresses on the ring. Addresses ``0x1000 + 0x100 p
      - RO
      - 0
      - ``L_ref`` of the last solved sweep
+
+Settings take effect at the next accepted trigger and must not change while
+a sweep is in flight. A trigger with ``ENABLE`` clear is ignored and not
+counted. ``REF_LENGTH`` reads 0 after a failed calibration, and keeps
+``L_ref`` when the solver fails on ``den = 0`` (bit 20 of ``LAST_MASK`` is
+set in both cases). ``START_FRAME`` reads 0 after a soft reset, and is left
+unchanged by a sweep in which the partition took no frame.
 
 Reads of an unmapped address complete with data 0. Writes to a read-only or
 unmapped address complete and change nothing.

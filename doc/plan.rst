@@ -136,8 +136,8 @@ Sums widen and are never truncated. A decimated point is stored as the
 exact because a point sum moves by at most 128 x 128 half-turn steps of
 2^13 (2^27). The fit sums keep their full 42 and 77 bits up to the solver.
 
-One sweep holds up to 128 points per channel, 16,414 samples with the 30
-filter samples of 31 taps, or 98,484 core cycles. The replay of a sweep takes
+One sweep holds up to 128 points per channel, 16,394 samples with the 10
+filter samples of 11 taps, or 98,364 core cycles. The replay of a sweep takes
 ``4 P`` cycles and the solve about 16 x 130 divider cycles, so they finish
 well inside the capture of the next full sweep. Short sweeps are the case to
 watch: the trigger rule refuses a sweep until the half it needs is free.

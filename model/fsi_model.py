@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 # PARAMETERS
 
-DEFAULT_TAPS = 31
+DEFAULT_TAPS = 11
 CHANNELS = 16
 PARTITIONS = 4
 POINT_OUTPUTS = 128

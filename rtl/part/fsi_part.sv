@@ -1,6 +1,6 @@
 // One ADC partition from the lanes to the decimated points and fit sums.
 module fsi_part #(
-  parameter int TAPS = 31
+  parameter int TAPS = 11
 ) (
   input  logic         core_clk,
   input  logic         adc_clk,

@@ -1,6 +1,6 @@
 // Antisymmetric Hilbert filter over four interleaved channels.
 module hilbert_fir #(
-  parameter int TAPS = 31
+  parameter int TAPS = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Registers, sweep sequencing and boundary registers of one partition.
 module part_control #(
-  parameter int TAPS = 31
+  parameter int TAPS = 11
 ) (
   input  logic         clk,              // gated core branch
   input  logic         rst_n,
