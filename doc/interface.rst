@@ -411,7 +411,14 @@ carried into that sweep's record. A partition's four bits are set by:
   between the end of capture and the end of that sweep's solve, because the
   solver reads the partition's sums through ``fit_sel`` (both halves' masks
   when both are busy),
-- it not being ready when the sweep starts.
+- it not being ready, in soft reset or forced off when the sweep starts (it
+  then gets no ``swp_start`` and ``swp_abort`` stays high until the next
+  accepted sweep).
+
+A hit is flagged while the partition's half is in capture, from acceptance
+until the line finder is done, and while it is replayed and solved. Masked
+channels keep their solved lengths; only a channel that the solver flags and
+a failed sweep give 0.
 
 All 16 bits are set when the partition hit holds the reference or the gas
 channel, and when calibration or the solver fails. A partition hit during
@@ -790,7 +797,8 @@ status:
      - 0x8 accepted; the read is performed
      - 0x9 busy; nothing is done
    * - 0x3 fetch
-     - 0xA done, data is the last read's (0 after a write)
+     - 0xA done, data is the last read's (0 after a write); 0xB error, data
+       0, when the last access was refused
      - 0x9 busy
    * - other
      - 0xB error, nothing is done
@@ -798,6 +806,12 @@ status:
 
 An accepted access stays pending until the register or the partition has
 acknowledged it, so the ring never reports an access that did not happen. An
-access to a partition that is gated, in reset or forced off waits for it.
+access to a partition that is idle-gated or leaving reset waits for it and
+is performed in the first cycle after its reset. An access to a partition
+that ``SOFT_RESET`` or ``FORCE_GATE`` holds is refused at once and its fetch
+answers error, because only a write to ``CONTROL`` can release the
+partition and the ring takes no new access while one waits. A fetch before
+any access answers done with data 0. A new frame before nibble 13 of an
+accepted packet drops that access.
 Address and data are returned unchanged except in a done fetch.
 Packets that a chip does not take keep all their other nibbles.

@@ -177,6 +177,7 @@ module fsi_top (
   logic [15:0] acc_addr;
   logic [31:0] acc_wdata;
   logic        acc_done;
+  logic        acc_error;
   logic [31:0] acc_rdata;
 
   ring_if u_ring_if (
@@ -193,6 +194,7 @@ module fsi_top (
     .acc_addr       (acc_addr),
     .acc_wdata      (acc_wdata),
     .acc_done       (acc_done),
+    .acc_error      (acc_error),
     .acc_rdata      (acc_rdata)
   );
 
@@ -233,6 +235,7 @@ module fsi_top (
     .acc_addr         (acc_addr),
     .acc_wdata        (acc_wdata),
     .acc_done         (acc_done),
+    .acc_error        (acc_error),
     .acc_rdata        (acc_rdata),
     .sweep_enable     (sweep_enable),
     .soft_reset       (soft_reset),

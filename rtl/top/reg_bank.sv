@@ -9,6 +9,7 @@ module reg_bank (
   input  logic [15:0]  acc_addr,
   input  logic [31:0]  acc_wdata,
   output logic         acc_done,
+  output logic         acc_error,
   output logic [31:0]  acc_rdata,
 
   // CONTROL
@@ -135,6 +136,7 @@ module reg_bank (
       target <= 2'd0;
       ack_seen <= 4'b0;
       acc_done <= 1'b0;
+      acc_error <= 1'b0;
       acc_rdata <= 32'h0;
       cfg_req <= 4'b0;
       cfg_we <= 1'b0;
@@ -144,11 +146,17 @@ module reg_bank (
     end else begin
       ack_seen <= cfg_ack;
       acc_done <= 1'b0;
+      acc_error <= 1'b0;
       result_rd_req <= 1'b0;
       case (state)
         IDLE: begin
           if (acc_req) begin
-            if (to_partition) begin
+            // A partition held by its soft reset or forced gate can only be released by a CONTROL write, which the ring would refuse behind a waiting access.
+            if (to_partition && (soft_reset[part_index] || force_gate[part_index])) begin
+              acc_done <= 1'b1;
+              acc_error <= 1'b1;
+              acc_rdata <= 32'h0;
+            end else if (to_partition) begin
               state <= PART_REQUEST;
               target <= part_index;
               cfg_req[part_index] <= 1'b1;

@@ -16,6 +16,7 @@ module ring_if (
   output logic [15:0] acc_addr,
   output logic [31:0] acc_wdata,
   input  logic        acc_done,
+  input  logic        acc_error,
   input  logic [31:0] acc_rdata
 );
 
@@ -82,6 +83,8 @@ module ring_if (
   logic [31:0] last_data;
   logic        done_pulse;
   logic [31:0] done_data;
+  logic        done_error;
+  logic        last_error;
   logic        command_access;
 
   assign command_access = (in_nibble == CMD_WRITE) || (in_nibble == CMD_READ);
@@ -98,6 +101,7 @@ module ring_if (
       req_addr <= 16'h0;
       req_wdata <= 32'h0;
       last_data <= 32'h0;
+      last_error <= 1'b0;
     end else begin
       // Hop count and command
       if (at_hop) begin
@@ -142,7 +146,8 @@ module ring_if (
       // Completion
       if (done_pulse) begin
         pending <= 1'b0;
-        last_data <= req_write ? 32'h0 : done_data;
+        last_data <= (req_write || done_error) ? 32'h0 : done_data;
+        last_error <= done_error;
       end
     end
   end
@@ -155,7 +160,7 @@ module ring_if (
     if (command_access) begin
       status = pending ? STATUS_BUSY : STATUS_ACCEPTED;
     end else if (in_nibble == CMD_FETCH) begin
-      status = pending ? STATUS_BUSY : STATUS_DONE;
+      status = pending ? STATUS_BUSY : (last_error ? STATUS_ERROR : STATUS_DONE);
     end else begin
       status = STATUS_ERROR;
     end
@@ -206,6 +211,7 @@ module ring_if (
       acc_wdata <= 32'h0;
       done_toggle <= 1'b0;
       done_data <= 32'h0;
+      done_error <= 1'b0;
     end else begin
       req_seen <= req_sync;
       acc_req <= req_sync ^ req_seen;
@@ -217,6 +223,7 @@ module ring_if (
       if (acc_done) begin
         done_toggle <= ~done_toggle;
         done_data <= acc_rdata;
+        done_error <= acc_error;
       end
     end
   end

@@ -154,6 +154,7 @@ module fsi_top_tb;
   initial begin
     logic [63:0] reply;
     logic [31:0] data;
+    logic [31:0] part_id;
     int          cycles;
 
     #500;
@@ -174,9 +175,12 @@ module fsi_top_tb;
     exchange(make_packet(4'h4, 4'h2, 16'h0000, 32'hCAFE_F00D), reply);
     check(reply == make_packet(4'h3, 4'h2, 16'h0000, 32'hCAFE_F00D), "forwarded with hop count less one");
 
-    // Partition registers over cfg_
+    // Partition registers over cfg_. PART_ID carries the filter length, which is legal and alike in all four.
+    ring_read(16'h1013, part_id);
+    check(part_id[31:8] == 24'h00_005A && part_id[7:0] >= 8'd11 && part_id[7:0] <= 8'd39 && part_id[1:0] == 2'd3,
+          $sformatf("PART_ID %h", part_id));
     for (int p = 0; p < 4; p++) begin
-      read_expect(16'h1013 + 16'(p) * 16'h100, 32'h0000_5A1F, $sformatf("PART_ID of partition %0d", p));
+      read_expect(16'h1013 + 16'(p) * 16'h100, part_id, $sformatf("PART_ID of partition %0d", p));
       read_expect(16'h1001 + 16'(p) * 16'h100, 32'd6954, $sformatf("COEF1 reset of partition %0d", p));
       ring_write(16'h1000 + 16'(p) * 16'h100, 32'(16'h4000 + p));
       read_expect(16'h1000 + 16'(p) * 16'h100, 32'(16'h4000 + p), $sformatf("COEF0 of partition %0d", p));
