@@ -528,14 +528,26 @@ meets a reset waits and is performed in the first cycle after the reset.
 ADC crossing
 ~~~~~~~~~~~~
 
-``adc_capture`` writes one FIFO word per frame while armed. A word holds the
-four samples, a 4-bit sequence tag counted from 0 at arming, a flag for the
-first word after arming, and the sticky overflow bit, which a write that
-found the FIFO full sets and the next written word carries. The FIFO holds 8
-words with Gray-coded pointers. The core side counts ``128 P + TAPS - 1``
-words and then disarms. It discards every word before the first-word flag
-and every word while disarmed, so stale words never enter a sweep. The arm
-signal stays low for at least 16 core cycles between two sweeps.
+``adc_capture`` writes one FIFO word per frame while armed. A word is
+``{first, overflow, tag[3:0], samples[47:0]}`` with channel ``c`` in bits
+``12c + 11 : 12c``. The tag counts every armed frame, written or dropped,
+from 0 at arming. The first flag marks the first word written after arming.
+The sticky overflow bit is set by a write that finds the FIFO full, travels
+with every later word and clears at the next arming. The FIFO holds 8 words
+with Gray-coded pointers.
+
+The core side counts ``128 P + TAPS - 1`` words and then disarms. It
+discards every word before the first flag and every word while disarmed, so
+stale words never enter a sweep. A word with a tag gap or the overflow bit
+is not taken and aborts the partition's sweep. The arm signal stays low for
+at least 64 core cycles between two sweeps, which also drains the filter,
+CORDIC and unwrap pipeline after an abort, and the partition arms again
+only with its FIFO empty.
+
+Frames are numbered from 0 after reset, and every frame is counted, armed
+or not. ``START_FRAME`` is the number of the first armed frame. The core
+copies it when it takes the first-flag word, which happens long after the
+``adc_clk`` side has made it stable.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -558,7 +570,8 @@ Partition registers
      - ``SAMPLE_COUNT``
      - RO
      - 0
-     - samples taken into sweeps, all four channels, 32-bit wrapping
+     - samples taken into sweeps, 4 per accepted word, 32-bit wrapping; only
+       reset clears it
    * - 0x11
      - ``START_FRAME``
      - RO
@@ -568,8 +581,9 @@ Partition registers
      - ``PART_STATUS``
      - RO
      - 0
-     - bit 0 ADC domain ready, 1 capture running, 2 ADC stop, 3 FIFO
-       overflow, 4 sequence gap, 5 aborted (all of the last sweep)
+     - bit 0 ADC domain ready (live), 1 not idle, 2 ADC stop, 3 FIFO
+       overflow, 4 sequence gap, 5 aborted for any reason; bits 2 to 5 clear
+       at ``swp_start``, and ``stat_flag`` equals bit 5
    * - 0x13
      - ``PART_ID``
      - RO

@@ -3,7 +3,7 @@
 
 module fsi_part_tb;
 
-  localparam int TAPS = 31;
+  parameter int TAPS = 31;
   localparam int POINTS = 3;
 
   logic         core_clk = 1'b0;
@@ -235,7 +235,7 @@ module fsi_part_tb;
       fail("output unknown after reset");
     end
     cfg_read(8'h13, value);
-    if (value !== 32'h5A1F) begin
+    if (value !== 32'h5A00 + 32'(TAPS)) begin
       fail($sformatf("PART_ID %h", value));
     end
 

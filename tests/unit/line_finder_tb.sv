@@ -130,7 +130,7 @@ module line_finder_tb;
     @(negedge clk);
     sweep_start = 1'b0;
     threshold = 23'($urandom());
-    repeat ($urandom_range(40, 5)) @(negedge clk);
+    repeat ($urandom_range(60, 30)) @(negedge clk);
 
     for (int k = 0; k < mags.size(); k++) begin
       point_valid = 1'b1;

@@ -3,7 +3,7 @@
 
 module part_control_tb;
 
-  localparam int TAPS = 31;
+  parameter int TAPS = 31;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -414,8 +414,12 @@ module part_control_tb;
   // SEQUENCE
   // ---------------------------------------------------------------
 
-  localparam logic [15:0] COEF_TABLE [8] = '{
-    16'd20861, 16'd6954, 16'd4172, 16'd2980, 16'd2318, 16'd1896, 16'd1605, 16'd1391
+  localparam int NPAIRS = (TAPS + 1) / 4;
+  localparam int LAST_COEF = NPAIRS - 1;
+
+  localparam logic [15:0] COEF_TABLE [10] = '{
+    16'd20861, 16'd6954, 16'd4172, 16'd2980, 16'd2318,
+    16'd1896,  16'd1605, 16'd1391, 16'd1227, 16'd1098
   };
 
   logic [31:0] value;
@@ -428,34 +432,34 @@ module part_control_tb;
 
     // Reset values
     for (int i = 0; i < 16; i++) begin
-      cfg_expect(8'(i), i < 8 ? {16'd0, COEF_TABLE[i]} : 32'd0);
+      cfg_expect(8'(i), i < NPAIRS ? {16'd0, COEF_TABLE[i]} : 32'd0);
     end
     cfg_expect(8'h10, 32'd0);
     cfg_expect(8'h11, 32'd0);
     cfg_expect(8'h12, 32'h1);
-    cfg_expect(8'h13, 32'h5A1F);
+    cfg_expect(8'h13, 32'h5A00 + 32'(TAPS));
     cfg_expect(8'h14, 32'd0);
     cfg_expect(8'hFF, 32'd0);
     if ({stat_ready, stat_capture_done, stat_flag, stat_fit_done} !== 4'b1000) begin
       fail("status outputs after reset");
     end
-    if (coef[127:0] !== {COEF_TABLE[7], COEF_TABLE[6], COEF_TABLE[5], COEF_TABLE[4],
-                        COEF_TABLE[3], COEF_TABLE[2], COEF_TABLE[1], COEF_TABLE[0]} ||
-        coef[159:128] !== '0) begin
-      fail("coefficient bus after reset");
+    for (int i = 0; i < 10; i++) begin
+      if (coef[16 * i +: 16] !== (i < NPAIRS ? COEF_TABLE[i] : 16'd0)) begin
+        fail($sformatf("coefficient %0d on the bus after reset", i));
+      end
     end
 
     // Writes: coefficients only, upper half-word ignored
-    cfg_write(8'h03, 32'hABCD1234);
-    cfg_write(8'h09, 32'h5555);
+    cfg_write(8'(LAST_COEF), 32'hABCD1234);
+    cfg_write(8'(NPAIRS), 32'h5555);
     cfg_write(8'h13, 32'h0);
     cfg_write(8'h10, 32'h77);
-    cfg_expect(8'h03, 32'h1234);
-    cfg_expect(8'h09, 32'h0);
-    cfg_expect(8'h13, 32'h5A1F);
+    cfg_expect(8'(LAST_COEF), 32'h1234);
+    cfg_expect(8'(NPAIRS), 32'h0);
+    cfg_expect(8'h13, 32'h5A00 + 32'(TAPS));
     cfg_expect(8'h10, 32'h0);
-    if (coef[63:48] !== 16'h1234) begin
-      fail("coefficient 3 not on the bus");
+    if (coef[16 * LAST_COEF +: 16] !== 16'h1234 || coef[16 * NPAIRS +: 16] !== 16'd0) begin
+      fail("coefficient write not on the bus");
     end
 
     // A request that meets reset waits and is performed after it
@@ -464,7 +468,7 @@ module part_control_tb;
     rst_n = 1'b0;
     cfg_req = 1'b1;
     cfg_we = 1'b1;
-    cfg_addr = 8'h05;
+    cfg_addr = 8'h00;
     cfg_wdata = 32'h0000BEEF;
     repeat (20) begin
       @(posedge clk);
@@ -481,8 +485,8 @@ module part_control_tb;
     #1;
     cfg_req = 1'b0;
     repeat (3) @(posedge clk);
-    cfg_expect(8'h05, 32'hBEEF);
-    cfg_expect(8'h03, 32'd2980);
+    cfg_expect(8'h00, 32'hBEEF);
+    cfg_expect(8'(LAST_COEF), {16'd0, COEF_TABLE[LAST_COEF]});
     repeat (100) @(posedge clk);
     if (stat_clk_req !== 1'b0) begin
       fail("clock request while idle");
