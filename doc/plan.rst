@@ -222,8 +222,9 @@ Floorplan
 ---------
 
 The core is a square of 2,640 um (6.97 mm2, under the 7 mm2 that the package
-allows). Pads are 80 x 180 um with 180 um corners. With a 40 um gap between
-the ring and the core the die is 3,080 um and each side has 34 pad slots.
+allows). Pads are 80 x 180 um with 180 um corners, and each side has 34 pad
+slots. Outside the pad cells the kit's bond pads take 70 um and the seal
+ring margin another 70 um, so the die is 3,360 um.
 The chip needs 95 signal pads, so it is pad-limited, and supply pads fill
 the remaining slots on all four sides.
 

@@ -48,3 +48,20 @@ reason = "scan chains are stitched after placement; functional mode holds the te
 scheme = "synchroniser"
 from = ["sweep_trig", "sweep_dir", "rst_n"]
 reason = "asynchronous pins, each through a two-flop synchronizer in the clock hub"
+
+# Scan ports are timed only in shift mode, against the tester's strobe.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+against = "pin"
+
+[[timing.macro_pin]]
+name = ["*u_pad_ring_out_*/pad", "*u_pad_ring_out_frame*/pad", "*u_pad_result_ready*/pad", "*u_pad_scan_out_*/pad"]
+reason = "the 5 pF board load is beyond the output pads' Liberty limits of 2.1 pF and 1.2 ns; their tables reach 30 pF"

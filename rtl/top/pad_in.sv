@@ -10,7 +10,7 @@ module pad_in (
   assign pad_net = pad;
 
   // Supply pins are joined by the pad ring abutment, not in RTL.
-  sg13g2_IOPadIn u_cell (
+  (* keep *) sg13g2_IOPadIn u_cell (
     .pad   (pad_net),
     .p2c   (core)
   );

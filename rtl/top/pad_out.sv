@@ -5,7 +5,7 @@ module pad_out (
 );
 
   // Supply pins are joined by the pad ring abutment, not in RTL
-  sg13g2_IOPadOut16mA u_cell (
+  (* keep *) sg13g2_IOPadOut16mA u_cell (
     .pad   (pad),
     .c2p   (core)
   );
