@@ -538,7 +538,9 @@ with Gray-coded pointers.
 
 The core side counts ``128 P + TAPS - 1`` words and then disarms. It
 discards every word before the first flag and every word while disarmed, so
-stale words never enter a sweep. A word with a tag gap or the overflow bit
+stale words never enter a sweep. A partition arms within 20 core cycles of
+the ``swp_start`` of an accepted trigger, also on its first sweep after any
+reset. A word with a tag gap or the overflow bit
 is not taken and aborts the partition's sweep. The arm signal stays low for
 at least 64 core cycles between two sweeps, which also drains the filter,
 CORDIC and unwrap pipeline after an abort, and the partition arms again

@@ -1085,13 +1085,13 @@ def restart(seed):
     sweep(model.DOWN)
     case.wait(200)
     for partition in range(model.PARTITIONS):
-        case.check_start_frame(partition)
-    for partition in range(model.PARTITIONS):
         case.adc_stop(partition)
     case.wait(20)
     for partition in range(model.PARTITIONS):
         case.adc_start(partition)
     case.end_sweep()
+    for partition in range(model.PARTITIONS):
+        case.check_start_frame(partition)
     for partition in range(model.PARTITIONS):
         case.check_sample_count(partition)
     case.read(SWEEPS, len(case.sweeps))
@@ -1231,6 +1231,17 @@ def fringe(seed, long_points):
     return case
 
 
+def build(name, fringe_points=56):
+    builders = {
+        "workload": lambda: workload(1),
+        "restart": lambda: restart(2),
+        "idle": lambda: idle(3),
+        "lines": lambda: lines(4),
+        "fringe": lambda: fringe(5, fringe_points),
+    }
+    return builders[name]()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -1239,15 +1250,8 @@ def main():
     parser.add_argument("cases", nargs="*",
                         default=["workload", "restart", "idle", "lines", "fringe"])
     args = parser.parse_args()
-    builders = {
-        "workload": lambda: workload(1),
-        "restart": lambda: restart(2),
-        "idle": lambda: idle(3),
-        "lines": lambda: lines(4),
-        "fringe": lambda: fringe(5, args.fringe_points),
-    }
     for name in args.cases:
-        case = builders[name]()
+        case = build(name, args.fringe_points)
         case.write_files(os.path.join(args.out, name))
         lo, hi, nominal = case.cycles()
         print(f"{name}: {len(case.commands)} commands, {len(case.sweeps)} sweeps, "

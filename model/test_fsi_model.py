@@ -41,8 +41,10 @@ def test_cordic_angles_match_table():
 
 
 def test_sweep_sizes():
-    assert model.sweep_frames(128) == 16414
-    assert model.sweep_frames(3, 11) == 394
+    assert model.DEFAULT_TAPS == 11
+    assert model.sweep_frames(128) == 16394
+    assert model.sweep_frames(3) == 394
+    assert model.sweep_frames(128, 31) == 16414
     assert model.effective_points(0) == 128
     assert model.effective_points(200) == 128
     assert model.effective_points(5) == 5
@@ -95,20 +97,29 @@ def test_fir_pairs_take_older_minus_newer():
 
 
 def test_fir_output_count_and_centre():
-    samples = fringe(model.sweep_frames(2), 0.1)
-    outputs = model.fir(samples, model.reset_coefficients(), 31)
-    assert len(outputs) == 256
-    assert outputs[0][0] == samples[15] * 16
-    assert outputs[-1][0] == samples[15 + 255] * 16
+    for taps in (model.DEFAULT_TAPS, 31):
+        half = model.centre_tap(taps)
+        samples = fringe(model.sweep_frames(2, taps), 0.1)
+        outputs = model.fir(samples, model.reset_coefficients(taps), taps)
+        assert len(outputs) == 256
+        assert outputs[0][0] == samples[half] * 16
+        assert outputs[-1][0] == samples[half + 255] * 16
 
 
-def test_fir_accumulator_fits_32_bits():
-    taps = 39
-    samples = [2047, -2048] * 20
-    worst = [-32768] * model.pair_count(taps)
-    for x0, y0 in model.fir(samples[:taps + 1], worst, taps):
-        assert -(1 << 20) <= y0 < 1 << 20
-        assert -(1 << 15) <= x0 < 1 << 15
+def test_fir_extremes_fit_their_widths():
+    # A full-scale step across the centre gives every pair its largest
+    # difference, so -32768 in every coefficient reaches the bound of Y0.
+    for taps in range(11, 40, 4):
+        half = model.centre_tap(taps)
+        pairs = model.pair_count(taps)
+        worst = [-32768] * pairs
+        for older, newer in ((2047, -2048), (-2048, 2047)):
+            samples = [older] * half + [-2048] + [newer] * half
+            x0, y0 = model.fir(samples, worst, taps)[0]
+            assert x0 == -32768
+            assert abs(y0) == (4095 * 32768 * pairs) >> 11
+            assert fits(32768 * 4095 * pairs, 32)
+            assert fits(y0, 21)
 
 
 # CORDIC
@@ -199,7 +210,10 @@ def fits(value, bits):
 
 
 def test_fringe_near_quarter_rate_over_full_sweep():
-    samples = fringe(model.sweep_frames(128), 0.25, phase=0.9)
+    # The first output sits at 0.65 turn, so that the unwrapped phase
+    # passes 2^26 before the sweep ends.
+    start = 0.65 - 0.25 * model.centre_tap(model.DEFAULT_TAPS)
+    samples = fringe(model.sweep_frames(128), 0.25, phase=start)
     points = model.channel_points(samples, model.reset_coefficients(), 128)
     turns = (points.unwrapped[-1] - points.unwrapped[0]) / 16384
     assert 4090 < turns < 4100
@@ -225,9 +239,14 @@ def test_falling_optical_phase_still_unwraps_upwards():
 
 
 def test_magnitude_sums_fit_23_bits():
-    samples = [2047, -2048] * 200
-    points = model.channel_points(samples[:model.sweep_frames(2)], [32767] * 8, 2)
-    assert all(0 <= m < 1 << 23 for m in points.magnitudes)
+    # A full-scale square wave at a quarter of the sample rate gives every
+    # pair its largest difference, with signs that alternate along the pairs.
+    taps = 39
+    pairs = model.pair_count(taps)
+    coefficients = [-32768 if index % 2 == 0 else 32767 for index in range(pairs)]
+    samples = ([2047, 2047, -2048, -2048] * 100)[:model.sweep_frames(2, taps)]
+    points = model.channel_points(samples, coefficients, 2, taps)
+    assert all(2_000_000 < m < 1 << 23 for m in points.magnitudes)
 
 
 # FIT SUMS
@@ -572,3 +591,8 @@ def test_committed_cases_are_current(tmp_path, monkeypatch, capsys):
         for name in ("cmd.hex", "expect.hex", "adc0.hex", "adc1.hex", "adc2.hex", "adc3.hex"):
             assert filecmp.cmp(generated / run / name, os.path.join(committed, run, name),
                                shallow=False), f"{run}/{name} differs from the generator"
+
+
+def test_restart_run_stays_under_50000_cycles():
+    nominal = gen_cases.build("restart").cycles()[2]
+    assert nominal < 50_000

@@ -227,7 +227,7 @@ module fsi_tb;
     u_ring.collect(seq, back, fate);
     if (fate != FATE_HANDLED || back[59:56] != ST_ACCEPTED)
       fail($sformatf("%s: the first packet after reset was not accepted (fate %0d, status %h)", what, fate, back[59:56]));
-    u_ring.fetch_until_done(CHIP_ID, data, seq);
+    u_ring.fetch_until_done(CHIP_ID, data);
     if (data !== CHIP_ID_VALUE)
       fail($sformatf("%s: the first read after reset returned 0x%08h", what, data));
   endtask
@@ -261,6 +261,14 @@ module fsi_tb;
     ring_transfer(command, address, data, status, data_back);
     if (status !== expected)
       fail($sformatf("%s: command %h to 0x%04h returned status %h, expected %h", what, command, address, status, expected));
+  endtask
+
+  task automatic fetch_check(input logic [3:0] expected, input logic [31:0] expected_data, input string what);
+    logic [3:0] status;
+    logic [31:0] data;
+    u_ring.fetch(CHIP_ID, status, data);
+    if (status !== expected || data !== expected_data)
+      fail($sformatf("%s: status %h data 0x%08h, expected %h and 0x%08h", what, status, data, expected, expected_data));
   endtask
 
   // ADC HELPERS
@@ -619,9 +627,12 @@ module fsi_tb;
       adc_send(p, sweep_frames);
   endtask
 
+  // The capture ends once the last point has left the pipeline, after the
+  // ADCs are done.
   task automatic finish_sweep();
     for (int p = 0; p < 4; p++)
       adc_wait(p, 1_000_000);
+    core_wait(100);
   endtask
 
   task automatic check_start_frames(input int expected [4]);
@@ -687,9 +698,14 @@ module fsi_tb;
     logic [63:0] back;
     fate_t fate;
     logic [15:0] unmapped [13];
+    logic [3:0] statuses [4];
+    logic [3:0] followers [4];
 
     unmapped = '{16'h0007, 16'h0019, 16'h001F, 16'h0020, 16'h00FF, 16'h0100, 16'h0801, 16'h0FFF,
                  16'h1400, 16'h1FFF, 16'h2001, 16'h8000, 16'hFFFF};
+
+    // a fetch before any access
+    fetch_check(ST_DONE, 32'h0, "first fetch after reset");
 
     // reset values
     read_taps();
@@ -793,7 +809,7 @@ module fsi_tb;
         reg_check(part_address(p, 8'(i)), 32'(p * 16 + i + 1), $sformatf("COEF%0d of partition %0d", i, p));
     reg_write(part_address(3, 8'h1), 32'h0000_8001);
     reg_read(part_address(3, 8'h1), data);
-    if (data[15:0] !== 16'h8001)
+    if (data !== 32'h0000_8001)
       fail($sformatf("COEF1 of partition 3 read 0x%08h after a write of 0x8001", data));
 
     // soft reset, and an access in the first cycle after it
@@ -828,11 +844,11 @@ module fsi_tb;
 
     // fetches repeat the last read, and return 0 after a write
     reg_read(part_address(1, PART_ID), data);
-    u_ring.fetch_until_done(CHIP_ID, data, seq);
+    u_ring.fetch_until_done(CHIP_ID, data);
     if (data !== 32'h5A00 + taps)
       fail($sformatf("a second fetch returned 0x%08h, not the last read's data", data));
     reg_write(LINE_FREQ + 16'd4, 32'h0404_0404);
-    u_ring.fetch_until_done(CHIP_ID, data, seq);
+    u_ring.fetch_until_done(CHIP_ID, data);
     if (data !== 32'h0)
       fail($sformatf("a fetch after a write returned 0x%08h", data));
 
@@ -861,26 +877,54 @@ module fsi_tb;
     end
     reg_check(LINE_FREQ + 16'd6, 32'h0, "LINE_FREQ6 after packets for other chips");
 
-    // a pending access to a gated partition
-    reg_write(CONTROL, 32'h0000_0400);
-    expect_status(CMD_WRITE, part_address(2, 8'h3), 32'h0000_0777, ST_ACCEPTED, "write to a force-gated partition");
-    for (int i = 0; i < 6; i++)
-      expect_status(CMD_FETCH, part_address(2, 8'h3), 32'h0, ST_BUSY, "fetch from a force-gated partition");
-    expect_status(CMD_READ, CHIP_ID, 32'h0, ST_BUSY, "read while an access is pending");
-    expect_status(CMD_WRITE, CONTROL, 32'h0, ST_BUSY, "write while an access is pending");
-    expect_status(4'h7, CHIP_ID, 32'h0, ST_ERROR, "bad command while an access is pending");
+    // accesses to partitions held by FORCE_GATE or SOFT_RESET are refused
+    reg_write(CONTROL, 32'h0000_0420);
+    expect_status(CMD_WRITE, part_address(2, 8'h1), 32'h0000_0777, ST_ACCEPTED, "write to a force-gated partition");
+    fetch_check(ST_ERROR, 32'h0, "fetch after a write to a force-gated partition");
+    fetch_check(ST_ERROR, 32'h0, "second fetch after a refused write");
+    expect_status(CMD_READ, part_address(1, PART_ID), 32'h0, ST_ACCEPTED, "read of a partition in soft reset");
+    fetch_check(ST_ERROR, 32'h0, "fetch after a read of a partition in soft reset");
+    reg_check(CHIP_ID, CHIP_ID_VALUE, "CHIP_ID after a refused access");
+    reg_write(CONTROL, 32'h0);
+    reg_check(part_address(2, 8'h1), COEF_RESET[1], "COEF1 of partition 2 after a refused write");
+    reg_check(part_address(1, PART_ID), 32'h5A00 + taps, "PART_ID of partition 1 after its soft reset");
 
-    // Nothing but rst_n ends an access to a force-gated partition, since
-    // the write to CONTROL that would release it is refused as busy.
-    @(posedge ring_clk);
-    #20.0;
-    assert_reset();
-    #400.0;
-    release_with_read("ring after a pending access");
-    reg_check(CONTROL, 32'h0, "CONTROL after reset");
-    reg_check(part_address(2, 8'h3), COEF_RESET[3], "COEF3 of partition 2 after reset");
-    reg_check(LINE_FREQ + 16'd4, 32'h0, "LINE_FREQ4 after reset");
-    $display("ring: forwarding, bad commands and a pending access checked");
+    // A packet right behind a partition access meets it pending, since the
+    // access crosses to the core clock and back.
+    followers = '{CMD_WRITE, CMD_READ, 4'h7, CMD_FETCH};
+    statuses = '{ST_BUSY, ST_BUSY, ST_ERROR, ST_BUSY};
+    foreach (followers[i]) begin
+      u_ring.post(u_ring.make_packet(4'h0, CMD_WRITE, part_address(0, 8'h1), 32'(16'h0100 + i), 8'h61), 1, seq);
+      seqs.push_back(seq);
+      u_ring.post(u_ring.make_packet(4'h0, followers[i], part_address(0, 8'h1), 32'h0000_0BAD, 8'h62), 0, seq);
+      u_ring.collect(seqs.pop_front(), back, fate);
+      if (back[59:56] !== ST_ACCEPTED)
+        fail($sformatf("write ahead of command %h got status %h", followers[i], back[59:56]));
+      u_ring.collect(seq, back, fate);
+      if (back[59:56] !== statuses[i])
+        fail($sformatf("command %h behind a pending access got status %h, expected %h", followers[i], back[59:56], statuses[i]));
+      fetch_check(ST_DONE, 32'h0, "fetch after a write");
+      reg_check(part_address(0, 8'h1), 32'(16'h0100 + i), "COEF1 of partition 0 after a busy access");
+    end
+
+    // a frame before nibble 13 drops the access
+    reg_check(CHIP_ID, CHIP_ID_VALUE, "CHIP_ID");
+    u_ring.post(u_ring.make_packet(4'h0, CMD_WRITE, LINE_FREQ + 16'd5, 32'h5555_5555, 8'h65), 1, seq, 10);
+    seqs.push_back(seq);
+    u_ring.post(u_ring.make_packet(4'h0, CMD_WRITE, LINE_FREQ + 16'd6, 32'h6666_6666, 8'h66), 0, seq, 13);
+    seqs.push_back(seq);
+    u_ring.post(u_ring.make_packet(4'h0, CMD_FETCH, CHIP_ID, 32'h0, 8'h67), 0, seq);
+    for (int i = 0; i < 2; i++) begin
+      u_ring.collect(seqs.pop_front(), back, fate);
+      if (fate != FATE_HANDLED || back[59:56] !== ST_ACCEPTED)
+        fail($sformatf("a packet cut short returned status %h", back[59:56]));
+    end
+    u_ring.collect(seq, back, fate);
+    if (back[59:56] !== ST_DONE || back[39:8] !== CHIP_ID_VALUE)
+      fail($sformatf("fetch after accesses cut short: status %h data 0x%08h", back[59:56], back[39:8]));
+    reg_check(LINE_FREQ + 16'd5, 32'h0, "LINE_FREQ5 after a write cut short");
+    reg_check(LINE_FREQ + 16'd6, 32'h0, "LINE_FREQ6 after a write cut short");
+    $display("ring: forwarding, bad commands, refused and busy accesses checked");
   endtask
 
   // DIRECTED RUN: RESETS
@@ -893,9 +937,9 @@ module fsi_tb;
     reg_write(part_address(p, 8'h1), 32'h0000_1234);
     reg_check(part_address(p, 8'h1), 32'h0000_1234, $sformatf("COEF1 of partition %0d after its soft reset", p));
     reg_check(part_address(p, 8'h0), COEF_RESET[0], $sformatf("COEF0 of partition %0d after its soft reset", p));
+    reg_check(part_address(p, START_FRAME), 32'h0, $sformatf("START_FRAME of partition %0d after its soft reset", p));
     reg_write(part_address(p, 8'h1), COEF_RESET[1]);
     finish_sweep();
-    core_wait(200);
   endtask
 
   task automatic run_resets();
@@ -997,7 +1041,7 @@ module fsi_tb;
       #400.0;
       release_with_read($sformatf("reset %0d cycles into an access", offset));
       u_ring.collect(seq, back, fate);
-      u_ring.fetch_until_done(CHIP_ID, data, seq);
+      u_ring.fetch_until_done(CHIP_ID, data);
       if (data !== CHIP_ID_VALUE)
         fail($sformatf("reset %0d cycles into an access: fetch returned 0x%08h", offset, data));
       reg_check(part_address(p, 8'h2), COEF_RESET[2], $sformatf("COEF2 of partition %0d after a reset", p));
@@ -1086,8 +1130,10 @@ module fsi_tb;
   endtask
 
   // MAIN
+  // rst_n falls after time 0, so that every asynchronous reset sees its edge
+  // whatever state the flops start in.
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     sweep_trig = 1'b0;
     sweep_dir = 1'b0;
     test_mode = 1'b0;
@@ -1101,6 +1147,8 @@ module fsi_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
+    #0.5;
+    rst_n = 1'b0;
     #500.0;
     @(posedge ring_clk);
     #20.0;

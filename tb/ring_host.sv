@@ -18,6 +18,8 @@ module ring_host (
   // TRANSMIT QUEUE
   logic [63:0] tx_packet [$];
   int          tx_gap [$];
+  int          tx_length [$];             // nibbles sent, 16 unless a packet is cut short
+  int          drive_length;
   int          next_seq;
   int          started_seq;              // last packet whose frame nibble the chip took
   int          drive_seq;
@@ -30,10 +32,13 @@ module ring_host (
   realtime     edge_time [HISTORY];
   int          hist_pos [HISTORY];
   int          hist_seq [HISTORY];
+  bit          hist_last [HISTORY];      // last nibble of its packet
   logic [3:0]  hist_nibble [HISTORY];
   fate_t       hist_class [HISTORY];
   int          release_edges;
   bit          reset_event;
+  bit          reset_seen;
+  bit          powered;                  // rst_n has risen after a reset
 
   // PER PACKET RESULTS
   bit          rx_ready [SLOTS];
@@ -61,9 +66,10 @@ module ring_host (
   endtask
 
   // SENDING
-  task automatic post(input logic [63:0] packet, input int gap, output int seq);
+  task automatic post(input logic [63:0] packet, input int gap, output int seq, input int length = 16);
     tx_packet.push_back(packet);
     tx_gap.push_back(gap);
+    tx_length.push_back(length);
     seq = next_seq;
     next_seq++;
     rx_ready[seq % SLOTS] = 1'b0;
@@ -122,8 +128,8 @@ module ring_host (
   endtask
 
   // REGISTER ACCESS
-  task automatic fetch_until_done(input logic [15:0] address, output logic [31:0] data, output int fetches);
-    logic [3:0] status;
+  task automatic fetch(input logic [15:0] address, output logic [3:0] status, output logic [31:0] data);
+    int fetches;
     fetches = 0;
     do begin
       transfer(CMD_FETCH, address, 32'h0, status, data, 0);
@@ -131,6 +137,11 @@ module ring_host (
       if (fetches > 2000)
         fail($sformatf("access to 0x%04h still busy after 2000 fetches", address));
     end while (status == ST_BUSY);
+  endtask
+
+  task automatic fetch_until_done(input logic [15:0] address, output logic [31:0] data);
+    logic [3:0] status;
+    fetch(address, status, data);
     if (status != ST_DONE)
       fail($sformatf("fetch for 0x%04h returned status %h", address, status));
   endtask
@@ -138,12 +149,11 @@ module ring_host (
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     logic [3:0] status;
     logic [31:0] echo;
-    int fetches;
     transfer(CMD_WRITE, address, data, status, echo);
     last_access_time = last_transfer_time;
     if (status != ST_ACCEPTED)
       fail($sformatf("write of 0x%04h returned status %h, expected 8", address, status));
-    fetch_until_done(address, echo, fetches);
+    fetch_until_done(address, echo);
     if (echo != 32'h0)
       fail($sformatf("fetch after a write of 0x%04h returned 0x%08h, expected 0", address, echo));
   endtask
@@ -151,12 +161,11 @@ module ring_host (
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
     logic [3:0] status;
     logic [31:0] echo;
-    int fetches;
     transfer(CMD_READ, address, 32'h0, status, echo);
     last_access_time = last_transfer_time;
     if (status != ST_ACCEPTED)
       fail($sformatf("read of 0x%04h returned status %h, expected 8", address, status));
-    fetch_until_done(address, data, fetches);
+    fetch_until_done(address, data);
   endtask
 
   task automatic check_register(input logic [15:0] address, input logic [31:0] expected, input string name);
@@ -169,8 +178,13 @@ module ring_host (
   // DRIVE AND CHECK
   // Nibbles for edge n are driven 10 ns after edge n-1 and ring_out is
   // sampled 25 ns after it, as the next chip would see it at edge n.
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     reset_event = 1'b1;
+    reset_seen = 1'b1;
+  end
+
+  always @(posedge rst_n)
+    powered = reset_seen;
 
   initial begin
     ring_in = 4'h0;
@@ -183,6 +197,8 @@ module ring_host (
     edge_count = 0;
     release_edges = 0;
     reset_event = 1'b0;
+    powered = 1'b0;
+    reset_seen = 1'b0;
     frames_out = 0;
     packets_handled = 0;
     packets_dropped = 0;
@@ -192,6 +208,7 @@ module ring_host (
     for (int i = 0; i < HISTORY; i++) begin
       hist_pos[i] = -1;
       hist_seq[i] = 0;
+      hist_last[i] = 1'b0;
       hist_nibble[i] = 4'h0;
       hist_class[i] = FATE_NONE;
       edge_time[i] = 0.0;
@@ -233,21 +250,22 @@ module ring_host (
     check_output(edge_count + 1);
   end
 
+  task automatic next_packet();
+    drive_packet = tx_packet.pop_front();
+    drive_length = tx_length.pop_front();
+    void'(tx_gap.pop_front());
+    drive_pos = 0;
+  endtask
+
   task automatic drive_nibble(input int index);
     if (drive_pos < 0 && gap_left == 0 && tx_packet.size() > 0) begin
       gap_left = tx_gap[0];
-      if (gap_left == 0) begin
-        drive_packet = tx_packet.pop_front();
-        void'(tx_gap.pop_front());
-        drive_pos = 0;
-      end
+      if (gap_left == 0)
+        next_packet();
     end else if (drive_pos < 0 && gap_left > 0) begin
       gap_left--;
-      if (gap_left == 0) begin
-        drive_packet = tx_packet.pop_front();
-        void'(tx_gap.pop_front());
-        drive_pos = 0;
-      end
+      if (gap_left == 0)
+        next_packet();
     end
 
     if (drive_pos >= 0) begin
@@ -256,9 +274,10 @@ module ring_host (
       hist_pos[index] = drive_pos;
       hist_seq[index] = drive_seq;
       hist_nibble[index] = ring_in;
+      hist_last[index] = (drive_pos == drive_length - 1);
       if (drive_pos == 0)
         spoiled[drive_seq % SLOTS] = 1'b0;
-      if (drive_pos == 15) begin
+      if (drive_pos == drive_length - 1) begin
         drive_pos = -1;
         drive_seq++;
       end else begin
@@ -293,7 +312,7 @@ module ring_host (
     if (!rst_n && ring_out_frame)
       fail("ring_out_frame is 1 while rst_n is low");
 
-    if (edge_number < 3)
+    if (edge_number < 3 || !powered)
       return;
     source = int'((edge_number - 2) % HISTORY);
     pos = hist_pos[source];
@@ -311,16 +330,16 @@ module ring_host (
     pkt_back[slot] = {pkt_back[slot][59:0], ring_out};
 
     if (spoiled[slot] || pkt_class[slot] == FATE_UNKNOWN) begin
-      if (pos == 15)
-        finish_packet(seq, FATE_UNKNOWN);
+      if (hist_last[source])
+        finish_packet(seq, FATE_UNKNOWN, pos);
       return;
     end
 
     if (pkt_class[slot] == FATE_DROPPED) begin
       if (ring_out_frame)
         fail($sformatf("ring packet %0d arrived in reset but was forwarded", seq));
-      if (pos == 15)
-        finish_packet(seq, FATE_DROPPED);
+      if (hist_last[source])
+        finish_packet(seq, FATE_DROPPED, pos);
       return;
     end
 
@@ -347,7 +366,7 @@ module ring_host (
               if (ring_out !== ST_ACCEPTED && ring_out !== ST_BUSY)
                 fail($sformatf("ring packet %0d: command %h got status %h", seq, nibble_in, ring_out));
             CMD_FETCH:
-              if (ring_out !== ST_DONE && ring_out !== ST_BUSY)
+              if (ring_out !== ST_DONE && ring_out !== ST_BUSY && ring_out !== ST_ERROR)
                 fail($sformatf("ring packet %0d: fetch got status %h", seq, ring_out));
             default:
               if (ring_out !== ST_ERROR)
@@ -356,25 +375,30 @@ module ring_host (
         end
       end
       default: begin
-        // A done fetch carries new data, and its address is not compared.
-        if (!(pkt_taken[slot] && pkt_command[slot] == CMD_FETCH && pkt_status[slot] == ST_DONE && pos <= 13))
+        // A done fetch carries the last read's data, and a refused one 0.
+        if (pkt_taken[slot] && pkt_command[slot] == CMD_FETCH && pkt_status[slot] == ST_ERROR && pos >= 6 && pos <= 13) begin
+          if (ring_out !== 4'h0)
+            fail($sformatf("ring packet %0d: fetch with status B returned data nibble %h", seq, ring_out));
+        end else if (!(pkt_taken[slot] && pkt_command[slot] == CMD_FETCH && pkt_status[slot] == ST_DONE && pos >= 6 && pos <= 13)) begin
           if (ring_out !== nibble_in)
             fail($sformatf("ring packet %0d nibble %0d: %h returned as %h", seq, pos, nibble_in, ring_out));
+        end
       end
     endcase
 
-    if (pos == 15) begin
+    if (hist_last[source]) begin
       packets_handled++;
-      finish_packet(seq, FATE_HANDLED);
+      finish_packet(seq, FATE_HANDLED, pos);
     end
   endtask
 
-  task automatic finish_packet(input int seq, input fate_t fate);
+  // A packet cut short is returned with its nibbles in place.
+  task automatic finish_packet(input int seq, input fate_t fate, input int last);
     int slot;
     slot = seq % SLOTS;
     if (fate == FATE_DROPPED)
       packets_dropped++;
-    rx_packet[slot] = pkt_back[slot];
+    rx_packet[slot] = pkt_back[slot] << (4 * (15 - last));
     rx_fate[slot] = fate;
     rx_seq[slot] = seq;
     rx_ready[slot] = 1'b1;

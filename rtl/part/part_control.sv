@@ -325,8 +325,9 @@ module part_control #(
   // ---------------------------------------------------------------
 
   always_ff @(posedge clk or negedge core_rst_n) begin
+    // Reset leaves the pipeline empty, so the first sweep after it may arm at once.
     if (!core_rst_n) begin
-      quiet_count <= '0;
+      quiet_count <= 7'(QUIET_CYCLES);
     end else if (arm) begin
       quiet_count <= '0;
     end else if (!quiet_done) begin

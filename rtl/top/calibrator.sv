@@ -109,7 +109,7 @@ module calibrator (
   assign window_hi = {1'b0, centre_last[14:8]};
   assign window_short = (window_hi <= window_lo);
 
-  // Points whose sums are needed: both neighbours of each centre
+  // Sums needed at each centre and at the point after it
   logic [7:0] first_index;
   logic [7:0] last_index;
 

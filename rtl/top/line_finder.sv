@@ -20,8 +20,10 @@ module line_finder (
   output logic [119:0] lf_centre1
 );
 
-  // Gas points arrive at least 768 cycles apart, and a centroid takes
-  // 17 cycles, so one divider and one held divisor are enough.
+  // Gas points arrive at least 768 cycles apart and sweeps end further
+  // apart still, while a centroid takes 17 cycles. One divider and one
+  // held divisor are therefore enough, and the assertions at the end
+  // check that the sequence keeps to this.
 
   // ---------------------------------------------------------------
   // WEIGHT
@@ -257,5 +259,12 @@ module line_finder (
       end
     end
   end
+
+  // ---------------------------------------------------------------
+  // ASSERTIONS
+  // ---------------------------------------------------------------
+
+  divider_free: assert property (@(posedge clk) disable iff (!rst_n) !(divide && divider_busy));
+  one_end: assert property (@(posedge clk) disable iff (!rst_n) !(end_now && ending));
 
 endmodule

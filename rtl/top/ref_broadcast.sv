@@ -33,8 +33,8 @@ module ref_broadcast (
   // POINT SLOTS
   // ---------------------------------------------------------------
 
-  // Point k owns a slot of four cycles: the read leaves in phase 0,
-  // the word returns in phase 3 and x_k is sent in phase 0 of the next
+  // Point k owns a slot of four cycles. Its read leaves in phase 0, the
+  // word returns in phase 3, and x_k is sent in phase 0 of the next
   // slot. Two slots after the last point the sums are complete.
   logic       running;
   logic [1:0] phase;

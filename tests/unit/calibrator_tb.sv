@@ -255,11 +255,15 @@ module calibrator_tb;
     set_lines(0, 1, '{3000});
     calibrate(0, "one line");
     line_count = 4'd0;
-    set_lines(0, 0, '{});
+    centres = {};
+    set_lines(0, 0, centres);
     calibrate(0, "no line");
     line_count = 4'd9;
     set_lines(0, 9, '{100, 200, 300, 400, 500, 600, 700, 800, 900});
     calibrate(0, "nine lines");
+    line_count = 4'd10;
+    set_lines(0, 10, '{100, 2000, 3000, 4000, 5000, 6000, 7000, 8000});
+    calibrate(0, "ten lines");
 
     // Equal frequencies
     line_count = 4'd2;

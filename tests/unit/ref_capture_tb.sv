@@ -34,6 +34,7 @@ module ref_capture_tb;
 
   int passed = 0;
   int failed = 0;
+  int longest = 0;
 
   // ---------------------------------------------------------------
   // REFERENCE
@@ -198,6 +199,7 @@ module ref_capture_tb;
     int          sent [4];
     int unsigned level;
     lines_t      expect_lines;
+    int          wait_cycles;
     points = (points_register == 0 || points_register > 128) ? 128 : points_register;
     ref_select = $urandom_range(15);
     gas_select = ($urandom_range(3) == 0) ? (ref_select ^ 1) : $urandom_range(15);
@@ -239,7 +241,12 @@ module ref_capture_tb;
 
     fork
       begin
-        @(posedge lines_done);
+        wait_cycles = 0;
+        while (!lines_done) begin
+          @(negedge clk);
+          wait_cycles++;
+        end
+        longest = (wait_cycles > longest) ? wait_cycles : longest;
         @(negedge clk);
       end
       begin
@@ -251,6 +258,15 @@ module ref_capture_tb;
     disable fork;
     compare_lines(half, expect_lines, "at lines_done");
     compare_lines(~half, held[~half], "other half");
+
+    // A late point of the reference channel after cap_end must not be stored
+    @(negedge clk);
+    dec_valid[ref_select / 4] = 1'b1;
+    dec_channel[2*(ref_select/4) +: 2] = 2'(ref_select % 4);
+    dec_point[7*(ref_select/4) +: 7] = 7'($urandom_range(points - 1));
+    dec_diff[32*(ref_select/4) +: 32] = $urandom();
+    @(negedge clk);
+    dec_valid = '0;
     held[half] = expect_lines;
     half = ~half;
   endtask
@@ -298,7 +314,7 @@ module ref_capture_tb;
     read_half(~half);
     read_half(half);
 
-    $display("ref_capture_tb: %0d passed, %0d failed", passed, failed);
+    $display("ref_capture_tb: %0d passed, %0d failed, lines_done at most %0d cycles after cap_end", passed, failed, longest);
     if (failed != 0) begin
       $error("ref_capture_tb failed");
     end
