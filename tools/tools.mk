@@ -1,0 +1,32 @@
+# SYNTHESIS
+SYNTH_EXE = gatesyn
+SYNTH_THREADS = 8
+SYNTH_EFFORT = medium
+
+# $(call synth_run,top,files,macros,blackboxes,sdc,netlist,libraries)
+synth_run = SYNTH_TOP=$(1) SYNTH_FILES="$(abspath $(2))" SYNTH_MACROS="$(3)" SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_SDC=$(abspath $(5)) SYNTH_OUT=$(abspath $(6)) SYNTH_LIBS="$(7)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) EDA_NO_STAMP=1 TMPDIR=/tmp \
+	$(SYNTH_EXE) $(abspath tools/synth.tcl) > $(basename $(6)).log 2>&1
+
+# PLACE AND ROUTE
+# The stock flow runs on this executable; it reads OpenROAD's commands and Tcl.
+PNR_EXE = /usr/local/bin/laypnr
+PNR_THREADS = 8
+
+# $(call pnr_script,script) runs one of our own Tcl scripts in a batch session.
+pnr_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
+
+# SIMULATION AND EQUIVALENCE
+SIM_EXE = poppy
+SIM_RUN = $(SIM_EXE) sim
+EQUIV_EXE = eqcheck
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH_EXE) --version
+	@$(PNR_EXE) -version
+	@$(SIM_EXE) --version
+	@$(EQUIV_EXE) --version
+
+.PHONY: tool-versions
