@@ -1,0 +1,105 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = ihp-sg13g2
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# LEVELS
+fsi_part_TOP = fsi_part
+fsi_part_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+fsi_part_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist
+fsi_part_BLACKBOXES =
+fsi_part_LIBS =
+fsi_part_SDC = constraints/fsi_part.func.sdc
+fsi_part_FLOW_SDC = flow/fsi_part/flow.sdc
+
+fsi_top_TOP = fsi_top
+fsi_top_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/part/fsi_part.sv
+fsi_top_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+fsi_top_BLACKBOXES = fsi_part
+fsi_top_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+fsi_top_SDC = constraints/fsi_top.func.sdc
+fsi_top_FLOW_SDC = constraints/fsi_top.func.sdc
+
+# A stage is named by the hash of its inputs' names and contents, so it runs again only when
+# one of them changes, whatever the file dates say.
+content_hash = $(shell { echo '$(sort $(1))'; cat $(sort $(1)) 2>/dev/null; } | sha256sum | cut -c1-16)
+
+PLACE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+# $(call level_rules,level)
+define level_rules
+$(1)_BUILD = build/$(1)
+$(1)_RESULTS = $(abspath build/$(1))/results/$(PLATFORM)/$(1)/base
+$(1)_SYNTH_STAMP := build/$(1)/.synth-$$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk)
+$(1)_PLACE_STAMP := build/$(1)/.place-$$(call content_hash,$$(wildcard flow/$(1)/*) $$(wildcard flow/common/*) \
+	$$(wildcard constraints/$(1).*.sdc) tools/tools.mk)-$$(notdir $$($(1)_SYNTH_STAMP))
+
+$$($(1)_SYNTH_STAMP):
+	mkdir -p $$($(1)_BUILD)
+	rm -f $$($(1)_BUILD)/.synth-*
+	$$(call synth_run,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_MACROS),$$($(1)_BLACKBOXES),$$($(1)_SDC),$$($(1)_BUILD)/synth.v,$$($(1)_LIBS))
+	touch $$@
+
+$$($(1)_PLACE_STAMP): $$($(1)_SYNTH_STAMP)
+	rm -f $$($(1)_BUILD)/.place-*
+	rm -rf $$($(1)_BUILD)/results $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports $$($(1)_BUILD)/objects
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_BUILD)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	echo "source $$(abspath $$($(1)_FLOW_SDC))" > $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
+		WORK_HOME=$$(abspath $$($(1)_BUILD)) NUM_CORES=$$(PNR_THREADS) OPENROAD_EXE=$$(PNR_EXE) \
+		-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc place
+	for stage in $$(PLACE_STAGES); do \
+		STAGE_ODB=$$($(1)_RESULTS)/$$$$stage.odb STAGE_DEF=$$($(1)_RESULTS)/$$$$stage.def \
+		$$(call pnr_script,flow/common/write_def.tcl) > $$($(1)_BUILD)/logs/def_$$$$stage.log 2>&1 || exit 1; \
+	done
+	cp $$($(1)_RESULTS)/3_5_place_dp.def $$($(1)_BUILD)/placed.def
+	SLOW_LIBS="$$(SLOW_CELLS) $$($(1)_LIBS) $$(foreach macro,$$($(1)_MACROS),$$(SRAM_VIEWS)/lib/$$(macro)_slow_1p08V_125C.lib)" \
+		STAGE_ODB=$$($(1)_RESULTS)/3_5_place_dp.odb SIGNOFF_SDC=$$(abspath $$($(1)_SDC)) PLATFORM_DIR=$$(PLATFORM_DIR) \
+		$$(call pnr_script,flow/common/report_placed.tcl) > $$($(1)_BUILD)/placed_timing.rpt 2>&1
+	touch $$@
+endef
+
+$(eval $(call level_rules,fsi_part))
+$(eval $(call level_rules,fsi_top))
+
+# TARGETS
+part-synth: $(fsi_part_SYNTH_STAMP)
+part-place: $(fsi_part_PLACE_STAMP)
+top-synth: $(fsi_top_SYNTH_STAMP)
+top-place: $(fsi_top_PLACE_STAMP)
+
+# The placed partition, drawn by OpenROAD from the router's DEF
+doc/fsi_part_placed.png: $(fsi_part_PLACE_STAMP)
+	python3 flow/common/def_fixed_vias.py build/fsi_part/placed.def build/fsi_part/placed_image.def
+	PART_DEF=$(abspath build/fsi_part/placed_image.def) IMAGE=$(abspath $@) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/placed_image.tcl > build/fsi_part/image.log 2>&1
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session of its own: with several corners loaded,
+# every view would get the slow clock-to-output and hide hold misses at the top.
+CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+SRAM_LIB = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(1).lib
+part_view = CORNER_LIBS="$(call CELL_LIB,$(2)) $(call SRAM_LIB,$(3))" \
+	STAGE_ODB=$(fsi_part_RESULTS)/3_5_place_dp.odb SIGNOFF_SDC=$(abspath $(fsi_part_SDC)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(abspath build/fsi_part) VIEW_NAME=fsi_part_$(1) \
+	VIEW_LIB=$(abspath build/fsi_part/fsi_part_$(1).lib) WRITE_LEF=$(4) \
+	$(call pnr_script,flow/common/write_views.tcl) > build/fsi_part/views_$(1).log 2>&1
+
+build/fsi_part/fsi_part.lef: $(fsi_part_PLACE_STAMP) flow/common/write_views.tcl
+	$(call part_view,slow,slow_1p08V_125C,slow_1p08V_125C,1)
+	$(call part_view,typ,typ_1p20V_25C,typ_1p20V_25C,0)
+	$(call part_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0)
+
+part-views: build/fsi_part/fsi_part.lef
+
+part-check: $(fsi_part_PLACE_STAMP)
+	python3 scripts/check_floorplan.py --def build/fsi_part/placed.def --config flow/fsi_part/config.mk
+
+.PHONY: part-synth part-place part-views top-synth top-place part-check
+
+include flow/fsi_top/top.mk

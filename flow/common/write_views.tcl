@@ -1,0 +1,28 @@
+# Abstract and one corner's timing view of a placed block for the level above
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(STAGE_ODB)
+
+# The driving cell would name one corner's library in every view, so it is left out here.
+set sdc_lines [list]
+set sdc_file [open $::env(SIGNOFF_SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        lappend sdc_lines $line
+    }
+}
+close $sdc_file
+set view_sdc $::env(VIEW_DIR)/view.sdc
+set out [open $view_sdc w]
+puts $out [join $sdc_lines "\n"]
+close $out
+read_sdc $view_sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+if {$::env(WRITE_LEF) == 1} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/fsi_part.lef
+}
