@@ -103,3 +103,31 @@ part-check: $(fsi_part_PLACE_STAMP)
 .PHONY: part-synth part-place part-views top-synth top-place part-check
 
 include flow/fsi_top/top.mk
+
+# CONTINUOUS INTEGRATION
+# The same checks as a landing: the model's tests, sign-off's function groups on both levels,
+# the full-size flow as far as it goes, the early sign-off on each placed level and the
+# floorplan check. A check that cannot run fails the target.
+SIGNOFF = signoff
+CI_OUT = build/ci
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench --out $(CI_OUT)/fsi_part_function
+	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fsi_top_function
+
+ci-flow: part-place part-views top-place top-timing
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/fsi_part.toml --early build/fsi_part/placed.def
+	$(SIGNOFF) run signoff/fsi_top.toml --early build/fsi_top/placed.def
+
+ci-checks: ci-flow
+	python3 -m pytest -q tests/flow
+
+ci: ci-model ci-function ci-flow ci-early ci-checks
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks

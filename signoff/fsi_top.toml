@@ -54,13 +54,11 @@ reason = "asynchronous pins, each through a two-flop synchronizer in the clock h
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 12.0]
-against = "pin"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 12.0]
-against = "pin"
 
 [[timing.macro_pin]]
 name = ["*u_pad_ring_out_*/pad", "*u_pad_ring_out_frame*/pad", "*u_pad_result_ready*/pad", "*u_pad_scan_out_*/pad"]

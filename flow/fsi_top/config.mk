@@ -13,7 +13,7 @@ export SDC_FILE = $(FSI_ROOT)/constraints/fsi_top.func.sdc
 # The partition's views come from its own flow; PART_VIEWS names their folder.
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-PART_VIEWS ?= $(FSI_ROOT)/build/fsi_top/standin
+PART_VIEWS ?= $(FSI_ROOT)/build/fsi_part
 
 export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) $(PART_VIEWS)/fsi_part.lef
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \

@@ -5,16 +5,10 @@ fsi_top_RTL += rtl/part/fsi_part.sv
 fsi_top_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 # PARTITION VIEWS
-# The top takes the partition's abstract and timing views from its own flow once they are
-# written, and a stand-in of the planned outline and pins until then.
-TOP_PART_VIEWS = $(abspath build/fsi_part)
-TOP_STANDIN = $(abspath build/fsi_top/standin)
-export PART_VIEWS = $(if $(wildcard $(TOP_PART_VIEWS)/fsi_part.lef),$(TOP_PART_VIEWS),$(TOP_STANDIN))
+# The top takes the partition's abstract and timing views from the partition's own flow.
+export PART_VIEWS = $(abspath build/fsi_part)
 
-$(TOP_STANDIN)/fsi_part.lef: flow/fsi_top/part_standin.py
-	python3 flow/fsi_top/part_standin.py $(TOP_STANDIN)
-
-$(fsi_top_PLACE_STAMP): $(PART_VIEWS)/fsi_part.lef
+$(fsi_top_PLACE_STAMP): build/fsi_part/fsi_part.lef
 
 # TIMING
 # Slow-corner views of everything that the top instantiates
