@@ -78,6 +78,7 @@ doc/fsi_part_placed.png: $(fsi_part_PLACE_STAMP)
 	python3 flow/common/def_fixed_vias.py build/fsi_part/placed.def build/fsi_part/placed_image.def
 	PART_DEF=$(abspath build/fsi_part/placed_image.def) IMAGE=$(abspath $@) \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/placed_image.tcl > build/fsi_part/image.log 2>&1
+	convert $@ -colors 16 $@
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own: with several corners loaded,

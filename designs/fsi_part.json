@@ -5,7 +5,6 @@
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x32.sv",
-    "rtl/common/sram_64x64.sv",
     "rtl/common/sync_cell.sv",
     "rtl/part/adc_capture.sv",
     "rtl/part/adc_fifo.sv",

@@ -25,6 +25,7 @@ build/fsi_top/placed_timing_full.rpt: $(fsi_top_PLACE_STAMP)
 doc/fsi_top_placed.png: $(fsi_top_PLACE_STAMP)
 	TOP_DEF=$(abspath build/fsi_top/placed.def) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/fsi_top/placed_image.tcl > build/fsi_top/image.log 2>&1
+	convert $@ -colors 16 $@
 
 top-timing: build/fsi_top/placed_timing_full.rpt
 top-image: doc/fsi_top_placed.png
