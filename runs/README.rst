@@ -1,0 +1,92 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and the stated uncertainty, in ns, with
+ideal clocks before the clock tree. Hold before the tree is only indicative,
+since hold is repaired after it. Overflow and DRC are given once routing has
+been run. Area is standard cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-t31
+     - both
+     - synthesis, ``TAPS`` 31
+     - -0.96 (no layout estimate)
+     - -164
+     -
+     - not run
+     - not run
+     - 831,989 (partition)
+     - ``taps.rst``
+   * - synth-t11
+     - both
+     - synthesis, ``TAPS`` 11
+     - -1.03 (no layout estimate)
+     - -165
+     -
+     - not run
+     - not run
+     - 677,909 (partition), 2,180,925 (top)
+     - ``taps.rst``
+   * - part-place-1
+     - ``fsi_part``
+     - placement
+     - -0.41
+     - -2.15
+     - -0.31
+     - not run
+     - not run
+     - 794,322
+     - ``fsi_part_place.rst``
+   * - part-place-2
+     - ``fsi_part``
+     - placement
+     - +0.06
+     - 0
+     - -0.18
+     - not run
+     - not run
+     - 791,517
+     - ``fsi_part_place.rst``
+   * - top-place-1
+     - ``fsi_top``
+     - placement, stand-in partition
+     - -0.58
+     - -1.03
+     - -0.30
+     - not run
+     - not run
+     - 459,000 of cells
+     - ``fsi_top_place.rst``
+   * - top-place-2
+     - ``fsi_top``
+     - placement, partition views
+     - +0.61
+     - 0
+     - -0.33
+     - not run
+     - not run
+     - 5,721,672 (82% of the core with the partitions)
+     - ``fsi_top_place.rst``
+   * - bench-1
+     - chip
+     - RTL testbench, 8 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``

@@ -1,0 +1,34 @@
+First chip testbench runs
+=========================
+
+The chip testbench ran its eight runs in the simulator on the full RTL
+against the model's vectors (``signoff run signoff/fsi_top.toml --only
+bench``).
+
+Four runs failed: workload, restart and fringe on lengths a few counts off
+the model, and trigger on ``START_FRAME``. Every mismatch came from the first
+sweep after a reset, which captured one or two frames late. The counter
+that keeps arming off for 64 cycles between sweeps was reset to zero and
+counts only on the partition's gated clock, so the first sweep after reset
+waited for it while the testbench's ADCs had already begun. Shifting the
+model by one or two frames for exactly those sweeps matched the chip.
+
+The counter now resets full, since reset leaves the pipeline empty, and the
+interface specification states that a partition arms within 20 core cycles
+of an accepted trigger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - workload, restart, fringe, trigger
+     - fail
+     - pass
+   * - idle, lines, ring, resets
+     - pass
+     - pass
+   * - ``bench_samples_per_kcycle``
+     - not reached
+     - 2,667 (goal 2,660)
