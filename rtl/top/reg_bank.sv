@@ -238,9 +238,13 @@ module reg_bank (
         ADDR_LINE_THRESHOLD: line_threshold <= acc_wdata[22:0];
         ADDR_LINE_COUNT: line_count <= acc_wdata[3:0];
         ADDR_LENGTH_SCALE: length_scale <= acc_wdata;
+        // Constant part selects only: Yosys writes a variable one back as a slice at a
+        // negative offset, which Verilator reads as offset 0 and so loses the word.
         default: begin
-          if (is_line_freq) begin
-            line_freq[32 * freq_index +: 32] <= acc_wdata;
+          for (int word = 0; word < 8; word++) begin
+            if (is_line_freq && freq_index == word[2:0]) begin
+              line_freq[32 * word +: 32] <= acc_wdata;
+            end
           end
         end
       endcase

@@ -279,7 +279,13 @@ module sweep_ctrl (
       // Sweep parameters of each half
       if (accept) begin
         half_dir[next_half] <= trig_dir;
-        half_points[8 * next_half +: 8] <= points_used;
+
+        // Constant part select, for the reason given in reg_bank
+        for (int h = 0; h < 2; h++) begin
+          if (next_half == h[0]) begin
+            half_points[8 * h +: 8] <= points_used;
+          end
+        end
       end
       if (cap_state == CAP_LINES && lines_done) begin
         waiting[cap_half] <= 1'b1;
