@@ -10,6 +10,7 @@ module reg_bank_tb;
   logic [15:0]  acc_addr = 16'h0;
   logic [31:0]  acc_wdata = 32'h0;
   logic         acc_done;
+  logic         acc_error;
   logic [31:0]  acc_rdata;
   logic         sweep_enable;
   logic [3:0]   soft_reset;
