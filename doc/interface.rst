@@ -609,7 +609,10 @@ reset synchronizer can release) and while it raises ``stat_clk_req``, unless
 calibration, replay, solve or record writing. The synchronized trigger opens
 every gate directly, so the first gated edge is the fourth core edge after
 the pad's edge is sampled. In ``test_mode`` or with ``scan_en`` every gate is
-open.
+open, and every gate is open while the top's ``core_clk`` domain is in reset,
+so that every gated flop sees its reset with a running clock. A partition
+keeps its clock request up until its 64-cycle quiet time after a capture has
+run out.
 
 The result buffer, ``reg_bank``, ``sweep_ctrl`` and the clock hub run on the
 ungated branch.
@@ -829,5 +832,6 @@ answers error, because only a write to ``CONTROL`` can release the
 partition and the ring takes no new access while one waits. A fetch before
 any access answers done with data 0. A new frame before nibble 13 of an
 accepted packet drops that access.
-Address and data are returned unchanged except in a done fetch.
+Address and data are returned unchanged, except the data of a done fetch.
+Coefficients read back zero-extended to 32 bits.
 Packets that a chip does not take keep all their other nibbles.

@@ -24,7 +24,7 @@ module adc_source #(
   bit          stopped;
   bit          in_frame;                 // a data frame is on the lanes
   int          frames_sent;              // since the last reset, as the chip counts them
-  int          frames_total_sent;
+  int          send_start;               // frames_sent when the last send began
   bit          clear_seen;
 
   // FRAME STORE
@@ -59,6 +59,7 @@ module adc_source #(
     streaming = 1'b0;
     if (send_next + queued + count > frame_total)
       fail($sformatf("ADC %0d: %0d frames asked, %0d left", INDEX, count, frame_total - send_next - queued));
+    send_start = frames_sent + queued + int'(in_frame);
     queued += count;
   endtask
 
@@ -134,7 +135,7 @@ module adc_source #(
     stopped = 1'b0;
     in_frame = 1'b0;
     frames_sent = 0;
-    frames_total_sent = 0;
+    send_start = 0;
     clear_seen = 1'b0;
     clear_frames();
     #(START_NS);
@@ -175,7 +176,6 @@ module adc_source #(
       #5;
 
       if (in_frame) begin
-        frames_total_sent++;
         if (!count_clear && !clear_seen)
           frames_sent++;
       end

@@ -169,7 +169,7 @@ module fsi_tb;
 
   initial begin
     if (!$value$plusargs("timeout_us=%d", timeout_us))
-      timeout_us = 20000;
+      timeout_us = 5000;
     #(real'(timeout_us) * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0d us", test_name, timeout_us));
   end
@@ -364,12 +364,12 @@ module fsi_tb;
     endcase
   endfunction
 
-  function automatic bit adc_stopped(input int p);
+  function automatic int adc_send_start(input int p);
     case (p)
-      0: return u_adc0.stopped;
-      1: return u_adc1.stopped;
-      2: return u_adc2.stopped;
-      default: return u_adc3.stopped;
+      0: return u_adc0.send_start;
+      1: return u_adc1.send_start;
+      2: return u_adc2.send_start;
+      default: return u_adc3.send_start;
     endcase
   endfunction
 
@@ -545,8 +545,8 @@ module fsi_tb;
         8'h0E: begin
           reg_read(part_address(a, START_FRAME), data);
           if (data !== c)
-            fail($sformatf("command %0d: START_FRAME of partition %0d is %0d, model %0d (bench counted %0d frames)",
-                           pc - 1, a, data, c, adc_frames_sent(a)));
+            fail($sformatf("command %0d: START_FRAME of partition %0d is %0d, model %0d (the last send began after frame %0d)",
+                           pc - 1, a, data, c, adc_send_start(a)));
         end
         8'h0F: begin
           if (a == 8'h00)
@@ -608,6 +608,9 @@ module fsi_tb;
     end
   endtask
 
+  // A point of the full tone sums to a magnitude of about 95,000 and a
+  // dipped point to about 16,000. The line spacing gives a reference length
+  // near 1,800,000.
   task automatic configure_lines(input int points);
     reg_write(SWEEP_POINTS, points);
     reg_write(LINE_THRESHOLD, 32'd60000);
@@ -616,9 +619,14 @@ module fsi_tb;
     reg_write(CONTROL, 32'h1);
   endtask
 
-  // As in the case files, so that the first frame of each send is the
-  // first frame of the sweep.
-  localparam int SEND_DELAY = 40;
+  // A partition arms about 8 core cycles after the trigger edge, or about
+  // 40 when its quiet count was cut short by the gate after the last sweep.
+  // The first frame must complete after the arm reaches the ADC side and
+  // its word must reach the core within 64 cycles of arming, which leaves
+  // first-frame starts from 37 to 53 cycles after the edge. A send 32
+  // cycles after the trigger command starts its first frame 41 to 47
+  // cycles after the edge.
+  localparam int SEND_DELAY = 32;
 
   task automatic send_sweep(input bit up);
     trigger(up);
@@ -657,6 +665,9 @@ module fsi_tb;
                      what, record[0], 16'(pairs_done), expected_mask, reference));
     end
     pairs_done++;
+    reg_read(RESULT_WORDS, reference);
+    if (result_ready !== (reference >= 17))
+      fail($sformatf("%s: result_ready is %b with %0d words held", what, result_ready, reference));
     if (expected_mask == 16'hFFFF)
       return;
     reg_read(REF_LENGTH, reference);
@@ -691,8 +702,6 @@ module fsi_tb;
   // DIRECTED RUN: RING
   task automatic run_ring();
     logic [31:0] data;
-    logic [31:0] pattern;
-    logic [3:0] status;
     int seq;
     int seqs [$];
     logic [63:0] back;
@@ -812,7 +821,7 @@ module fsi_tb;
     if (data !== 32'h0000_8001)
       fail($sformatf("COEF1 of partition 3 read 0x%08h after a write of 0x8001", data));
 
-    // soft reset, and an access in the first cycle after it
+    // soft reset, and an access right after it
     for (int p = 0; p < 4; p++) begin
       reg_write(CONTROL, 32'h10 << p);
       reg_check(CONTROL, 32'h10 << p, "CONTROL with a soft reset");
@@ -1117,9 +1126,9 @@ module fsi_tb;
     reg_check(RESULT_WORDS, 32'd238, "RESULT_WORDS after one record");
 
     // a sweep in the same direction as the held one is unpaired
-    quiet_sweep(1'b1, 0.0 + period_ns / 3.0);
-    quiet_sweep(1'b1, 0.0 + period_ns / 5.0);
-    quiet_sweep(1'b0, 0.0 + period_ns / 7.0);
+    quiet_sweep(1'b1, period_ns / 3.0);
+    quiet_sweep(1'b1, period_ns / 5.0);
+    quiet_sweep(1'b0, period_ns / 7.0);
     reg_check(UNPAIRED, 32'h1, "UNPAIRED after two up-sweeps");
     reg_check(RESULT_WORDS, 32'd255, "RESULT_WORDS after one more pair");
     reg_check(RECORDS_DROPPED, 32'd1, "RECORDS_DROPPED after one more pair");
@@ -1163,7 +1172,8 @@ module fsi_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
-    $display("run %s ended at %0t after %0d core cycles", test_name, $realtime, core_cycles);
+    $display("run %s ended at %0.0f ns after %0d core cycles and %0d ring packets (%0d dropped)",
+             test_name, $realtime, core_cycles, u_ring.packets_handled, u_ring.packets_dropped);
     $display("BENCH PASS");
     $finish;
   end

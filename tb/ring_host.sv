@@ -29,7 +29,6 @@ module ring_host (
 
   // PER EDGE HISTORY
   longint      edge_count;
-  realtime     edge_time [HISTORY];
   int          hist_pos [HISTORY];
   int          hist_seq [HISTORY];
   bit          hist_last [HISTORY];      // last nibble of its packet
@@ -52,7 +51,6 @@ module ring_host (
   logic [3:0]  pkt_command [SLOTS];
   logic [3:0]  pkt_status [SLOTS];
   logic [63:0] pkt_back [SLOTS];
-  int          frames_out;               // output frames seen since time 0
   int          packets_handled;
   int          packets_dropped;
   logic [7:0]  tag_next;
@@ -199,7 +197,6 @@ module ring_host (
     reset_event = 1'b0;
     powered = 1'b0;
     reset_seen = 1'b0;
-    frames_out = 0;
     packets_handled = 0;
     packets_dropped = 0;
     tag_next = 8'h00;
@@ -211,7 +208,6 @@ module ring_host (
       hist_last[i] = 1'b0;
       hist_nibble[i] = 4'h0;
       hist_class[i] = FATE_NONE;
-      edge_time[i] = 0.0;
     end
     for (int i = 0; i < SLOTS; i++) begin
       rx_ready[i] = 1'b0;
@@ -225,7 +221,6 @@ module ring_host (
     int index;
     edge_count++;
     index = int'(edge_count % HISTORY);
-    edge_time[index] = $realtime;
     if (!rst_n)
       release_edges = 0;
     else if (release_edges < 1000)
@@ -297,9 +292,6 @@ module ring_host (
     int slot;
     logic [3:0] nibble_in;
     logic [3:0] expected;
-
-    if (ring_out_frame)
-      frames_out++;
 
     // A reset cuts off the packets already taken in, whatever they were.
     if (reset_event) begin

@@ -477,7 +477,8 @@ module part_control #(
     end else begin
       stat_ready <= adc_ready;
       stat_fit_done <= fit_done;
-      stat_clk_req <= state != IDLE || swp_start_q || cfg_req_q || cfg_ack || held_valid || !fifo_empty;
+      // The quiet count runs on the gated clock, so it keeps the clock until it is done, or the next sweep would arm late.
+      stat_clk_req <= state != IDLE || swp_start_q || cfg_req_q || cfg_ack || held_valid || !fifo_empty || !quiet_done;
     end
   end
 

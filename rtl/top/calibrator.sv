@@ -207,12 +207,13 @@ module calibrator (
     case (state)
       FIRST_START: begin
         multiply = 1'b1;
-        factor_a = 37'(x_first1) - 37'(x_first0);
+        // A centre on a point needs no neighbour, and past the last point that word was never written.
+        factor_a = (centre_first[7:0] == 8'd0) ? '0 : 37'(x_first1) - 37'(x_first0);
         factor_b = 36'(centre_first[7:0]);
       end
       LAST_START: begin
         multiply = 1'b1;
-        factor_a = 37'(x_last1) - 37'(x_last0);
+        factor_a = (centre_last[7:0] == 8'd0) ? '0 : 37'(x_last1) - 37'(x_last0);
         factor_b = 36'(centre_last[7:0]);
       end
       SCALE_START: begin

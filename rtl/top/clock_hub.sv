@@ -111,10 +111,11 @@ module clock_hub (
   logic       top_enable_last;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
+    // Gates stay open in reset, so every gated flop sees its reset with a running clock.
     if (!core_rst_n) begin
-      part_enable <= 4'b0;
+      part_enable <= 4'hF;
       part_enable_last <= 4'b0;
-      top_enable <= 1'b0;
+      top_enable <= 1'b1;
       top_enable_last <= 1'b0;
     end else begin
       part_enable <= ~force_gate & ({4{trig_rise}} | part_busy | cfg_busy | clk_request | ~part_ready);
