@@ -90,3 +90,13 @@ been run. Area is standard cells plus macros.
      -
      -
      - ``bench.rst``
+   * - mutants-1
+     - chip
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
