@@ -28,6 +28,7 @@ RESET = 0x0C
 IDLE_STREAM = 0x0D
 START_FRAME = 0x0E
 POWER_MARK = 0x0F
+ADC_PERIOD = 0x10
 
 ALL_ADCS = 0xFF
 
@@ -59,6 +60,7 @@ REF_LENGTH = 0x0018
 COEF = 0x00
 SAMPLE_COUNT = 0x10
 START_FRAME_REGISTER = 0x11
+PART_STATUS = 0x12
 
 CHIP_ID_VALUE = 0xF5100001
 
@@ -74,6 +76,8 @@ def partition_register(partition, address):
 # are in. A partition access may also wait for its clock.
 FRAME = 6
 EXTRA_FRAMES = 4
+CORE_PERIOD_PS = 6666
+ADC_PERIOD_PS = 20000
 TOP_ACCESS = (240, 420, 285)
 WRITE_EFFECT = (60, 220)
 PARTITION_ACCESS = (240, 560, 300)
@@ -88,6 +92,13 @@ SHORT_GAP_MAX = 54
 LONG_GAP_MIN = 100
 SOFT_RELEASE = 100
 TRIGGER_GAP = 100
+
+# A partition drains one FIFO word every four cycles. An ADC that sends
+# faster must fill the 8-word FIFO well before its send ends, so that the
+# overflow is certain.
+FIFO_WORDS = 8
+WORD_CYCLES = 4
+OVERFLOW_MARGIN = 4 * FIFO_WORDS
 
 # The bench waits for the chip, so the solve needs only bounds: a calibrated
 # sweep takes at least SOLVE_MIN cycles from its solve start to its record,
@@ -333,6 +344,7 @@ class SweepRun:
     finish: list = field(default_factory=lambda: [None] * 4)
     hits: set = field(default_factory=set)
     stops: set = field(default_factory=set)
+    overflows: set = field(default_factory=set)
     pending: dict = field(default_factory=dict)
     ended: bool = False
     capture_end: Time = None
@@ -358,6 +370,21 @@ class Adc:
         self.start_frame = 0
         self.sample_count = 0
         self.released = None         # soft reset release
+        self.period_ps = ADC_PERIOD_PS
+
+    @property
+    def fast(self):
+        return self.period_ps != ADC_PERIOD_PS
+
+    def frame_cycles(self):
+        return 2 * self.period_ps / CORE_PERIOD_PS
+
+    def send_cycles(self, count):
+        """Bounds of the time that count frames take."""
+        if not self.fast:
+            return FRAME * count, FRAME * count
+        exact = count * self.frame_cycles()
+        return math.floor(exact), math.ceil(exact) + 1
 
 
 class Case:
@@ -544,7 +571,7 @@ class Case:
         adc.idle = None
         first_index = len(adc.frames)
         adc.frames.extend(frames)
-        adc.end = start.shift(FRAME * len(frames))
+        adc.end = start.shift(*adc.send_cycles(len(frames)))
         self.emit(ADC_SEND, a=partition, c=len(frames))
         return first_index, start
 
@@ -568,6 +595,8 @@ class Case:
 
     def adc_stop(self, partition):
         adc = self.adcs[partition]
+        if adc.fast:
+            raise CaseError(f"{self.name}: ADC {partition} stopped at a clock period of its own")
         moment = self.now().shift(0, FRAME, FRAME // 2)
         if adc.end is None or not self.clock.before(moment, adc.end, FRAME):
             raise CaseError(f"{self.name}: ADC {partition} stopped with nothing queued")
@@ -587,6 +616,33 @@ class Case:
         adc.end = adc.end.shift(lo, hi, (lo + hi) // 2)
         adc.stopped = None
         self.emit(ADC_START, a=partition)
+
+    def adc_period(self, partition, period_ps):
+        adc = self.adcs[partition]
+        idle = adc.idle is not None or adc.end is None or self.clock.before(adc.end, self.now())
+        if not idle or adc.stopped is not None:
+            raise CaseError(f"{self.name}: ADC {partition} period changed while it sends")
+        adc.period_ps = period_ps
+        if adc.fast and adc.frame_cycles() >= WORD_CYCLES:
+            raise CaseError(f"{self.name}: ADC {partition} at {period_ps} ps neither keeps "
+                            f"the nominal rate nor certainly overflows")
+        self.emit(ADC_PERIOD, a=partition, c=period_ps)
+
+    def overflow(self, sweep, partition, frames):
+        """A fast ADC fills the FIFO and aborts its partition's capture."""
+        adc = self.adcs[partition]
+        frame = adc.frame_cycles()
+        excess = frames * (1 - frame / WORD_CYCLES)
+        if excess < FIFO_WORDS + OVERFLOW_MARGIN:
+            raise CaseError(f"{self.name}: ADC {partition} may not overflow in sweep {sweep.number}")
+        first = sweep.first_frame[partition]
+        likely = (FIFO_WORDS + 2) / (1 - frame / WORD_CYCLES) * frame
+        latest = adc.send_cycles(frames)[1] + HIT_LATENCY[1]
+        sweep.hits.add(partition)
+        sweep.stops.add(partition)
+        sweep.overflows.add(partition)
+        sweep.finish[partition] = first.shift(math.floor(FIFO_WORDS * frame), latest,
+                                              round(likely))
 
     def adc_wait(self, partition=ALL_ADCS):
         partitions = range(model.PARTITIONS) if partition == ALL_ADCS else [partition]
@@ -669,6 +725,8 @@ class Case:
             index, first = self.send(partition, part)
             sweep.start_index[partition] = index
             sweep.first_frame[partition] = first
+            if self.adcs[partition].fast:
+                self.overflow(sweep, partition, len(part))
         return sweep
 
     def send_rest(self, partition):
@@ -840,6 +898,21 @@ class Case:
             raise CaseError(f"{self.name}: START_FRAME of {partition} not determinate")
         lo, hi, nominal = PARTITION_ACCESS
         self.emit(START_FRAME, a=partition, c=value, lo=lo, hi=hi, nominal=nominal)
+
+    def check_part_status(self, partition):
+        """PART_STATUS after a capture: ready, idle and the flags of its end."""
+        sweep = self.sweeps[-1]
+        if self.current is not None or not self.clock.before(sweep.finish[partition], self.now()):
+            raise CaseError(f"{self.name}: PART_STATUS of {partition} read during a capture")
+        if partition in sweep.overflows:
+            # The frame that found the FIFO full is lost, so the next word also
+            # shows a gap in its tag.
+            value = 0x39
+        elif partition not in sweep.hits:
+            value = 0x01
+        else:
+            raise CaseError(f"{self.name}: PART_STATUS of {partition} not modelled for this hit")
+        self.read(partition_register(partition, PART_STATUS), value)
 
     def check_sample_count(self, partition):
         adc = self.adcs[partition]
@@ -1188,6 +1261,32 @@ def lines(seed):
     case.end_sweep(gap=0)
     case.wait_solved()
     case.check_last_mask()
+
+    # lengths over 2^31, ADCs 0 and 1 overrunning their FIFOs
+    case.write(LENGTH_SCALE, 1_500_000)
+    case.instrument.lines[2] = GasLine(freqs[2], 0.8, 6000.0)
+    for partition in (0, 1):
+        case.adc_period(partition, 12000)
+    start, stop = span_for_lines(freqs[0], freqs[3], 0.35, 6.85, points)
+    case.begin_sweep(model.UP, start, stop)
+    case.end_sweep()
+    for partition in (0, 1):
+        case.adc_period(partition, ADC_PERIOD_PS)
+        case.check_part_status(partition)
+
+    # The down-sweep waits for this solve. When its capture overlapped the
+    # replay, the chip flagged an ADC stop on partitions 1 and 2 while their
+    # ADCs were sending, which the model does not predict.
+    case.wait_solved()
+    start, stop = span_for_lines(freqs[3], freqs[0], 0.3, 6.8, points)
+    case.begin_sweep(model.DOWN, start, stop)
+    case.wait(solve_max(points))
+    case.check_last_mask()
+    case.end_sweep(gap=0)
+    case.results()
+    case.wait_solved()
+    case.check_last_mask()
+    case.check_ref_length()
     case.counters()
     case.finish()
     return case

@@ -593,6 +593,27 @@ def test_committed_cases_are_current(tmp_path, monkeypatch, capsys):
                                shallow=False), f"{run}/{name} differs from the generator"
 
 
+def test_lines_run_overflows_lengths_and_a_fifo():
+    case = gen_cases.build("lines")
+    up, down = case.sweeps[-2:]
+    assert up.overflows == {0, 1} and not down.hits
+    for sweep in (up, down):
+        flagged = [s.overflow for s in sweep.result.solutions]
+        outside = [flag for channel, flag in enumerate(flagged) if channel >= 8]
+        assert any(outside) and not all(outside)
+        assert not sweep.result.cal_failed
+        assert sweep.result.ref_length < 2 ** 31
+    assert up.result.mask & 0x00FF == 0x00FF
+    for partition in (0, 1):
+        assert down.result.mask >> (4 * partition) & 0xF != 0xF
+
+
+def test_fast_adc_that_may_not_overflow_is_refused():
+    case = gen_cases.Case("slow", 0)
+    with pytest.raises(gen_cases.CaseError):
+        case.adc_period(0, 15000)
+
+
 def test_restart_run_stays_under_50000_cycles():
     nominal = gen_cases.build("restart").cycles()[2]
     assert nominal < 50_000

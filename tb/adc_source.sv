@@ -1,4 +1,4 @@
-// Quad ADC with a forwarded DDR clock that can stop between frames.
+// Quad ADC with a forwarded DDR clock that can stop or change period between frames.
 `timescale 1ns / 1ps
 
 module adc_source #(
@@ -26,6 +26,7 @@ module adc_source #(
   int          frames_sent;              // since the last reset, as the chip counts them
   int          send_start;               // frames_sent when the last send began
   bit          clear_seen;
+  real         quarter_ns;               // a quarter of the clock period
 
   // FRAME STORE
   task automatic clear_frames();
@@ -78,6 +79,12 @@ module adc_source #(
     stop_request = 1'b0;
   endtask
 
+  task automatic set_period(input int period_ps);
+    if (period_ps < 4000)
+      fail($sformatf("ADC %0d: clock period of %0d ps is too short", INDEX, period_ps));
+    quarter_ns = real'(period_ps) / 4000.0;
+  endtask
+
   task automatic wait_sent(input int limit_ns);
     int waited;
     waited = 0;
@@ -122,8 +129,9 @@ module adc_source #(
   end
 
   // CLOCK AND LANES
-  // Each pass starts 5 ns before a rising edge, so data changes midway
-  // between edges and a stop or restart falls on a frame boundary.
+  // Each pass starts a quarter period before a rising edge, so data changes
+  // midway between edges, and a stop, restart or new period falls on a frame
+  // boundary.
   initial begin
     logic [47:0] word;
     adc_clk = 1'b0;
@@ -137,6 +145,7 @@ module adc_source #(
     frames_sent = 0;
     send_start = 0;
     clear_seen = 1'b0;
+    quarter_ns = 5.0;
     clear_frames();
     #(START_NS);
 
@@ -165,15 +174,15 @@ module adc_source #(
 
       adc_frame = in_frame;
       adc_lane = in_frame ? lanes_for(word, 0) : '0;
-      #5 adc_clk = 1'b1;
-      #5 adc_lane = in_frame ? lanes_for(word, 1) : '0;
-      #5 adc_clk = 1'b0;
-      #5 adc_frame = 1'b0;
+      #(quarter_ns) adc_clk = 1'b1;
+      #(quarter_ns) adc_lane = in_frame ? lanes_for(word, 1) : '0;
+      #(quarter_ns) adc_clk = 1'b0;
+      #(quarter_ns) adc_frame = 1'b0;
       adc_lane = in_frame ? lanes_for(word, 2) : '0;
-      #5 adc_clk = 1'b1;
-      #5 adc_lane = in_frame ? lanes_for(word, 3) : '0;
-      #5 adc_clk = 1'b0;
-      #5;
+      #(quarter_ns) adc_clk = 1'b1;
+      #(quarter_ns) adc_lane = in_frame ? lanes_for(word, 3) : '0;
+      #(quarter_ns) adc_clk = 1'b0;
+      #(quarter_ns);
 
       if (in_frame) begin
         if (!count_clear && !clear_seen)

@@ -317,6 +317,15 @@ module fsi_tb;
     endcase
   endtask
 
+  task automatic adc_period(input int p, input int period_ps);
+    case (p)
+      0: u_adc0.set_period(period_ps);
+      1: u_adc1.set_period(period_ps);
+      2: u_adc2.set_period(period_ps);
+      default: u_adc3.set_period(period_ps);
+    endcase
+  endtask
+
   task automatic adc_wait(input int p, input int limit_ns);
     case (p)
       0: u_adc0.wait_sent(limit_ns);
@@ -554,6 +563,7 @@ module fsi_tb;
           else
             $display("FIGURE idle_end_ns %0d", longint'($realtime));
         end
+        8'h10: adc_period(a, c);
         default: fail($sformatf("command %0d: unknown op 0x%02h in %016h", pc - 1, op, command));
       endcase
     end
