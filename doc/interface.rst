@@ -540,7 +540,9 @@ The core side counts ``128 P + TAPS - 1`` words and then disarms. It
 discards every word before the first flag and every word while disarmed, so
 stale words never enter a sweep. A partition arms within 20 core cycles of
 the ``swp_start`` of an accepted trigger, also on its first sweep after any
-reset. A word with a tag gap or the overflow bit
+reset. Because the ADC-stop count runs from arming and a frame takes about
+19 core cycles from the pins to the core, an ADC must begin the sweep's
+first frame within 40 core cycles of the rising edge of ``sweep_trig``. A word with a tag gap or the overflow bit
 is not taken and aborts the partition's sweep. The arm signal stays low for
 at least 64 core cycles between two sweeps, which also drains the filter,
 CORDIC and unwrap pipeline after an abort, and the partition arms again

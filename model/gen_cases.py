@@ -82,7 +82,9 @@ TOP_ACCESS = (240, 420, 285)
 WRITE_EFFECT = (60, 220)
 PARTITION_ACCESS = (240, 560, 300)
 TRIGGER_CYCLES = 12
-SEND_DELAY = 40
+# The first word must reach the core within 64 cycles of arming (about 8 cycles after the trigger
+# edge), and a frame takes about 19 cycles to get there, so the sends start early enough for that.
+SEND_DELAY = 28
 ACCEPT_DELAY = (6, 10)
 ARM_DELAY = (2, 20)
 CAPTURE_LATENCY = (0, 100)
@@ -703,7 +705,7 @@ class Case:
         return True
 
     def begin_sweep(self, direction, start=None, stop=None, split=None, quiet=False):
-        """TRIGGER, WAIT 40 and the four sends of one sweep."""
+        """TRIGGER, WAIT 28 and the four sends of one sweep."""
         sweep = self.trigger(direction)
         sweep.quiet = quiet
         self.current = sweep

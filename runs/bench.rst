@@ -32,3 +32,16 @@ of an accepted trigger.
    * - ``bench_samples_per_kcycle``
      - not reached
      - 2,667 (goal 2,660)
+
+Send delay
+----------
+
+A later case that overran two ADCs showed a false ADC stop on a third
+partition. The cases started each sweep's frames 40 core cycles after the
+trigger command, which put the first word 53 to 64 cycles after arming
+against the 64-cycle stop count, and 10 of the 28 first words of the lines
+run already arrived at 63 or 64. Moving the send one cycle later failed the
+first sweep of lines with no overlap at all. The generator now starts the
+sends 28 cycles after the trigger, which leaves at least 10 cycles, and the
+specification states the bound on the ADC side. All eight runs pass, and
+the workload gives 2,666 samples per 1,000 cycles.
