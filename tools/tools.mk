@@ -14,6 +14,11 @@ synth_run = SYNTH_TOP=$(1) SYNTH_FILES="$(abspath $(2))" SYNTH_MACROS="$(3)" SYN
 PNR_EXE = /usr/local/bin/laypnr
 PNR_THREADS = 8
 
+# The router's own options and hooks for the stock flow's steps: a bound on the clock tree's
+# skew (the level's CTS_SKEW_BOUND), and a last repair of every mode on extracted wires after
+# detailed routing.
+PNR_FLOW_SETTINGS = PNR_CTS_OPTIONS='-max_skew $$(CTS_SKEW_BOUND)' PNR_ROUTE_HOOK=$(abspath tools/route_repair.tcl)
+
 # $(call pnr_script,script) runs one of our own Tcl scripts in a batch session.
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
 
