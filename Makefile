@@ -30,13 +30,18 @@ content_hash = $(shell { echo '$(sort $(1))'; cat $(sort $(1)) 2>/dev/null; } | 
 PLACE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
+# $(call stock_flow,level,targets) takes the stock flow on from our own netlist, in the level's folder.
+stock_flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	WORK_HOME=$(abspath build/$(1)) NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \
+	-o $($(1)_RESULTS)/1_2_yosys.v -o $($(1)_RESULTS)/1_2_yosys.sdc $(2)
+
 # $(call level_rules,level)
 define level_rules
 $(1)_BUILD = build/$(1)
 $(1)_RESULTS = $(abspath build/$(1))/results/$(PLATFORM)/$(1)/base
 $(1)_SYNTH_STAMP := build/$(1)/.synth-$$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk)
 $(1)_PLACE_STAMP := build/$(1)/.place-$$(call content_hash,$$(wildcard flow/$(1)/*) $$(wildcard flow/common/*) \
-	$$(wildcard constraints/$(1).*.sdc) tools/tools.mk)-$$(notdir $$($(1)_SYNTH_STAMP))
+	$$(wildcard constraints/$(1).*.sdc) tools/tools.mk tools/route_repair.tcl)-$$(notdir $$($(1)_SYNTH_STAMP))
 
 $$($(1)_SYNTH_STAMP):
 	mkdir -p $$($(1)_BUILD)
@@ -50,9 +55,7 @@ $$($(1)_PLACE_STAMP): $$($(1)_SYNTH_STAMP)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_BUILD)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	echo "source $$(abspath $$($(1)_FLOW_SDC))" > $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
-		WORK_HOME=$$(abspath $$($(1)_BUILD)) NUM_CORES=$$(PNR_THREADS) OPENROAD_EXE=$$(PNR_EXE) \
-		-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc place
+	$$(call stock_flow,$(1),place)
 	for stage in $$(PLACE_STAGES); do \
 		STAGE_ODB=$$($(1)_RESULTS)/$$$$stage.odb STAGE_DEF=$$($(1)_RESULTS)/$$$$stage.def \
 		$$(call pnr_script,flow/common/write_def.tcl) > $$($(1)_BUILD)/logs/def_$$$$stage.log 2>&1 || exit 1; \
@@ -67,9 +70,60 @@ endef
 $(eval $(call level_rules,fsi_part))
 $(eval $(call level_rules,fsi_top))
 
+# PARTITION CLOCK TREE, ROUTING AND GDS
+# Each stage goes on from the one before in the same results folder. The placement stamp's hash
+# covers every flow script and constraint, so the later stamps only carry its name on.
+fsi_part_CTS_STAMP := $(subst /.place-,/.cts-,$(fsi_part_PLACE_STAMP))
+fsi_part_ROUTE_STAMP := $(subst /.place-,/.route-,$(fsi_part_PLACE_STAMP))
+fsi_part_GDS_STAMP := $(subst /.place-,/.gds-,$(fsi_part_PLACE_STAMP))
+
+# Timing of one stage in each mode at both corners, each in a session of its own
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_fast = fast_1p32V_m55C
+part_report = CORNER_LIBS="$(call CELL_LIB,$(CELL_CORNER_$(3))) $(call SRAM_LIB,$(SRAM_CORNER_$(3)))" \
+	STAGE_ODB=$(fsi_part_RESULTS)/$(1).odb MODE_SDC=$(abspath constraints/fsi_part.$(2).sdc) \
+	PARASITICS=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call pnr_script,flow/common/report_stage.tcl) > build/fsi_part/$(1)_$(2)_$(3).rpt 2>&1
+part_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(call part_report,$(1),$(mode),$(corner),$(2)) &&)) true
+
+$(fsi_part_CTS_STAMP): $(fsi_part_PLACE_STAMP)
+	rm -f build/fsi_part/.cts-* build/fsi_part/.route-* build/fsi_part/.gds-*
+	$(call stock_flow,fsi_part,clean_cts cts)
+	STAGE_ODB=$(fsi_part_RESULTS)/4_cts.odb STAGE_DEF=$(fsi_part_RESULTS)/4_cts.def \
+		$(call pnr_script,flow/common/write_def.tcl) > build/fsi_part/logs/def_4_cts.log 2>&1
+	$(call part_reports,4_cts,placement)
+	touch $@
+
+# Global routing stops the run where it leaves overflow, before any detailed routing is spent.
+# Detailed routing has 20 iterations, and violations left after them stop the run too.
+fsi_part_REPORTS = $(abspath build/fsi_part)/reports/$(PLATFORM)/fsi_part/base
+$(fsi_part_ROUTE_STAMP): $(fsi_part_CTS_STAMP)
+	rm -f build/fsi_part/.route-* build/fsi_part/.gds-*
+	$(call stock_flow,fsi_part,clean_route grt)
+	$(call part_reports,5_1_grt,global_routing)
+	$(call stock_flow,fsi_part,route)
+	test ! -s $(fsi_part_REPORTS)/5_route_drc.rpt
+	$(call part_reports,5_route,extracted)
+	touch $@
+
+# The sign-off files: the router's own DEF of the final database, the flow's GDS and netlist
+$(fsi_part_GDS_STAMP): $(fsi_part_ROUTE_STAMP)
+	rm -f build/fsi_part/.gds-*
+	$(call stock_flow,fsi_part,clean_finish finish)
+	STAGE_ODB=$(fsi_part_RESULTS)/6_final.odb STAGE_DEF=$(abspath build/fsi_part/final.def) \
+		$(call pnr_script,flow/common/write_def.tcl) > build/fsi_part/logs/def_6_final.log 2>&1
+	cp $(fsi_part_RESULTS)/6_final.gds build/fsi_part/final.gds
+	cp $(fsi_part_RESULTS)/6_final.v build/fsi_part/final.v
+	touch $@
+
 # TARGETS
 part-synth: $(fsi_part_SYNTH_STAMP)
 part-place: $(fsi_part_PLACE_STAMP)
+part-cts: $(fsi_part_CTS_STAMP)
+part-route: $(fsi_part_ROUTE_STAMP)
+part-gds: $(fsi_part_GDS_STAMP) build/fsi_part/fsi_part.lef
 top-synth: $(fsi_top_SYNTH_STAMP)
 top-place: $(fsi_top_PLACE_STAMP)
 
@@ -86,12 +140,12 @@ doc/fsi_part_placed.png: $(fsi_part_PLACE_STAMP)
 CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
 SRAM_LIB = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(1).lib
 part_view = CORNER_LIBS="$(call CELL_LIB,$(2)) $(call SRAM_LIB,$(3))" \
-	STAGE_ODB=$(fsi_part_RESULTS)/3_5_place_dp.odb SIGNOFF_SDC=$(abspath $(fsi_part_SDC)) \
+	STAGE_ODB=$(fsi_part_RESULTS)/6_final.odb SIGNOFF_SDC=$(abspath $(fsi_part_SDC)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(abspath build/fsi_part) VIEW_NAME=fsi_part_$(1) \
 	VIEW_LIB=$(abspath build/fsi_part/fsi_part_$(1).lib) WRITE_LEF=$(4) \
 	$(call pnr_script,flow/common/write_views.tcl) > build/fsi_part/views_$(1).log 2>&1
 
-build/fsi_part/fsi_part.lef: $(fsi_part_PLACE_STAMP) flow/common/write_views.tcl
+build/fsi_part/fsi_part.lef: $(fsi_part_GDS_STAMP)
 	$(call part_view,slow,slow_1p08V_125C,slow_1p08V_125C,1)
 	$(call part_view,typ,typ_1p20V_25C,typ_1p20V_25C,0)
 	$(call part_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0)
@@ -101,9 +155,37 @@ part-views: build/fsi_part/fsi_part.lef
 part-check: $(fsi_part_PLACE_STAMP)
 	python3 scripts/check_floorplan.py --def build/fsi_part/placed.def --config flow/fsi_part/config.mk
 
-.PHONY: part-synth part-place part-views top-synth top-place part-check
+.PHONY: part-synth part-place part-cts part-route part-gds part-views top-synth top-place part-check
 
 include flow/fsi_top/top.mk
+
+# FOUR-STATE RESET CHECK
+# Only the testbench's PASS line passes the target, so that a run which stops early without an
+# error is not taken for a pass.
+KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+	sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	sg13g2_io/verilog/sg13g2_io.v)
+XCHECK_FILES = $(KIT_MODELS) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv)) tests/xcheck/reset_x_tb.sv
+XCHECK_ARGS =
+
+xcheck:
+	rm -rf build/xcheck/run
+	mkdir -p build/xcheck/run
+	@for file in $(abspath $(XCHECK_FILES)); do \
+		test -f $$file || { echo "xcheck: $$file is missing" >&2; exit 1; }; \
+		echo $$file; \
+	done > build/xcheck/run/files.f
+	cd build/xcheck/run && $(SIM_RUN) -f files.f --top reset_x_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 4 \
+		$(XCHECK_ARGS) > sim.log 2>&1 || { cat sim.log; exit 1; }
+	cat build/xcheck/run/sim.log
+	grep -q '^XCHECK PASS' build/xcheck/run/sim.log
+
+.PHONY: xcheck
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,

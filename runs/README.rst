@@ -4,8 +4,10 @@ Runs
 One row per run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and the stated uncertainty, in ns, with
 ideal clocks before the clock tree. Hold before the tree is only indicative,
-since hold is repaired after it. Overflow and DRC are given once routing has
-been run. Area is standard cells plus macros.
+since hold is repaired after it. From the clock tree on, slack is the worst
+over both modes, and that of routed runs is sign-off's over all corners.
+Overflow and DRC are given once routing has been run. Area is standard
+cells plus macros.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +62,46 @@ been run. Area is standard cells plus macros.
      - not run
      - 791,517
      - ``fsi_part_place.rst``
+   * - part-cts-7
+     - ``fsi_part``
+     - clock tree, router's timer on placement wires
+     - +0.33
+     - 0
+     - -0.10 (shift)
+     - not run
+     - not run
+     - 807,547
+     - ``fsi_part_route.rst``
+   * - part-grt-7
+     - ``fsi_part``
+     - global route, router's timer
+     - +0.07
+     - 0
+     - -0.05 (shift)
+     - 0 (62 tracks over the adjusted capacity)
+     - not run
+     - 813,839
+     - ``fsi_part_route.rst``
+   * - part-route-4
+     - ``fsi_part``
+     - routed, GDS, whole sign-off
+     - +0.14
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 816,599
+     - ``fsi_part_route.rst``
+   * - part-route-7
+     - ``fsi_part``
+     - routed, GDS, whole sign-off
+     - +0.39
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 818,335
+     - ``fsi_part_route.rst``
    * - top-place-1
      - ``fsi_top``
      - placement, stand-in partition

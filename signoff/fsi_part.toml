@@ -27,6 +27,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds the test pins low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+         "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+         "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every partition register holds 16 bits or fewer, and a write drops bits 31:16"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_adc_reset.stage1", "u_adc_reset.stage2", "u_part_control.u_core_reset.stage1", "u_part_control.u_core_reset.stage2"]
+reason = "rst_n asserts both domains at once and each releases through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.wr_gray", "u_adc_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_part_control.arm"]
+reason = "arm is a level that stays for a whole sweep and low for at least 64 core cycles between sweeps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset.stage2"]
+to = ["u_part_control.u_adc_ready_sync.stage1"]
+reason = "the ADC domain's released reset, read as a ready level in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.memory"]
+to = ["u_part_control.held_word"]
+reason = "a FIFO word is read only after its write pointer has passed the synchronizer, so it is stable by then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_capture.start_frame"]
+to = ["u_part_control.start_frame_q"]
+reason = "START_FRAME is copied when the first-flag word is taken from the FIFO, long after the ADC side made it stable"
+
+# Chain 0 holds the flops of the ADC side, and its last one, which the stitching picks by place,
+# drives scan_out[0].
+[[crossing]]
+scheme = "other"
+from = ["u_adc_*"]
+to = ["scan_out"]
+reason = "only the tester reads scan_out, in shift mode, where core_clk clocks every flop"
+
 # The bench runs the whole chip, so the pad cells' views come along.
 [[corner]]
 name = "slow_1p08V_125C"

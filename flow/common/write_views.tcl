@@ -1,8 +1,12 @@
-# Abstract and one corner's timing view of a placed block for the level above
+# Abstract and one corner's timing view of a routed block for the level above
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(VIEW_DIR)/$::env(VIEW_NAME).spef
+read_spef $::env(VIEW_DIR)/$::env(VIEW_NAME).spef
 
 # The driving cell would name one corner's library in every view, so it is left out here.
 set sdc_lines [list]
@@ -17,10 +21,9 @@ set view_sdc $::env(VIEW_DIR)/view.sdc
 set out [open $view_sdc w]
 puts $out [join $sdc_lines "\n"]
 close $out
+set ::clock_tree_built 1
 read_sdc $view_sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
 if {$::env(WRITE_LEF) == 1} {

@@ -61,13 +61,28 @@ export PRE_DETAIL_PLACE_TCL = $(PART_FLOW)/detail_place.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE AND REPAIR
-# Liberty's fanout limit of 8 binds the tree's leaves too. Hold into the SRAMs needs 0.1 ns.
-export HOLD_SLACK_MARGIN = 0.1
+# Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps the tree from
+# spending skew on data paths, and leaves 0.1 ns of the 0.5 ns target to routing. Hold into the
+# SRAMs needs 0.1 ns. The router's last setup figure came out up to 0.08 ns better than
+# sign-off's, so repairs keep 0.1 ns in hand.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_SKEW_BOUND = 0.4
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets $(PNR_CTS_OPTIONS)
+export REPAIR_SETUP_MARGIN = 0.1
+export REPAIR_HOLD_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = $(REPAIR_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN = $(REPAIR_HOLD_MARGIN)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PART_FLOW)/cts.tcl
 export PART_FLOW_SDC = $(PART_FLOW)/flow.sdc
 
 # ROUTING
+# The last repair after detailed routing times shift mode too. No decap cells among the fill,
+# because they break Metal1 spacing (M1.b).
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/port_diodes.tcl
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTE_HOOK)
+export ROUTE_MODES = func $(PART_FLOW)/flow.sdc shift $(FSI_ROOT)/constraints/fsi_part.shift.sdc
+export DETAILED_ROUTE_END_ITERATION = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -7,3 +7,15 @@ source [file join [file dirname [info script]] ../../constraints/fsi_part.func.s
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
+
+# DATA SLEW
+# Liberty allows edges of over 2 ns. A flop that drove 0.26 pF across the upper SRAM row with a
+# 1.6 ns edge met setup by the router's reading and missed by sign-off's, so the flow holds data
+# edges to 0.8 ns and buffers such nets.
+set_max_transition 0.8 [current_design]
+
+# CLOCK SLEW
+# Sign-off holds clock pins to 150 ps at the typical corner, and its extraction read them up to
+# 1.4 times slower than the flow's. The flow's own limit of 120 ps at the slow corner keeps them
+# under that, and keeps repair from stretching a leaf net.
+set_max_transition 0.12 -clock_path [all_clocks]
