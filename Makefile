@@ -211,6 +211,6 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
 
-ci: ci-model ci-function ci-flow ci-early ci-checks
+ci: ci-model ci-function xcheck ci-flow ci-early ci-checks
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
