@@ -68,8 +68,9 @@ that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
      - high
      - Spine of 450 to 550 um; partition height from post-tree cell area at
        64%; ``TAPS`` or the floorplan revisited if the core binds.
-     - first placement of each level, utilization and core size in
-       ``runs/``
+     - first placement of each level (``runs/fsi_part_place.rst``,
+       ``runs/fsi_top_place.rst``): partition 1,300 x 983 um at 64.8%
+       routed, spine 525 um, core 2,640 um
    * - R7
      - With 31 taps the output for sample s needs s + 15. Arming for exactly
        16,384 samples leaves point 127 short, back-to-back sweeps complete
@@ -113,8 +114,8 @@ that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
      - medium
      - Two rows facing a shared 120 um band with the interface registers;
        ``A_DOUT`` registered there; useful skew on the macro clock if needed.
-     - partition global route without overflow and read-path slack in
-       ``runs/`` (not yet run)
+     - partition global route without overflow and read-path slack at
+       sign-off (``runs/fsi_part_route.rst``)
    * - S1
      - A 128-point sweep runs and ADC2 sleeps after point 40. Its partition
        never finishes, halves swap only after the last point and triggers
