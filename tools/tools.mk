@@ -25,6 +25,14 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
 # SIMULATION AND EQUIVALENCE
 SIM_EXE = poppy
 SIM_RUN = $(SIM_EXE) sim
+
+# $(call sim_files,file list,top,threads,options): a run of the listed files in nanoseconds, with
+# the kit's cell models in their functional form.
+sim_files = $(SIM_RUN) -f $(1) --top $(2) --timescale 1ns/1ps -DFUNCTIONAL --threads $(3) $(4)
+
+# Options of a netlist run: no cell timing, and a parameter of the bench set from the command line
+SIM_NO_TIMING = -nospecify
+sim_parameter = -G $(1)=$(2)
 EQUIV_EXE = eqcheck
 
 # VERSIONS
