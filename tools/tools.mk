@@ -19,6 +19,9 @@ PNR_THREADS = 8
 # detailed routing.
 PNR_FLOW_SETTINGS = PNR_CTS_OPTIONS='-max_skew $$(CTS_SKEW_BOUND)' PNR_ROUTE_HOOK=$(abspath tools/route_repair.tcl)
 
+# Extraction keeps its result where pins abut without a wire and it reads the net as open.
+PNR_EXTRACT_ABUTTED = -allow_connection_faults
+
 # $(call pnr_script,script) runs one of our own Tcl scripts in a batch session.
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
 
