@@ -74,7 +74,15 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=restart",
+      "+test=idle",
+      "+test=lines",
+      "+test=fringe",
+      "+test=ring",
+      "+test=resets",
+      "+test=trigger",
+      "+test=margins"
     ]
   },
   "spec": "doc/interface.rst",

@@ -95,7 +95,8 @@
       "+test=fringe",
       "+test=ring",
       "+test=resets",
-      "+test=trigger"
+      "+test=trigger",
+      "+test=margins"
     ]
   },
   "spec": "doc/interface.rst",

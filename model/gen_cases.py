@@ -341,6 +341,7 @@ class SweepRun:
     config: model.SweepConfig
     accept: Time
     quiet: bool = False
+    extra: int = EXTRA_FRAMES
     start_index: list = field(default_factory=lambda: [None] * 4)
     first_frame: list = field(default_factory=lambda: [None] * 4)
     finish: list = field(default_factory=lambda: [None] * 4)
@@ -604,7 +605,7 @@ class Case:
             raise CaseError(f"{self.name}: ADC {partition} stopped with nothing queued")
         sweep = self.current
         if sweep is not None and sweep.first_frame[partition] is not None:
-            tail = adc.end.shift(-FRAME * (EXTRA_FRAMES + 1))
+            tail = adc.end.shift(-FRAME * (sweep.extra + 1))
             if not self.clock.before(moment, tail):
                 raise CaseError(f"{self.name}: ADC {partition} stopped too late in the sweep")
         adc.stopped = moment
@@ -704,10 +705,12 @@ class Case:
             return None
         return True
 
-    def begin_sweep(self, direction, start=None, stop=None, split=None, quiet=False):
+    def begin_sweep(self, direction, start=None, stop=None, split=None, quiet=False,
+                    extra=EXTRA_FRAMES, samples=None):
         """TRIGGER, WAIT 28 and the four sends of one sweep."""
         sweep = self.trigger(direction)
         sweep.quiet = quiet
+        sweep.extra = extra
         self.current = sweep
         self.wait(SEND_DELAY)
         if quiet:
@@ -716,8 +719,11 @@ class Case:
             return sweep
         points = sweep.points
         needed = model.sweep_frames(points, self.taps)
-        samples = sweep_samples(self.instrument, self.rng, start, stop, points,
-                                needed + EXTRA_FRAMES, self.taps)
+        if samples is None:
+            samples = sweep_samples(self.instrument, self.rng, start, stop, points,
+                                    needed + extra, self.taps)
+        if samples.shape[1] != needed + extra:
+            raise CaseError(f"{self.name}: sweep {sweep.number} has {samples.shape[1]} frames")
         frames = samples_to_frames(samples)
         for partition in range(model.PARTITIONS):
             part = frames[partition]
@@ -767,7 +773,7 @@ class Case:
                 if not reset_inside:
                     adc.sample_count = None
                 continue
-            tail = adc.end.shift(-FRAME * EXTRA_FRAMES)
+            tail = adc.end.shift(-FRAME * sweep.extra)
             sweep.finish[partition] = tail.shift(*CAPTURE_LATENCY)
             if adc.sample_count is not None:
                 adc.sample_count += 4 * needed
@@ -1332,6 +1338,70 @@ def fringe(seed, long_points):
     return case
 
 
+def margins(seed):
+    case = Case("margins", seed)
+    rng = case.rng
+    freqs = [195_575_000, 195_695_000]
+    points = 7
+    first_position = 1.0
+    last_position = 5.0
+    bump_position = 3.0
+    reference = 6
+    gas = 11
+    lines = [GasLine(frequency, 0.8, 5000.0) for frequency in freqs]
+    lengths = list(np.round(rng.uniform(0.08, 0.40, 16), 4))
+    lengths[reference] = 0.20
+    case.instrument = make_instrument(rng, lengths, gas, lines)
+    setup(case, points, gas << 4 | reference, gas_threshold(case.instrument), freqs)
+
+    # A weak line puts point 3 just 3 counts above the threshold, with bit 2
+    # of its M_k set, so a magnitude 4 lower there makes a third dip and fails
+    # the calibration. The line's depth is stepped until bit 2 is set.
+    start, stop = span_for_lines(freqs[0], freqs[1], first_position, last_position, points)
+    bump = start + (bump_position + 0.5) * (stop - start) / points
+    needed = model.sweep_frames(points, case.taps)
+    state = rng.bit_generator.state
+    for step in range(64):
+        rng.bit_generator.state = state
+        case.instrument.lines = lines + [GasLine(bump, 0.29 + 0.0005 * step, 5000.0)]
+        samples = sweep_samples(case.instrument, rng, start, stop, points, needed, case.taps)
+        magnitudes = model.channel_points([int(v) for v in samples[gas]],
+                                          case.registers.coefficients[gas // 4],
+                                          points, case.taps).magnitudes
+        level = magnitudes[int(bump_position)]
+        if level & 4:
+            break
+    else:
+        raise CaseError(f"{case.name}: no bump depth gives bit 2 of M_k")
+    threshold = level - 3
+    others = [m for k, m in enumerate(magnitudes) if k != int(bump_position) and m >= threshold]
+    if model.find_lines(magnitudes, threshold).count != 2 or min(others) < threshold + 8:
+        raise CaseError(f"{case.name}: the bump is not the only point near the threshold")
+    case.write(LINE_THRESHOLD, threshold)
+
+    # Every ADC sends exactly the 128 P + TAPS - 1 frames of a sweep, so the
+    # capture ends on the last frame with no frame behind it.
+    case.begin_sweep(model.UP, extra=0, samples=samples)
+    case.end_sweep(gap=CAPTURE_LATENCY[1] + FRAME)
+    for partition in range(model.PARTITIONS):
+        case.check_part_status(partition)
+
+    case.instrument.lines = lines
+    start, stop = span_for_lines(freqs[1], freqs[0], first_position, last_position, points)
+    case.begin_sweep(model.DOWN, start, stop, extra=0)
+    case.end_sweep(gap=CAPTURE_LATENCY[1] + FRAME)
+    case.results()
+    case.check_last_mask()
+    case.check_ref_length()
+    for partition in range(model.PARTITIONS):
+        case.check_part_status(partition)
+        case.check_start_frame(partition)
+        case.check_sample_count(partition)
+    case.counters()
+    case.finish()
+    return case
+
+
 def build(name, fringe_points=56):
     builders = {
         "workload": lambda: workload(1),
@@ -1339,6 +1409,7 @@ def build(name, fringe_points=56):
         "idle": lambda: idle(3),
         "lines": lambda: lines(4),
         "fringe": lambda: fringe(5, fringe_points),
+        "margins": lambda: margins(6),
     }
     return builders[name]()
 
@@ -1349,7 +1420,7 @@ def main():
                                                       "..", "tests", "cases"))
     parser.add_argument("--fringe-points", type=int, default=56)
     parser.add_argument("cases", nargs="*",
-                        default=["workload", "restart", "idle", "lines", "fringe"])
+                        default=["workload", "restart", "idle", "lines", "fringe", "margins"])
     args = parser.parse_args()
     for name in args.cases:
         case = build(name, args.fringe_points)

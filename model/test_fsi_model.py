@@ -587,7 +587,7 @@ def test_committed_cases_are_current(tmp_path, monkeypatch, capsys):
     monkeypatch.setattr(sys, "argv", ["gen_cases.py", "--out", str(generated)])
     gen_cases.main()
     committed = os.path.join(HERE, "..", "tests", "cases")
-    for run in ("workload", "restart", "idle", "lines", "fringe"):
+    for run in ("workload", "restart", "idle", "lines", "fringe", "margins"):
         for name in ("cmd.hex", "expect.hex", "adc0.hex", "adc1.hex", "adc2.hex", "adc3.hex"):
             assert filecmp.cmp(generated / run / name, os.path.join(committed, run, name),
                                shallow=False), f"{run}/{name} differs from the generator"
@@ -617,3 +617,16 @@ def test_fast_adc_that_may_not_overflow_is_refused():
 def test_restart_run_stays_under_50000_cycles():
     nominal = gen_cases.build("restart").cycles()[2]
     assert nominal < 50_000
+
+
+def test_margins_run_puts_one_point_just_above_the_threshold():
+    case = gen_cases.build("margins")
+    up = case.sweeps[0]
+    magnitudes = up.result.points[up.config.gas_channel].magnitudes
+    threshold = up.config.line_threshold
+    assert magnitudes[3] - threshold == 3 and magnitudes[3] & 4
+    assert model.find_lines(magnitudes, threshold).count == 2
+    lowered = list(magnitudes)
+    lowered[3] -= 4
+    assert model.find_lines(lowered, threshold).count == 3
+    assert all(sweep.extra == 0 and not sweep.hits for sweep in case.sweeps)

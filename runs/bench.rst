@@ -45,3 +45,43 @@ first sweep of lines with no overlap at all. The generator now starts the
 sends 28 cycles after the trigger, which leaves at least 10 cycles, and the
 specification states the bound on the ADC side. All eight runs pass, and
 the workload gives 2,666 samples per 1,000 cycles.
+
+Margins run
+-----------
+
+We added a ninth run, margins, for two rules that no run touched. Its sweeps
+send exactly ``128 P + TAPS - 1`` frames, so a capture must end on its last
+frame with none behind it, and its up-sweep puts one gas point 3 counts above
+``LINE_THRESHOLD``, as Test cases, Runs describes. The partition's
+bench now runs all nine runs, not the workload alone, and the chip's bench
+has the new run as well.
+
+With bit 2 of ``dec_mag`` held at 0 the run fails as it should:
+
+.. code-block:: text
+
+   record 0 word 0: chip 0x0000ffff, model 0x00000000
+   BENCH FAIL record 0 differs from the model in 17 words
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulator
+     - runs
+     - result
+     - time of the margins run
+   * - Verilator, ``signoff run signoff/fsi_top.toml --only bench``
+     - nine
+     - pass
+     - 0.2 s
+   * - Verilator, ``signoff run signoff/fsi_part.toml --only bench``
+     - nine
+     - pass
+     - 0.3 s
+   * - four-state simulator
+     - nine
+     - pass
+     - 0.8 s
+
+The nine runs take 3.9 s together in Verilator at the chip level and 7.0 s
+around the partition, well inside the 40 s of the bench.

@@ -1175,7 +1175,7 @@ module fsi_tb;
     ring_edges(3);
 
     case (test_name)
-      "workload", "restart", "idle", "lines", "fringe": run_case(test_name);
+      "workload", "restart", "idle", "lines", "fringe", "margins": run_case(test_name);
       "ring": run_ring();
       "resets": run_resets();
       "trigger": run_trigger();
