@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // Scan bypass: no scan flop may drive a reset while the chains shift.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan bypass: no scan flop may drive a reset while the chains shift. The bypass is a kit cell,
+  // because synthesis otherwise merged it with the release logic and let the raw reset reach the
+  // domain's reset tree outside test mode.
+  sg13g2_mux2_1 u_cell (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
