@@ -30,8 +30,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SCAN PORTS
+# The tester changes scan_in 8 to 12 ns after each rising core_clk edge at the pad, so the
+# chains' first flops, clocked some 4 ns after the pad, hold the previous bit.
 set_input_delay -clock core_clk -max 12.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 8.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 12.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 

@@ -664,6 +664,34 @@ What each reset does:
   ``adc_clk`` domain in reset and reports ``stat_ready = 0``. Sweeps started
   meanwhile set its mask bits.
 
+Scan shift
+----------
+
+Scan flops are ``sg13g2_sdfrbp_1``. Each chain has its own pads, and each
+stays on one clock tree, so no chain needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+   * - 0
+     - the top's ``ring_clk`` flops
+   * - 1
+     - the top's ``core_clk`` flops, gated and ungated
+   * - ``2p + 2``
+     - partition ``p``'s ``adc_clk`` flops, falling-edge flops first
+   * - ``2p + 3``
+     - partition ``p``'s ``core_clk`` flops
+
+A chain shifts with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` at 1,
+all set at least one cycle ahead. The scan clock is the ``core_clk`` pad at
+25 MHz (40 ns). The tester changes ``scan_in`` 8 to 12 ns after each rising
+edge at the pad and strobes ``scan_out`` 28 ns or more after it. A chain
+whose first flops take the falling edge shifts in one cycle less than its
+length. Chain lengths follow the stitched netlist, and the scan shift check
+prints them.
+
 Top registers
 -------------
 

@@ -2,12 +2,26 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
-proc scan_port_net {block name} {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
+# A scan pin is a port, or INSTANCE/PIN where a pad cell stands between the port and the core.
+proc scan_pin_term {block name} {
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    } else {
+        set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+        utl::error FLW 913 "Scan pin $name not found."
+    }
+    return $term
+}
+
+proc scan_pin_net {block name} {
+    set term [scan_pin_term $block $name]
+    set net [$term getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
+        set net [odb::dbNet_create $block [string map {/ _ . _} $name]]
+        $term connect $net
     }
     return $net
 }
@@ -41,14 +55,24 @@ proc scan_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc scan_port_center {block name} {
-    set bterm [$block findBTerm $name]
-    foreach pin [$bterm getBPins] {
+proc scan_pin_center {block name} {
+    set term [scan_pin_term $block $name]
+    if {[string match *dbITerm* $term]} {
+        return [scan_center [$term getInst]]
+    }
+    foreach pin [$term getBPins] {
         set box [$pin getBBox]
         return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     set die [$block getDieArea]
     return [list [expr {([$die xMin] + [$die xMax]) / 2}] [$die yMin]]
+}
+
+# A buffer beside a pad cell stands at the nearest point of the core.
+proc scan_buffer_place {block location} {
+    set core [$block getCoreArea]
+    lassign $location x y
+    list [expr {min(max($x, [$core xMin]), [$core xMax] - 5000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 5000)}]
 }
 
 # Greedy nearest-neighbour order, from a start point.
@@ -97,13 +121,20 @@ proc scan_buffer {block db name input output location} {
 }
 
 # GROUPS
-# Chain 0 takes the flops clocked from the adc_clk side of the scan clock mux and chain 1 those
-# on core_clk, so no chain crosses between clock trees and none needs a lockup latch.
+# Each chain stays on one clock tree, so none needs a lockup latch. Chain 0 takes the flops whose
+# clock comes from a root that matches SCAN_CHAIN0_ROOT (in a partition, by default, every root
+# but the core_clk port, that is the adc_clk side of the scan clock mux), and chain 1 the rest.
+set scan_in_pins [expr {[info exists ::env(SCAN_IN)] ? $::env(SCAN_IN) : {scan_in[0] scan_in[1]}}]
+set scan_out_pins [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : {scan_out[0] scan_out[1]}}]
 set groups {}
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_sdfrbp_[0-9]+$} [[$inst getMaster] getName]]} continue
     lassign [scan_clock_root [[$inst findITerm CLK] getNet]] root inverted
-    set chain [expr {$root eq "core_clk" ? 1 : 0}]
+    if {[info exists ::env(SCAN_CHAIN0_ROOT)]} {
+        set chain [expr {[string match $::env(SCAN_CHAIN0_ROOT) $root] ? 0 : 1}]
+    } else {
+        set chain [expr {$root eq "core_clk" ? 1 : 0}]
+    }
     dict lappend groups $chain,$inverted $inst
 }
 
@@ -112,7 +143,10 @@ foreach inst [$block getInsts] {
 # order from the scan_in pin.
 set lengths {}
 foreach chain {0 1} {
-    set start [scan_port_center $block "scan_in\[$chain\]"]
+    set in_pin [lindex $scan_in_pins $chain]
+    set out_pin [lindex $scan_out_pins $chain]
+    set in_location [scan_pin_center $block $in_pin]
+    set start $in_location
     set order {}
     foreach inverted {1 0} {
         if {![dict exists $groups $chain,$inverted]} continue
@@ -132,9 +166,9 @@ foreach chain {0 1} {
 
     # Port buffers stand at their pins, and repair buffers the long wire to the chain.
     # scan_in through a buffer to the first flop
-    set in_port [scan_port_net $block "scan_in\[$chain\]"]
+    set in_port [scan_pin_net $block $in_pin]
     set in_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
-    scan_buffer $block $db "scan_in_${chain}_buffer" $in_port $in_net [scan_port_center $block "scan_in\[$chain\]"]
+    scan_buffer $block $db "scan_in_${chain}_buffer" $in_port $in_net [scan_buffer_place $block $in_location]
     set previous $in_net
     foreach inst $order {
         set iterm [$inst findITerm SCD]
@@ -144,10 +178,10 @@ foreach chain {0 1} {
     }
 
     # Last Q through a buffer to scan_out, replacing the tie that held it low
-    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$out_bterm getNet]
+    set out_term [scan_pin_term $block $out_pin]
+    set tie_net [$out_term getNet]
     if {$tie_net ne "NULL"} {
-        $out_bterm disconnect
+        $out_term disconnect
         if {![llength [$tie_net getBTerms]]} {
             set readers 0
             foreach iterm [$tie_net getITerms] {
@@ -160,8 +194,8 @@ foreach chain {0 1} {
         }
     }
     set out_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
-    $out_bterm connect $out_net
-    scan_buffer $block $db "scan_out_${chain}_buffer" $previous $out_net [scan_port_center $block "scan_out\[$chain\]"]
+    $out_term connect $out_net
+    scan_buffer $block $db "scan_out_${chain}_buffer" $previous $out_net [scan_buffer_place $block [scan_pin_center $block $out_pin]]
 
     lappend lengths [llength $order]
 }

@@ -2,23 +2,36 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_master [$db findMaster sg13g2_sdfrbp_1]
 
-proc scan_port_net {block name} {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
+# A scan pin is a port, or INSTANCE/PIN where a pad cell stands between the port and the core.
+proc scan_pin_net {block name} {
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 902 "Scan pin $name: no instance $inst_name."
+        }
+        set term [$inst findITerm $pin]
+    } else {
+        set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+        utl::error FLW 903 "Scan pin $name not found."
+    }
+    set net [$term getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
+        set net [odb::dbNet_create $block [string map {/ _ . _} $name]]
+        $term connect $net
     }
     return $net
 }
 
-proc scan_pin_net {block inst pin} {
+proc scan_flop_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { return "NULL" }
     return [$iterm getNet]
 }
 
-set scan_enable [scan_port_net $block scan_en]
+set scan_enable_pin [expr {[info exists ::env(SCAN_ENABLE)] ? $::env(SCAN_ENABLE) : "scan_en"}]
+set scan_enable [scan_pin_net $block $scan_enable_pin]
 
 # FLOPS
 set flops {}
@@ -35,7 +48,7 @@ foreach inst $flops {
     set name [$inst getName]
     set connections {}
     foreach pin {CLK D RESET_B Q Q_N} {
-        dict set connections $pin [scan_pin_net $block $inst $pin]
+        dict set connections $pin [scan_flop_net $inst $pin]
     }
     set location [$inst getLocation]
     set status [$inst getPlacementStatus]
