@@ -21,7 +21,7 @@ fsi_top_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 fsi_top_BLACKBOXES = fsi_part
 fsi_top_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 fsi_top_SDC = constraints/fsi_top.func.sdc
-fsi_top_FLOW_SDC = constraints/fsi_top.func.sdc
+fsi_top_FLOW_SDC = flow/fsi_top/flow.sdc
 
 # A stage is named by the hash of its inputs' names and contents, so it runs again only when
 # one of them changes, whatever the file dates say.
@@ -35,12 +35,16 @@ stock_flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/
 	WORK_HOME=$(abspath build/$(1)) NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \
 	-o $($(1)_RESULTS)/1_2_yosys.v -o $($(1)_RESULTS)/1_2_yosys.sdc $(2)
 
+# The shared scripts that the layout stages source; those that only report or write views are
+# left out, so that editing them does not redo a layout.
+LAYOUT_SCRIPTS = flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/cts_repair.tcl
+
 # $(call level_rules,level)
 define level_rules
 $(1)_BUILD = build/$(1)
 $(1)_RESULTS = $(abspath build/$(1))/results/$(PLATFORM)/$(1)/base
 $(1)_SYNTH_STAMP := build/$(1)/.synth-$$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk)
-$(1)_PLACE_STAMP := build/$(1)/.place-$$(call content_hash,$$(wildcard flow/$(1)/*) $$(wildcard flow/common/*) \
+$(1)_PLACE_STAMP := build/$(1)/.place-$$(call content_hash,$$(wildcard flow/$(1)/*) $$(LAYOUT_SCRIPTS) \
 	$$(wildcard constraints/$(1).*.sdc) tools/tools.mk tools/route_repair.tcl)-$$(notdir $$($(1)_SYNTH_STAMP))
 
 $$($(1)_SYNTH_STAMP):
@@ -70,53 +74,75 @@ endef
 $(eval $(call level_rules,fsi_part))
 $(eval $(call level_rules,fsi_top))
 
-# PARTITION CLOCK TREE, ROUTING AND GDS
+# CLOCK TREE, ROUTING AND GDS
 # Each stage goes on from the one before in the same results folder. The placement stamp's hash
 # covers every flow script and constraint, so the later stamps only carry its name on.
-fsi_part_CTS_STAMP := $(subst /.place-,/.cts-,$(fsi_part_PLACE_STAMP))
-fsi_part_ROUTE_STAMP := $(subst /.place-,/.route-,$(fsi_part_PLACE_STAMP))
-fsi_part_GDS_STAMP := $(subst /.place-,/.gds-,$(fsi_part_PLACE_STAMP))
-
-# Timing of one stage in each mode at both corners, each in a session of its own
 CELL_CORNER_slow = slow_1p08V_125C
 CELL_CORNER_fast = fast_1p32V_m40C
+CELL_CORNER_typ = typ_1p20V_25C
 SRAM_CORNER_slow = slow_1p08V_125C
 SRAM_CORNER_fast = fast_1p32V_m55C
-part_report = CORNER_LIBS="$(call CELL_LIB,$(CELL_CORNER_$(3))) $(call SRAM_LIB,$(SRAM_CORNER_$(3)))" \
-	STAGE_ODB=$(fsi_part_RESULTS)/$(1).odb MODE_SDC=$(abspath constraints/fsi_part.$(2).sdc) \
-	PARASITICS=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call pnr_script,flow/common/report_stage.tcl) > build/fsi_part/$(1)_$(2)_$(3).rpt 2>&1
-part_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(call part_report,$(1),$(mode),$(corner),$(2)) &&)) true
+SRAM_CORNER_typ = typ_1p20V_25C
+IO_CORNER_slow = slow_1p08V_3p0V_125C
+IO_CORNER_fast = fast_1p32V_3p6V_m40C
+IO_CORNER_typ = typ_1p2V_3p3V_25C
+CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(1).lib
 
-$(fsi_part_CTS_STAMP): $(fsi_part_PLACE_STAMP)
-	rm -f build/fsi_part/.cts-* build/fsi_part/.route-* build/fsi_part/.gds-*
-	$(call stock_flow,fsi_part,clean_cts cts)
-	STAGE_ODB=$(fsi_part_RESULTS)/4_cts.odb STAGE_DEF=$(fsi_part_RESULTS)/4_cts.def \
-		$(call pnr_script,flow/common/write_def.tcl) > build/fsi_part/logs/def_4_cts.log 2>&1
-	$(call part_reports,4_cts,placement)
-	touch $@
+# Every view that a level reads at one corner
+fsi_part_CORNER_LIBS = $(call CELL_LIB,$(CELL_CORNER_$(1))) \
+	$(foreach macro,$(fsi_part_MACROS),$(SRAM_VIEWS)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
+fsi_top_CORNER_LIBS = $(call CELL_LIB,$(CELL_CORNER_$(1))) $(call IO_LIB,$(IO_CORNER_$(1))) \
+	$(foreach macro,$(fsi_top_MACROS),$(SRAM_VIEWS)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib) \
+	$(abspath build/fsi_part)/fsi_part_$(1).lib
+
+# $(call stage_report,level,stage,mode,corner,parasitics): one mode at one corner, in a session of its own
+stage_report = CORNER_LIBS="$(call $(1)_CORNER_LIBS,$(4))" \
+	STAGE_ODB=$($(1)_RESULTS)/$(2).odb MODE_SDC=$(abspath constraints/$(1).$(3).sdc) \
+	PARASITICS=$(5) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_OPTIONS="$($(1)_EXTRACT_OPTIONS)" \
+	$(call pnr_script,flow/common/report_stage.tcl) > build/$(1)/$(2)_$(3)_$(4).rpt 2>&1
+stage_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(call stage_report,$(1),$(2),$(mode),$(corner),$(3)) &&)) true
+
+# $(call layout_rules,level)
+define layout_rules
+$(1)_CTS_STAMP := $$(subst /.place-,/.cts-,$$($(1)_PLACE_STAMP))
+$(1)_ROUTE_STAMP := $$(subst /.place-,/.route-,$$($(1)_PLACE_STAMP))
+$(1)_GDS_STAMP := $$(subst /.place-,/.gds-,$$($(1)_PLACE_STAMP))
+$(1)_REPORTS = $$(abspath build/$(1))/reports/$$(PLATFORM)/$(1)/base
+
+$$($(1)_CTS_STAMP): $$($(1)_PLACE_STAMP)
+	rm -f build/$(1)/.cts-* build/$(1)/.route-* build/$(1)/.gds-*
+	$$(call stock_flow,$(1),clean_cts cts)
+	STAGE_ODB=$$($(1)_RESULTS)/4_cts.odb STAGE_DEF=$$($(1)_RESULTS)/4_cts.def \
+		$$(call pnr_script,flow/common/write_def.tcl) > build/$(1)/logs/def_4_cts.log 2>&1
+	$$(call stage_reports,$(1),4_cts,placement)
+	touch $$@
 
 # Global routing stops the run where it leaves overflow, before any detailed routing is spent.
-# Detailed routing has 20 iterations, and violations left after them stop the run too.
-fsi_part_REPORTS = $(abspath build/fsi_part)/reports/$(PLATFORM)/fsi_part/base
-$(fsi_part_ROUTE_STAMP): $(fsi_part_CTS_STAMP)
-	rm -f build/fsi_part/.route-* build/fsi_part/.gds-*
-	$(call stock_flow,fsi_part,clean_route grt)
-	$(call part_reports,5_1_grt,global_routing)
-	$(call stock_flow,fsi_part,route)
-	test ! -s $(fsi_part_REPORTS)/5_route_drc.rpt
-	$(call part_reports,5_route,extracted)
-	touch $@
+# Violations left after the detailed router's last iteration stop the run too.
+$$($(1)_ROUTE_STAMP): $$($(1)_CTS_STAMP)
+	rm -f build/$(1)/.route-* build/$(1)/.gds-*
+	$$(call stock_flow,$(1),clean_route grt)
+	$$(call stage_reports,$(1),5_1_grt,global_routing)
+	$$(call stock_flow,$(1),route)
+	test ! -s $$($(1)_REPORTS)/5_route_drc.rpt
+	$$(call stage_reports,$(1),5_route,extracted)
+	touch $$@
 
-# The sign-off files: the router's own DEF of the final database, the flow's GDS and netlist
-$(fsi_part_GDS_STAMP): $(fsi_part_ROUTE_STAMP)
-	rm -f build/fsi_part/.gds-*
-	$(call stock_flow,fsi_part,clean_finish finish)
-	STAGE_ODB=$(fsi_part_RESULTS)/6_final.odb STAGE_DEF=$(abspath build/fsi_part/final.def) \
-		$(call pnr_script,flow/common/write_def.tcl) > build/fsi_part/logs/def_6_final.log 2>&1
-	cp $(fsi_part_RESULTS)/6_final.gds build/fsi_part/final.gds
-	cp $(fsi_part_RESULTS)/6_final.v build/fsi_part/final.v
-	touch $@
+# The sign-off files: the router's own DEF of the final database, the flow's GDS and netlist,
+# and the extracted parasitics of each corner
+$$($(1)_GDS_STAMP): $$($(1)_ROUTE_STAMP)
+	rm -f build/$(1)/.gds-*
+	$$(call stock_flow,$(1),clean_finish finish $$($(1)_FINISH_SETTINGS))
+	STAGE_ODB=$$($(1)_RESULTS)/6_final.odb STAGE_DEF=$$(abspath build/$(1)/final.def) \
+		$$(call pnr_script,flow/common/write_def.tcl) > build/$(1)/logs/def_6_final.log 2>&1
+	cp $$($(1)_RESULTS)/6_final.gds build/$(1)/final.gds
+	cp $$($(1)_RESULTS)/6_final.v build/$(1)/final.v
+	touch $$@
+endef
+
+$(eval $(call layout_rules,fsi_part))
+$(eval $(call layout_rules,fsi_top))
 
 # TARGETS
 part-synth: $(fsi_part_SYNTH_STAMP)
@@ -126,6 +152,9 @@ part-route: $(fsi_part_ROUTE_STAMP)
 part-gds: $(fsi_part_GDS_STAMP) build/fsi_part/fsi_part.lef
 top-synth: $(fsi_top_SYNTH_STAMP)
 top-place: $(fsi_top_PLACE_STAMP)
+top-cts: $(fsi_top_CTS_STAMP)
+top-route: $(fsi_top_ROUTE_STAMP)
+top-gds: $(fsi_top_GDS_STAMP) build/fsi_top/fsi_top_slow.spef build/fsi_top/fsi_top_fast.spef
 
 # The placed partition, drawn by OpenROAD from the router's DEF
 doc/fsi_part_placed.png: $(fsi_part_PLACE_STAMP)
@@ -136,28 +165,35 @@ doc/fsi_part_placed.png: $(fsi_part_PLACE_STAMP)
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own: with several corners loaded,
-# every view would get the slow clock-to-output and hide hold misses at the top.
-CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
-SRAM_LIB = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(1).lib
-part_view = CORNER_LIBS="$(call CELL_LIB,$(2)) $(call SRAM_LIB,$(3))" \
-	STAGE_ODB=$(fsi_part_RESULTS)/6_final.odb SIGNOFF_SDC=$(abspath $(fsi_part_SDC)) \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(abspath build/fsi_part) VIEW_NAME=fsi_part_$(1) \
-	VIEW_LIB=$(abspath build/fsi_part/fsi_part_$(1).lib) WRITE_LEF=$(4) \
-	$(call pnr_script,flow/common/write_views.tcl) > build/fsi_part/views_$(1).log 2>&1
+# every view would get the slow clock-to-output and hide hold misses at the top. The router's
+# own extraction and timer read the routed partition 0.31 ns slower than sign-off does
+# (runs/fsi_top_route.rst), so the views that the top is timed by come from OpenROAD's, as
+# sign-off's figures do.
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+part_view = VIEW_LEFS="$(PLATFORM_LEFS) $(foreach macro,$(fsi_part_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)" \
+	CORNER_LIBS="$(call fsi_part_CORNER_LIBS,$(1))" STAGE_DEF=$(abspath build/fsi_part/final.def) \
+	SIGNOFF_SDC=$(abspath $(fsi_part_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(abspath build/fsi_part) \
+	VIEW_NAME=fsi_part_$(1) VIEW_LIB=$(abspath build/fsi_part/fsi_part_$(1).lib) WRITE_LEF=$(2) \
+	openroad -exit -no_init -no_splash -threads $(PNR_THREADS) flow/common/write_views.tcl \
+	> build/fsi_part/views_$(1).log 2>&1
 
 build/fsi_part/fsi_part.lef: $(fsi_part_GDS_STAMP)
-	$(call part_view,slow,slow_1p08V_125C,slow_1p08V_125C,1)
-	$(call part_view,typ,typ_1p20V_25C,typ_1p20V_25C,0)
-	$(call part_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0)
+	$(call part_view,slow,1)
+	$(call part_view,typ,0)
+	$(call part_view,fast,0)
 
 part-views: build/fsi_part/fsi_part.lef
 
 part-check: $(fsi_part_PLACE_STAMP)
 	python3 scripts/check_floorplan.py --def build/fsi_part/placed.def --config flow/fsi_part/config.mk
 
-.PHONY: part-synth part-place part-cts part-route part-gds part-views top-synth top-place part-check
+.PHONY: part-synth part-place part-cts part-route part-gds part-views top-synth top-place top-cts top-route top-gds part-check
 
 include flow/fsi_top/top.mk
+include tests/scan/scan.mk
+include tools/equiv.mk
+include flow/chip/chip.mk
+include scripts/power.mk
 
 # FOUR-STATE RESET CHECK
 # Only the testbench's PASS line passes the target, so that a run which stops early without an
@@ -180,8 +216,7 @@ xcheck:
 		test -f $$file || { echo "xcheck: $$file is missing" >&2; exit 1; }; \
 		echo $$file; \
 	done > build/xcheck/run/files.f
-	cd build/xcheck/run && $(SIM_RUN) -f files.f --top reset_x_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 4 \
-		$(XCHECK_ARGS) > sim.log 2>&1 || { cat sim.log; exit 1; }
+	cd build/xcheck/run && $(call sim_files,files.f,reset_x_tb,4,$(XCHECK_ARGS)) > sim.log 2>&1 || { cat sim.log; exit 1; }
 	cat build/xcheck/run/sim.log
 	grep -q '^XCHECK PASS' build/xcheck/run/sim.log
 
@@ -189,10 +224,14 @@ xcheck:
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,
-# the full-size flow as far as it goes, the early sign-off on each placed level and the
-# floorplan check. A check that cannot run fails the target.
+# the four-state reset check, the full-size flow to GDS at both levels, sign-off's constraint,
+# macro, grid, routing and slack checks on the routed levels, the early sign-off on each placed
+# level, the scan shift, equivalence of the last netlists, and the scripts' own tests. A check
+# that cannot run fails the target, and a sign-off failure that signoff/pending does not list
+# fails it too.
 SIGNOFF = signoff
 CI_OUT = build/ci
+CI_LAYOUT_CHECKS = sdc,constrained,macros,grid,routing,slack
 
 ci-model:
 	python3 -m pytest -q model
@@ -202,15 +241,22 @@ ci-function:
 	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench --out $(CI_OUT)/fsi_part_function
 	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fsi_top_function
 
-ci-flow: part-place part-views top-place top-timing
+ci-flow: part-views top-gds top-timing
+
+ci-layout: ci-flow
+	$(SIGNOFF) run signoff/fsi_part.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_layout
+	$(SIGNOFF) run signoff/fsi_top.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_layout
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --early build/fsi_part/placed.def
 	$(SIGNOFF) run signoff/fsi_top.toml --early build/fsi_top/placed.def
 
+ci-netlist: ci-flow
+	$(MAKE) scan-shift-part scan-shift-chip equiv-part equiv-top
+
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
 
-ci: ci-model ci-function xcheck ci-flow ci-early ci-checks
+ci: ci-model ci-function xcheck ci-flow ci-layout ci-early ci-netlist ci-checks
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-netlist ci-checks

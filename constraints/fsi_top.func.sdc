@@ -20,6 +20,15 @@ foreach adc {0 1 2 3} {
     set_clock_uncertainty -hold 0.05 [get_clocks adc_clk$adc]
 }
 
+# A partition's timing view serves both modes, so it leaves the scan clock mux open and its ADC
+# lanes also have checks against its core_clk pin, which hold only in shift mode. In functional
+# mode these checks have no meaning. The lanes are bounded there by one ADC period from their
+# clock edge, input delay included, and asynchronous clocks have no hold relation.
+foreach adc {0 1 2 3} {
+    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks adc_clk$adc] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks adc_clk$adc] -to [get_clocks core_clk]
+}
+
 # RING_CLK
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 1.0 [get_clocks ring_clk]

@@ -1,4 +1,4 @@
-include = "signoff/fsi_part.limits.toml"
+include = ["signoff/fsi_part.limits.toml", "signoff/power_$power_run.toml"]
 design = "designs/fsi_part.json"
 
 [files]
@@ -125,3 +125,8 @@ name = ["adc_*", "cfg_*", "swp_*", "ref_*", "fit_*", "dec_*", "stat_*", "scan_*"
 modes = ["shift"]
 input_ns = [0.1, 8.0]
 output_ns = [0.0, 8.0]
+
+# POWER RUN
+# signoff run ... -D power_run=idle takes the idle run for the power check.
+[vars]
+power_run = "workload"

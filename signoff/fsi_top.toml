@@ -1,10 +1,21 @@
-include = "signoff/fsi_top.limits.toml"
+include = ["signoff/fsi_top.limits.toml", "signoff/power_$power_run.toml"]
 design = "designs/fsi_top.json"
 
 [files]
 synth = "build/fsi_top/synth.v"
 def = "build/fsi_top/final.def"
 gds = "build/fsi_top/final.gds"
+
+# PAD RING
+# The kit's views as the flow's platform holds them, with the pad cells and the bond pad added
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
 [[mode]]
 name = "func"
@@ -46,12 +57,58 @@ reason = "scan chains are stitched after placement; functional mode holds the te
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sweep_trig", "sweep_dir", "rst_n"]
+from = ["sweep_trig", "sweep_dir"]
 reason = "asynchronous pins, each through a two-flop synchronizer in the clock hub"
 
-# Scan ports are timed only in shift mode, against the tester's strobe.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_reg_bank.soft_reset"]
+to = ["u_part*.rst_n"]
+reason = "the pad and a soft reset bit make a partition's asynchronous reset, which the partition releases through its own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_hub.u_core_reset.stage1", "u_clock_hub.u_core_reset.stage2",
+      "u_clock_hub.u_ring_reset.stage1", "u_clock_hub.u_ring_reset.stage2"]
+modes = ["func"]
+reason = "rst_n asserts the top's two domains at once, and each releases through its own reset synchronizer"
+
+# RING INTERFACE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.req_toggle", "u_ring_if.done_toggle"]
+reason = "request and answer toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.req_write", "u_ring_if.req_wdata", "u_ring_if.req_addr"]
+to = ["u_ring_if.acc_we", "u_ring_if.acc_wdata", "u_ring_if.acc_addr"]
+reason = "request fields held from before the request toggle until the answer returns, taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.done_data", "u_ring_if.done_error"]
+to = ["u_ring_if.last_data", "u_ring_if.last_error"]
+reason = "answer fields held from before the answer toggle until the next request, taken on the synchronized toggle"
+
+# SCAN OUTPUTS
+[[crossing]]
+scheme = "static"
+from = ["u_clock_hub.u_ring_reset.stage2"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of the top's chain 0 drives scan_out[0], which carries nothing outside shift mode and is not strobed then"
+
+# Scan ports are timed only in shift mode, against the tester's strobe. scan_in changes 8 to
+# 12 ns after the rising edge at the pad.
 [[timing.port]]
-name = ["scan_in*", "scan_en", "test_mode"]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [8.0, 12.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 
@@ -63,3 +120,8 @@ output_ns = [0.0, 12.0]
 [[timing.macro_pin]]
 name = ["*u_pad_ring_out_*/pad", "*u_pad_ring_out_frame*/pad", "*u_pad_result_ready*/pad", "*u_pad_scan_out_*/pad"]
 reason = "the 5 pF board load is beyond the output pads' Liberty limits of 2.1 pF and 1.2 ns; their tables reach 30 pF"
+
+# POWER RUN
+# signoff run ... -D power_run=idle takes the idle run for the power check.
+[vars]
+power_run = "workload"

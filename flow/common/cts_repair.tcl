@@ -2,7 +2,7 @@
 # The port delays count from the mean clock arrival at the registers, which exists only once the
 # tree is built, so the constraints are read again before the tree's timing repair.
 set ::clock_tree_built 1
-source $::env(PART_FLOW_SDC)
+source $::env(LEVEL_FLOW_SDC)
 
 # SETUP AND HOLD REPAIR
 estimate_parasitics -placement

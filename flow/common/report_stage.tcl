@@ -5,7 +5,7 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(STAGE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(PARASITICS) eq "extracted"} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
     set spef [file rootname $::env(STAGE_ODB)].spef
     write_spef $spef
     read_spef $spef

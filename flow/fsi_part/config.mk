@@ -75,8 +75,8 @@ export REPAIR_HOLD_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = $(REPAIR_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = $(REPAIR_HOLD_MARGIN)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PART_FLOW)/cts.tcl
-export PART_FLOW_SDC = $(PART_FLOW)/flow.sdc
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
+export LEVEL_FLOW_SDC = $(PART_FLOW)/flow.sdc
 
 # ROUTING
 # The last repair after detailed routing times shift mode too. No decap cells among the fill,

@@ -1,5 +1,6 @@
 FSI_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW = $(FSI_ROOT)/flow/fsi_top
+COMMON_FLOW = $(FSI_ROOT)/flow/common
 
 export DESIGN_NAME = fsi_top
 export DESIGN_NICKNAME = fsi_top
@@ -7,7 +8,7 @@ export PLATFORM = ihp-sg13g2
 
 # DESIGN
 export VERILOG_FILES = $(sort $(wildcard $(FSI_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FSI_ROOT)/rtl/top/*.sv))
-export SDC_FILE = $(FSI_ROOT)/constraints/fsi_top.func.sdc
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
 
 # MACRO VIEWS
 # The partition's views come from its own flow; PART_VIEWS names their folder.
@@ -22,7 +23,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sr
                               $(PART_VIEWS)/fsi_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib) \
                              $(PART_VIEWS)/fsi_part_typ.lib
-export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(PART_VIEWS)/final.gds
 export CORNERS = slow fast
 
 # Input pads as buffers would be picked by synthesis and repair, so every pad cell is barred.
@@ -38,23 +39,49 @@ export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
 # Pads drive the ports, so no port gets a buffer of its own.
 export DONT_BUFFER_PORTS = 1
 
+# SCAN
+# The pad cells stand between the scan ports and the chains. Chain 0 takes the flops behind the
+# ring_clk scan clock mux, chain 1 those on core_clk.
+export SCAN_ENABLE = u_pad_ring.u_pad_scan_en.u_cell/p2c
+export SCAN_IN = u_pad_ring.u_pad_scan_in_0.u_cell/p2c u_pad_ring.u_pad_scan_in_1.u_cell/p2c
+export SCAN_OUT = u_pad_ring.u_pad_scan_out_0.u_cell/c2p u_pad_ring.u_pad_scan_out_1.u_cell/c2p
+export SCAN_CHAIN0_ROOT = u_clock_hub.u_ring_mux*
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
+export TNS_END_PERCENT = 100
 
 # CLOCK TREE AND REPAIR
-# The kit's fanout limit of 8 binds the tree too.
-export HOLD_SLACK_MARGIN = 0.1
+# The kit's fanout limit of 8 binds the tree too. The tree balances the partitions' clock pins
+# by the insertion delay in their timing views. Port budgets and repair margins follow the
+# partition's.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_SKEW_BOUND = 0.4
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets $(PNR_CTS_OPTIONS)
+export REPAIR_SETUP_MARGIN = 0.1
+export REPAIR_HOLD_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = $(REPAIR_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN = $(REPAIR_HOLD_MARGIN)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
+export LEVEL_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 
 # ROUTING
+# The repair on extracted wires after detailed routing stopped with an internal error on this
+# level, so the top goes to the finish without it.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
+export DETAILED_ROUTE_END_ITERATION = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -363,3 +363,27 @@ foreach name $pad_cells {
 }
 place_io_terminals [get_pins $pad_pins]
 remove_io_rows
+
+# Each port keeps one pin, on its bond pad, the outermost of its shapes. The router's rule check
+# takes no port with several pins.
+foreach port [$block getBTerms] {
+    set pins [$port getBPins]
+    if {[llength $pins] < 2} continue
+    set outer ""
+    set outer_distance -1
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin] - [$die dx] / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin] - [$die dy] / 2}]
+        set distance [expr {max(abs($x), abs($y))}]
+        if {$distance > $outer_distance} {
+            set outer $pin
+            set outer_distance $distance
+        }
+    }
+    foreach pin $pins {
+        if {$pin ne $outer} {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}

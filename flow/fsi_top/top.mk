@@ -31,3 +31,22 @@ top-timing: build/fsi_top/placed_timing_full.rpt
 top-image: doc/fsi_top_placed.png
 
 .PHONY: top-timing top-image
+
+# PARASITICS
+# Each port net joins the pad cell and its bond pad where their pins abut, with no wire, which
+# the router's extraction reads as an open.
+fsi_top_EXTRACT_OPTIONS = $(PNR_EXTRACT_ABUTTED)
+
+# The flow's final report would stop on those opens, so it takes the global route's estimate.
+fsi_top_FINISH_SETTINGS = RCX_RULES=
+
+# Each corner's extracted parasitics of the routed top, for timing across the hierarchy. The
+# router's extraction counts the bond pads' pin shapes as wire (1.6 pF a port net), so these come
+# from OpenROAD's, as sign-off's do.
+TOP_LEFS = $(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	$(foreach macro,$(fsi_top_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef) $(PART_VIEWS)/fsi_part.lef
+build/fsi_top/fsi_top_%.spef: $(fsi_top_GDS_STAMP)
+	SPEF_LEFS="$(TOP_LEFS)" CORNER_LIBS="$(call fsi_top_CORNER_LIBS,$*)" STAGE_DEF=$(abspath build/fsi_top/final.def) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(abspath $@) \
+		openroad -exit -no_init -no_splash -threads $(PNR_THREADS) flow/common/write_spef.tcl \
+		> build/fsi_top/spef_$*.log 2>&1

@@ -1,0 +1,2 @@
+[power]
+workload = "test=workload"
