@@ -44,7 +44,8 @@ define level_rules
 $(1)_BUILD = build/$(1)
 $(1)_RESULTS = $(abspath build/$(1))/results/$(PLATFORM)/$(1)/base
 $(1)_SYNTH_STAMP := build/$(1)/.synth-$$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk)
-$(1)_PLACE_STAMP := build/$(1)/.place-$$(call content_hash,$$(wildcard flow/$(1)/*) $$(LAYOUT_SCRIPTS) \
+$(1)_PLACE_STAMP := build/$(1)/.place-$$(call content_hash,$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc) \
+	flow/$(1)/config.mk $$(LAYOUT_SCRIPTS) \
 	$$(wildcard constraints/$(1).*.sdc) tools/tools.mk tools/route_repair.tcl)-$$(notdir $$($(1)_SYNTH_STAMP))
 
 $$($(1)_SYNTH_STAMP):
@@ -154,7 +155,7 @@ top-synth: $(fsi_top_SYNTH_STAMP)
 top-place: $(fsi_top_PLACE_STAMP)
 top-cts: $(fsi_top_CTS_STAMP)
 top-route: $(fsi_top_ROUTE_STAMP)
-top-gds: $(fsi_top_GDS_STAMP) build/fsi_top/fsi_top_slow.spef build/fsi_top/fsi_top_fast.spef
+top-gds: $(fsi_top_GDS_STAMP) build/fsi_top/fsi_top_slow.spef build/fsi_top/fsi_top_typ.spef build/fsi_top/fsi_top_fast.spef
 
 # The placed partition, drawn by OpenROAD from the router's DEF
 doc/fsi_part_placed.png: $(fsi_part_PLACE_STAMP)
@@ -221,6 +222,37 @@ xcheck:
 	grep -q '^XCHECK PASS' build/xcheck/run/sim.log
 
 .PHONY: xcheck
+
+# HAND-OFF VIEWS
+# What chip integration takes: each level's GDS, netlist, parasitics for every corner and
+# constraints for both modes, and the partition's abstract and timing views.
+HANDOFF = build/handoff
+PART_HANDOFF = build/fsi_part/final.gds build/fsi_part/final.v build/fsi_part/fsi_part.lef \
+	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
+	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
+TOP_HANDOFF = $(TOP_SIGNOFF_GDS) build/fsi_top/final.v \
+	$(foreach corner,slow typ fast,build/fsi_top/fsi_top_$(corner).spef) \
+	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc
+
+handoff: part-views top-gds $(TOP_SIGNOFF_GDS) build/fsi_top/fsi_top_typ.spef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fsi_part $(HANDOFF)/fsi_top
+	cp $(PART_HANDOFF) $(HANDOFF)/fsi_part/
+	cp $(TOP_HANDOFF) $(HANDOFF)/fsi_top/
+	cd $(HANDOFF) && sha256sum fsi_part/* fsi_top/* > MANIFEST.sha256
+	@echo "hand-off views in $(HANDOFF)"
+
+# SIGN-OFF
+# Every level rebuilt from its sources, the sign-off command on the partition and then on the
+# top, and the project's own checks on the same files. Each step fails the target on its own.
+SIGNOFF_OUT = build/signoff
+
+signoff: handoff
+	$(SIGNOFF) run signoff/fsi_part.toml --out $(SIGNOFF_OUT)/fsi_part
+	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
+	$(MAKE) xcheck scan-shift-part scan-shift-chip equiv-part equiv-top flat-timing clock-report idle-power
+
+.PHONY: handoff signoff
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,

@@ -95,10 +95,10 @@ reason = "answer fields held from before the answer toggle until the next reques
 # SCAN OUTPUTS
 [[crossing]]
 scheme = "static"
-from = ["u_clock_hub.u_ring_reset.stage2"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flop of the top's chain 0 drives scan_out[0], which carries nothing outside shift mode and is not strobed then"
+reason = "the last flop of the top's chain 0, a ring_clk flop that stitching picks by place, drives scan_out[0]; scan outputs carry nothing outside shift mode and are not strobed then"
 
 # Scan ports are timed only in shift mode, against the tester's strobe. scan_in changes 8 to
 # 12 ns after the rising edge at the pad.

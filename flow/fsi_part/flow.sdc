@@ -16,6 +16,6 @@ set_max_transition 0.8 [current_design]
 
 # CLOCK SLEW
 # Sign-off holds clock pins to 150 ps at the typical corner, and its extraction read them up to
-# 1.4 times slower than the flow's. The flow's own limit of 120 ps at the slow corner keeps them
-# under that, and keeps repair from stretching a leaf net.
-set_max_transition 0.12 -clock_path [all_clocks]
+# 1.4 times slower than the flow's. At 120 ps at the slow corner one leaf, whose last register
+# repair had moved 150 um from its cluster, read 174 ps at sign-off, so the flow's limit is 100 ps.
+set_max_transition 0.10 -clock_path [all_clocks]

@@ -64,15 +64,16 @@ export TNS_END_PERCENT = 100
 
 # CLOCK TREE AND REPAIR
 # The kit's fanout limit of 8 binds the tree too. The tree balances the partitions' clock pins
-# by the insertion delay in their timing views. Port budgets and repair margins follow the
-# partition's.
+# by the insertion delay in their timing views. The setup margin follows the partition's. The top
+# has no repair after routing, and with a hold margin of 0.1 ns one scan path met hold by only
+# -0.001 ns in flat timing at the fast corner, so the top repairs hold with 0.15 ns in hand.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_SKEW_BOUND = 0.4
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets $(PNR_CTS_OPTIONS)
 export REPAIR_SETUP_MARGIN = 0.1
-export REPAIR_HOLD_MARGIN = 0.1
+export REPAIR_HOLD_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = $(REPAIR_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = $(REPAIR_HOLD_MARGIN)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,170 @@
+Top clock tree, routing and GDS
+===============================
+
+The top was taken from its placement through scan stitching, the clock
+tree, routing and the GDS merge with the four partitions
+(``make top-gds``), and sign-off was run on it group by group. On 8 threads
+the flow from synthesis to the top's GDS and parasitics takes about two
+minutes. The runs below are named top-route-N in the runs table.
+
+Scan
+----
+
+The swap after the floorplan replaced all 4,435 flops with
+``sg13g2_sdfrbp_1``, and the stitch after global placement built two chains
+from the scan pads' core pins: 108 flops behind the ``ring_clk`` scan clock
+mux and 4,327 on ``core_clk``. Neither chain crosses between clock trees, so
+neither needs a lockup latch. ``make scan-shift-chip`` shifts a flush pattern
+through all ten chains of the routed netlists and passes.
+
+The first shift-mode report missed hold by 3.0 ns at the ``scan_in`` pads:
+
+::
+
+    Startpoint: scan_in[1] (input port clocked by core_clk)
+    Endpoint: u_ref_capture.u_line_finder.u_divider.remainder[21]$_DFFE_PP0P_
+       0.493   data arrival time
+       3.525   data required time
+      -3.031   slack (VIOLATED)
+
+The constraint let the tester change ``scan_in`` at the clock edge, while
+the chains' first flops are clocked about 3.7 ns after the pad. The
+specification now has the tester change ``scan_in`` 8 to 12 ns after the
+edge (a fifth of the 40 ns shift cycle), and shift mode constrains that.
+
+Clock tree
+----------
+
+The tree balances the partitions' ``core_clk`` pins by the insertion delay
+in their timing views, so the top's own registers are clocked about as late
+as the partitions' registers. Flat timing of the whole chip (``make
+clock-report``) measures, at the slow corner in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and registers
+     - skew (limit)
+     - insertion from the pad (limit)
+   * - ``core_clk``, every register of the chip
+     - 0.306 ns (0.8)
+     - 3.63 ns (6.0)
+   * - ``core_clk``, each partition
+     - 0.233 ns (0.5)
+     - 3.58 to 3.63 ns
+   * - ``adc_clk<p>``, its partition
+     - 0.056 ns (0.5)
+     - 2.26 ns (4.5)
+   * - ``ring_clk``, the top
+     - 0.046 ns
+     - 1.54 ns
+
+Skew here is the spread of clock arrival over the registers of a set, not
+``report_clock_skew``.
+
+Routing
+-------
+
+Global routing leaves 142 tracks over the adjusted capacity on 120 gcell
+edges, all with free tracks. Detailed routing ends with no violation. The
+repair step places 904 antenna diodes beside the top's gates that partition
+outputs drive, since the partitions' abstracts carry no antenna values.
+
+Faults met on the way
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - failure
+     - cause
+     - fix
+   * - top-route-1
+     - the repair on extracted wires after detailed routing stopped with an
+       internal error (index out of bounds in the router's buffer sites)
+     - a fault of the router at this level
+     - the top goes to the finish without that repair, and met timing at
+       sign-off without it
+   * - top-route-2
+     - the stage reports and the flow's final report stopped: "94 faults
+       of the layout; no parasitics are kept"
+     - every port net joins the pad cell and its bond pad where their pins
+       abut, with no wire, and the router's extraction reads that as open
+     - the stage reports keep the extraction anyway, the final report uses
+       the global route's estimate, and the top's SPEF comes from OpenROAD
+   * - top-route-3
+     - sign-off could not load the layout: unknown cells ``bondpad_70x70``,
+       ``sg13g2_Corner``; then ``DRT-0302 Unsupported multiple pins on
+       bterm adc_clk0``
+     - the kit's views that sign-off reads have no pad cells, and each port
+       had a pin on the pad cell and one on the bond pad
+     - the top's configuration names the platform's views with the pad cells
+       and bond pad, and the floorplan keeps each port's pin on its bond pad
+   * - top-route-3
+     - crossings: 4,431 crossings from ``rst_n`` unlisted
+     - synthesis merged the reset synchronizer's scan bypass with the
+       release logic, so the raw ``rst_n`` reached every flop's clear
+     - the bypass is a kit mux in ``reset_sync``; the ring interface's
+       toggles, held fields and the partition resets are listed
+   * - top-route-3
+     - slack: the partition's clock pin missed its minimum period by 0.07 ns
+     - the router's extraction and timer read the routed partition's worst
+       path at -0.07 ns, sign-off at +0.24 ns
+     - the partition's views come from OpenROAD, as sign-off's figures do
+   * - top-route-4
+     - constrained: ``scan_out[2,4,6,8]`` unconstrained in shift mode
+     - the views were written with ``test_mode`` at 0, so the ADC-side
+       chain had an arc from ``adc_clk`` only, which shift mode holds at 0
+     - the views leave ``test_mode`` free; in functional mode the top bounds
+       the resulting ADC-lane checks against ``core_clk`` by one ADC period
+
+Results
+-------
+
+Sign-off of the routed top with every group but ``drc``, ``lvs`` and
+``mutants`` (run so_top_f, then so_top_g after the last constraint change):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      18 of 18 items passed
+    figures: period_ns=6.666 setup_slack_ns=0.63709 hold_slack_ns=0.058197
+
+Flat timing of the whole chip (``make flat-timing``, both levels' final
+netlists and OpenROAD's parasitics) passes in both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack (ns)
+     - hold slack (ns)
+   * - func
+     - slow
+     - +0.234
+     - +0.044
+   * - func
+     - fast
+     - +2.267
+     - +0.003
+   * - shift
+     - slow
+     - +8.224
+     - +0.044
+   * - shift
+     - fast
+     - +7.995
+     - +0.003
+
+The router's own stage reports still show ``sweep_trig`` at -1.85 ns at the
+slow corner, because its extraction counts each bond pad as 1.6 pF of wire
+behind the constrained driving cell. Sign-off and flat timing, on OpenROAD's
+extraction, do not.
+
+Equivalence of the top's final netlist with its RTL (``make equiv-top``)
+passes. The full sign-off with DRC and LVS is recorded in the README.
