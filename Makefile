@@ -270,8 +270,8 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench --out $(CI_OUT)/fsi_part_function
-	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fsi_top_function
+	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_function
+	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_function
 
 ci-flow: part-views top-gds top-timing
 

@@ -6,6 +6,12 @@ synth = "build/fsi_top/synth.v"
 def = "build/fsi_top/final.def"
 gds = "build/fsi_top/final.gds"
 
+# DRC
+# The kit's extra rules take over an hour on this 3.36 mm die; the top runs the main rules and the
+# density rules, as a release run does at this size. The partition runs the extra rules too.
+[decks]
+extra_rules = false
+
 # PAD RING
 # The kit's views as the flow's platform holds them, with the pad cells and the bond pad added
 [platform]

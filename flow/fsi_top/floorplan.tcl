@@ -364,9 +364,10 @@ foreach name $pad_cells {
 place_io_terminals [get_pins $pad_pins]
 remove_io_rows
 
-# Each port keeps one pin, on its bond pad, the outermost of its shapes. The router's rule check
-# takes no port with several pins.
+# Each signal port keeps one pin, on its bond pad, the outermost of its shapes. The router's rule
+# check takes no signal port with several pins. Supply ports keep a pin on every supply pad.
 foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL"} continue
     set pins [$port getBPins]
     if {[llength $pins] < 2} continue
     set outer ""
