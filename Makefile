@@ -195,6 +195,7 @@ include tests/scan/scan.mk
 include tools/equiv.mk
 include flow/chip/chip.mk
 include scripts/power.mk
+include scripts/fill.mk
 
 # FOUR-STATE RESET CHECK
 # Only the testbench's PASS line passes the target, so that a run which stops early without an
@@ -273,7 +274,7 @@ ci-function:
 	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_function
 	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_function
 
-ci-flow: part-views top-gds top-timing
+ci-flow: part-views top-gds top-fill top-timing
 
 ci-layout: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_layout

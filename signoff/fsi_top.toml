@@ -4,7 +4,7 @@ design = "designs/fsi_top.json"
 [files]
 synth = "build/fsi_top/synth.v"
 def = "build/fsi_top/final.def"
-gds = "build/fsi_top/final.gds"
+gds = "build/fsi_top/final_filled.gds"
 
 # DRC
 # The kit's extra rules take over an hour on this 3.36 mm die; the top runs the main rules and the

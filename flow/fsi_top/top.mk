@@ -51,5 +51,5 @@ build/fsi_top/fsi_top_%.spef: $(fsi_top_GDS_STAMP)
 		openroad -exit -no_init -no_splash -threads $(PNR_THREADS) flow/common/write_spef.tcl \
 		> build/fsi_top/spef_$*.log 2>&1
 
-# The GDS that sign-off and the hand-off take
-TOP_SIGNOFF_GDS = build/fsi_top/final.gds
+# The GDS that sign-off and the hand-off take: the flow's, with the seal ring and density fill
+TOP_SIGNOFF_GDS = build/fsi_top/final_filled.gds

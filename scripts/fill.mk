@@ -1,0 +1,55 @@
+# DENSITY FILL AND SEAL RING
+# The top's GDS gets the kit's seal ring and the density fill as plain shapes in its top cell.
+# The kit's density rules then run on the result, and any marker fails the check.
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_RULES = $(KLAYOUT_KIT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+	$(KLAYOUT_KIT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+FILL_THREADS = 4
+FILL_OUT = build/fill
+TOP_DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/fsi_top/config.mk)
+
+# SRAM macros and bond pads take no fill on any layer. Pad cells take metal fill within the
+# spacing rules, because they cover a quarter of the die and Metal2 misses its global minimum
+# without it.
+FILL_KEEPOUT = 'RM_IHPSG13_*' 'bondpad_*'
+
+# The kit's script puts the seal ring's outer boundary on the die edge.
+$(FILL_OUT)/sealring.gds: flow/fsi_top/config.mk
+	mkdir -p $(FILL_OUT)
+	rm -f $@
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+		-rd width=$(word 3,$(TOP_DIE_AREA)) -rd height=$(word 4,$(TOP_DIE_AREA)) -rd output=$(abspath $@) \
+		> $(FILL_OUT)/sealring.log 2>&1
+	test -s $@
+
+build/fsi_top/final_filled.gds: build/fsi_top/final.gds $(FILL_OUT)/sealring.gds scripts/gds_fill.py
+	python3 scripts/gds_fill.py fill $< $(FILL_OUT)/fsi_top_filled.gds --rules $(FILL_RULES) \
+		--seal $(FILL_OUT)/sealring.gds --keepout $(FILL_KEEPOUT) --threads $(FILL_THREADS) \
+		--summary $(FILL_OUT)/fsi_top_fill.json > $(FILL_OUT)/fsi_top_fill.log 2>&1 \
+		|| { cat $(FILL_OUT)/fsi_top_fill.log; exit 1; }
+	cat $(FILL_OUT)/fsi_top_fill.log
+	mv $(FILL_OUT)/fsi_top_filled.gds $@
+
+# $(call density_check,gds,top cell,folder): the kit's density rules alone. The runner's own exit
+# status is not read, so that only the marker database decides, and a run that leaves none fails.
+density_check = rm -rf $(3) && mkdir -p $(3) && \
+	{ python3 $(KLAYOUT_KIT)/tech/drc/run_drc.py --path=$(abspath $(1)) --topcell=$(2) --density_only \
+		--density_thr=$(FILL_THREADS) --mp=1 --run_dir=$(abspath $(3)) > $(3)/run.log 2>&1 || true; } && \
+	python3 scripts/gds_fill.py markers $(3)/$(basename $(notdir $(1)))_$(2)_density.lyrdb \
+		--log $(3)/$(basename $(notdir $(1)))_$(2)_density.log
+
+DENSITY_GDS = build/fsi_top/final_filled.gds
+DENSITY_TOP = fsi_top
+DENSITY_OUT = $(FILL_OUT)/density
+
+top-fill: build/fsi_top/final_filled.gds
+
+top-density: build/fsi_top/final_filled.gds
+	$(call density_check,$<,fsi_top,$(DENSITY_OUT))
+
+# The same check on any GDS, for a bad input
+density-check:
+	test -f $(DENSITY_GDS)
+	$(call density_check,$(DENSITY_GDS),$(DENSITY_TOP),$(DENSITY_OUT))
+
+.PHONY: top-fill top-density density-check
