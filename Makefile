@@ -226,20 +226,24 @@ xcheck:
 
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
-# constraints for both modes, and the partition's abstract and timing views.
+# constraints for both modes, and the partition's abstract and timing views, under the names
+# that the integration notes give.
 HANDOFF = build/handoff
-PART_HANDOFF = build/fsi_part/final.gds build/fsi_part/final.v build/fsi_part/fsi_part.lef \
+PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
 	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
-TOP_HANDOFF = $(TOP_SIGNOFF_GDS) build/fsi_top/final.v \
-	$(foreach corner,slow typ fast,build/fsi_top/fsi_top_$(corner).spef) \
+TOP_VIEWS_HANDOFF = $(foreach corner,slow typ fast,build/fsi_top/fsi_top_$(corner).spef) \
 	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc
 
-handoff: part-views top-gds $(TOP_SIGNOFF_GDS) build/fsi_top/fsi_top_typ.spef
+handoff: part-views top-gds $(TOP_SIGNOFF_GDS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/fsi_part $(HANDOFF)/fsi_top
-	cp $(PART_HANDOFF) $(HANDOFF)/fsi_part/
-	cp $(TOP_HANDOFF) $(HANDOFF)/fsi_top/
+	cp build/fsi_part/final.gds $(HANDOFF)/fsi_part/fsi_part.gds
+	cp build/fsi_part/final.v $(HANDOFF)/fsi_part/fsi_part.v
+	cp $(PART_VIEWS_HANDOFF) $(HANDOFF)/fsi_part/
+	cp $(TOP_SIGNOFF_GDS) $(HANDOFF)/fsi_top/fsi_top.gds
+	cp build/fsi_top/final.v $(HANDOFF)/fsi_top/fsi_top.v
+	cp $(TOP_VIEWS_HANDOFF) $(HANDOFF)/fsi_top/
 	cd $(HANDOFF) && sha256sum fsi_part/* fsi_top/* > MANIFEST.sha256
 	@echo "hand-off views in $(HANDOFF)"
 

@@ -51,7 +51,9 @@ that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
        zeros.
      - high
      - In ``test_mode`` each partition's reset is the ``rst_n`` pad alone.
-     - scan shift simulation through every chain (not yet built)
+     - scan shift simulation through every chain (``make scan-shift-chip``): the
+       flush pattern passes the soft reset bits while all ten chains shift,
+       and every chain shifts its full length
    * - R5
      - A ring write to an idle-gated partition drives ``cfg_`` for one cycle
        with no clock edge behind it, and the ring reports success. The same

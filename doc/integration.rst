@@ -19,7 +19,8 @@ Hand-off views
      - top
    * - GDS
      - ``fsi_part.gds``
-     - ``fsi_top.gds`` (partitions and SRAMs merged)
+     - ``fsi_top.gds`` (partitions and SRAMs merged, seal ring and density
+       fill added)
    * - LEF abstract
      - ``fsi_part.lef``
      - not needed above the die
@@ -34,8 +35,14 @@ Hand-off views
      - one per corner
      - one per corner
    * - SDC
-     - ``constraints/fsi_part.{func,shift}.sdc``
-     - ``constraints/fsi_top.{func,shift}.sdc``
+     - ``fsi_part.{func,shift}.sdc``
+     - ``fsi_top.{func,shift}.sdc``
+
+``MANIFEST.sha256`` lists every file with its checksum. The partition's
+timing views leave ``test_mode`` free, so one view serves both modes: its
+ADC-side registers carry arcs from both ``adc_clk`` and ``core_clk``. A top
+that instantiates the partition must bound the ``adc_clk`` to ``core_clk``
+checks at the ADC lanes in functional mode, as ``fsi_top.func.sdc`` does.
 
 Pins and board
 --------------
@@ -63,6 +70,44 @@ Clocks
 is out of reset. Each ADC forwards its own 50 MHz clock, and an ADC may stop
 it while it sleeps. The chip flags a sweep that loses its ADC and carries on
 with the others.
+
+Clock and reset figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured by flat timing of the routed chip at the slow corner in functional
+mode (``runs/flat_timing.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion from the pad
+     - skew
+   * - ``core_clk``
+     - 3.82 ns
+     - 0.279 ns over every register, 0.179 ns in each partition
+   * - ``adc_clk<p>``
+     - 2.39 ns
+     - 0.070 ns
+   * - ``ring_clk``
+     - 1.63 ns
+     - 0.051 ns
+
+Each of the ten reset domains asserts asynchronously from ``rst_n`` and
+releases through its own synchronizer. Recovery and removal are met at
+sign-off in both modes at every corner. In the idle state (configured, ADCs
+streaming, no sweep) the chip's standard cells draw 12.3% of their power in
+the workload run (``runs/idle_power.rst``).
+
+Test
+----
+
+Ten scan chains, each on its own pads, shift at 25 MHz from the
+``core_clk`` pad with ``test_mode`` and ``scan_en`` high and ``rst_n`` held
+high. The tester changes ``scan_in`` 8 to 12 ns after each rising edge and
+strobes ``scan_out`` 28 ns or later. The chain lengths are 108 and 4,327
+flops on the top and 706 and 3,899 in each partition (the ADC-side chain
+shifts in 705 cycles, since its first 13 flops take the falling edge).
 
 Software
 --------

@@ -122,9 +122,72 @@ cells plus macros.
      - not run
      - 5,721,672 (82% of the core with the partitions)
      - ``fsi_top_place.rst``
+   * - part-route-8
+     - ``fsi_part``
+     - routed, GDS, whole sign-off (kit mux in the reset bypass, clock slew
+       limit 100 ps)
+     - +0.32
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 816,679
+     - ``fsi_part_route.rst``
+   * - top-route-1
+     - ``fsi_top``
+     - detailed routing; the repair after routing stopped on an internal
+       error
+     - not reached
+     -
+     -
+     - 0 (73 tracks over the adjusted capacity)
+     - 0
+     -
+     - ``fsi_top_route.rst``
+   * - top-route-3
+     - ``fsi_top``
+     - routed, GDS; sign-off could not load the pads, crossings and the
+       partition's period failed
+     - +0.64 (sign-off slack check)
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 5,861,504
+     - ``fsi_top_route.rst``
+   * - top-route-5
+     - ``fsi_top``
+     - routed, GDS with seal ring and fill, whole sign-off
+     - @TOP_WNS@
+     - 0
+     - @TOP_HOLD@
+     - 0 (142 tracks over the adjusted capacity, all with free tracks)
+     - 0
+     - 5,861,504
+     - ``fsi_top_route.rst``
+   * - flat-1
+     - chip
+     - flat timing of both levels' final netlists and parasitics
+     - +0.124
+     - 0
+     - +0.032
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - idle-1
+     - chip
+     - sign-off power runs, idle against workload
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``idle_power.rst``
    * - bench-1
      - chip
-     - RTL testbench, 8 runs
+     - RTL testbench, 8 runs (9 with the margins case since)
      -
      -
      -

@@ -47,17 +47,17 @@ clock-report``) measures, at the slow corner in functional mode:
      - skew (limit)
      - insertion from the pad (limit)
    * - ``core_clk``, every register of the chip
-     - 0.306 ns (0.8)
-     - 3.63 ns (6.0)
+     - 0.279 ns (0.8)
+     - 3.82 ns (6.0)
    * - ``core_clk``, each partition
-     - 0.233 ns (0.5)
-     - 3.58 to 3.63 ns
+     - 0.179 ns (0.5)
+     - 3.70 to 3.74 ns
    * - ``adc_clk<p>``, its partition
-     - 0.056 ns (0.5)
-     - 2.26 ns (4.5)
+     - 0.070 ns (0.5)
+     - 2.39 ns (4.5)
    * - ``ring_clk``, the top
-     - 0.046 ns
-     - 1.54 ns
+     - 0.051 ns
+     - 1.63 ns
 
 Skew here is the spread of clock arrival over the registers of a set, not
 ``report_clock_skew``.
@@ -135,7 +135,10 @@ Sign-off of the routed top with every group but ``drc``, ``lvs`` and
     figures: period_ns=6.666 setup_slack_ns=0.63709 hold_slack_ns=0.058197
 
 Flat timing of the whole chip (``make flat-timing``, both levels' final
-netlists and OpenROAD's parasitics) passes in both modes at both corners:
+netlists and OpenROAD's parasitics, after the partition's clock slew fix and
+the top's 0.15 ns hold margin) passes in both modes at both corners. With
+0.1 ns of hold margin at the top it had missed hold by 0.001 ns on one top
+scan path at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -146,20 +149,20 @@ netlists and OpenROAD's parasitics) passes in both modes at both corners:
      - hold slack (ns)
    * - func
      - slow
-     - +0.234
-     - +0.044
+     - +0.124
+     - +0.137
    * - func
      - fast
-     - +2.267
-     - +0.003
+     - +2.094
+     - +0.032
    * - shift
      - slow
-     - +8.224
-     - +0.044
+     - +8.322
+     - +0.137
    * - shift
      - fast
-     - +7.995
-     - +0.003
+     - +8.019
+     - +0.032
 
 The router's own stage reports still show ``sweep_trig`` at -1.85 ns at the
 slow corner, because its extraction counts each bond pad as 1.6 pF of wire
