@@ -157,13 +157,14 @@ cells plus macros.
      - ``fsi_top_route.rst``
    * - top-route-5
      - ``fsi_top``
-     - routed, GDS with seal ring and fill, whole sign-off
-     - @TOP_WNS@
+     - routed, GDS with seal ring and fill, whole sign-off (FAIL: one
+       TM2.bR marker)
+     - +0.51
      - 0
-     - @TOP_HOLD@
+     - +0.10
      - 0 (142 tracks over the adjusted capacity, all with free tracks)
-     - 0
-     - 5,861,504
+     - 0 router, 1 at sign-off
+     - 5,863,087
      - ``fsi_top_route.rst``
    * - flat-1
      - chip

@@ -170,4 +170,35 @@ behind the constrained driving cell. Sign-off and flat timing, on OpenROAD's
 extraction, do not.
 
 Equivalence of the top's final netlist with its RTL (``make equiv-top``)
-passes. The full sign-off with DRC and LVS is recorded in the README.
+passes.
+
+Whole sign-off
+--------------
+
+The first whole run read a static drop of 4.4% on VDD (limit 2%): the
+floorplan's one-pin-per-port rule had also cut each supply port to one pad,
+so the grid was fed at one pad. Supply ports now keep a pin on each of
+their four pads, and the drop reads 1.79%.
+
+The last whole run (top-route-5, ``runs/fsi_top_signoff.txt``) took 41
+minutes on the GDS with the kit's seal ring and the density fill, with the
+kit's main and density rules:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          26 of 26 items passed
+    FAIL  drc          3 of 4 items passed
+          fail rule/TM2.bR: 1 ... at (1674.00, 3003.36) in fsi_top
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL fsi_top (not signed off): 28 passed; failed: drc; open: levels
+    figures: setup_slack_ns=0.51418 hold_slack_ns=0.09876 power_mw=193.36
+
+The DRC marker is an edge pair along the whole north side: the core ring's
+inner TopMetal2 line, whose bottom edge lies 4.5 um above the core at
+3005.82 um, and a TopMetal2 shape whose top edge lies at 3000.9 um, 4.92 um
+apart against 5.0 um for lines wider than 2.5 um. A larger ring offset is
+the fix; it has not been built or checked, and the marker stands in
+``signoff/pending``. The 1,128 Pad.fR markers where each bond pad meets its
+I/O cell are the kit's own and not counted.
