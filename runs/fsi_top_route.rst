@@ -195,10 +195,10 @@ kit's main and density rules:
     SIGNOFF FAIL fsi_top (not signed off): 28 passed; failed: drc; open: levels
     figures: setup_slack_ns=0.51418 hold_slack_ns=0.09876 power_mw=193.36
 
-The DRC marker is an edge pair along the whole north side: the core ring's
-inner TopMetal2 line, whose bottom edge lies 4.5 um above the core at
-3005.82 um, and a TopMetal2 shape whose top edge lies at 3000.9 um, 4.92 um
-apart against 5.0 um for lines wider than 2.5 um. A larger ring offset is
-the fix; it has not been built or checked, and the marker stands in
-``signoff/pending``. The 1,128 Pad.fR markers where each bond pad meets its
+The DRC marker is an edge pair along the whole north side of the core: the
+last TopMetal2 strap of the core grid (2.2 um wide at y = 2999.8 um, the
+strap pitch of 37.8 um puts it 1.5 um inside the core edge) and the 10 um
+TopMetal2 core ring, which starts 4.5 um above the core edge. They run
+4.92 um apart against 5.0 um for lines wider than 2.5 um with a long
+parallel run. The marker stands in ``signoff/pending``. The 1,128 Pad.fR markers where each bond pad meets its
 I/O cell are the kit's own and not counted.
