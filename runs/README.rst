@@ -166,6 +166,17 @@ cells plus macros.
      - 0 router, 1 at sign-off
      - 5,863,087
      - ``fsi_top_route.rst``
+   * - top-route-6
+     - ``fsi_top``
+     - trial: core ring 5.5 um outside the core, whole sign-off (FAIL:
+       M2Fil.h, pad slew); not landed
+     - +0.44
+     - 0
+     - +0.11
+     - 0
+     - 0 router, 1 at sign-off
+     - 5,860,797
+     - ``fsi_top_route.rst``
    * - flat-1
      - chip
      - flat timing of both levels' final netlists and parasitics

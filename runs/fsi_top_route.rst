@@ -202,3 +202,21 @@ TopMetal2 core ring, which starts 4.5 um above the core edge. They run
 4.92 um apart against 5.0 um for lines wider than 2.5 um with a long
 parallel run. The marker stands in ``signoff/pending``. The 1,128 Pad.fR markers where each bond pad meets its
 I/O cell are the kit's own and not counted.
+
+A trial with the ring 5.5 um outside the core (top-route-6, not landed)
+cleared TM2.bR, but the rebuilt layout failed two other checks at sign-off:
+
+::
+
+    FAIL  electrical   slew/func/slow_1p08V_125C: u_pad_ring.u_pad_scan_in_9.u_cell/p2c 1.294 ns (at most 1.2)
+    FAIL  drc          rule/M2Fil.h: ... 800.0 x 800.0 um2 chip area [%]: 25.00 at (1600.00, 2000.00)
+    SIGNOFF FAIL fsi_top (not signed off): 27 passed; failed: drc, electrical; open: levels
+    figures: setup_slack_ns=0.44251 hold_slack_ns=0.11371
+
+The Metal2 fill in the spine's 800 um windows had little margin (23 to 25%
+before the fill's shifted strips), and the new placement dropped one window
+under 25%. The scan input pad drives its long net to the partition without a
+buffer close to the pad. Both need a change before the ring offset can land:
+more Metal2 fill in the spine windows, and a buffer after each scan input
+pad. The landed layout is top-route-5.
+
