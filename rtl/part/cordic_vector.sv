@@ -73,7 +73,7 @@ module cordic_vector (
   endfunction
 
   vector_t     stage_vector  [STAGES];
-  logic        stage_valid   [STAGES];
+  logic [STAGES-1:0] stage_valid;       // a packed chain, so every reader numbers it alike
   logic [1:0]  stage_channel [STAGES];
 
   // Two iterations per stage after the first
