@@ -228,6 +228,30 @@ ring margin another 70 um, so the die is 3,360 um.
 The chip needs 95 signal pads, so it is pad-limited, and supply pads fill
 the remaining slots on all four sides.
 
+Sizes
+~~~~~
+
+Synthesis at the slow corner with ``TAPS`` = 11 gives 31,815 cells for a
+partition and 29,736 for the top with the partitions as black boxes, so the
+chip holds 156,996 cells (``runs/taps.rst``). This is 30% more than the
+first estimate of 121,000 (26,000 a partition, 17,000 for the top), for
+these reasons:
+
+- The kit has no flip-flop with an enable, so every register that holds its
+  value has a multiplexer in front of it (the filter's delay lines, the
+  unwrap state and the fit sums).
+- The widths fixed in the design review (28-bit phase, 35-bit point sums, a
+  35 x 35 multiplier with 42- and 77-bit sums) make the fit accumulator
+  alone about 10,500 cells.
+- The top holds the 16 lengths of the held sweep and the 476 flops of the
+  fit sums stage, and its solver, calibrator and broadcast need wide
+  multipliers (42 x 42, 47 x 32) and a 110-bit divider.
+- Synthesis counts inverters and buffers as cells (about 7,700 of a
+  partition's).
+
+``TAPS`` = 11 is the filter length nearest the estimate, and every function
+is kept. The floorplan below is sized from these counts.
+
 Partitions
 ~~~~~~~~~~
 
@@ -255,7 +279,7 @@ the SRAM block and the inner-corner pins.
 Spine
 ~~~~~
 
-The top is a horizontal spine of 450 to 550 um holding about 17,000 cells
+The top is a horizontal spine of 450 to 550 um holding about 29,700 cells
 and its three macros at about 60%. A vertical spine would have to be wider
 than the 784 um of the 64x64 macros, which would leave the partitions too
 narrow. The two 64x64 macros lie along the spine, one each side of the

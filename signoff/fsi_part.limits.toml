@@ -41,3 +41,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at 64% utilization: standard cells and SRAMs of the frozen RTL at sign-off
+# (816,700 um2) over 0.64, with the core's inset to the die.
+[[goal]]
+figure = "die_area_um2"
+max = 1300000
