@@ -96,7 +96,8 @@
       "+test=ring",
       "+test=resets",
       "+test=trigger",
-      "+test=margins"
+      "+test=margins",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1091,13 +1091,19 @@ def restart(seed):
         start, stop = next(spans)
         return case.begin_sweep(direction, start, stop, **options)
 
-    # gas stop, then ADC 2 stop and gate 3
+    # gas and reference stops, gates 0 and 1
     sweep(model.UP)
-    case.wait(700)
+    case.wait(600)
+    case.adc_stop(0)
     case.adc_stop(1)
-    case.wait(400)
+    case.set_control(gate=[0, 1])
+    case.wait(150)
+    case.set_control()
+    case.adc_start(0)
     case.adc_start(1)
     case.end_sweep()
+
+    # ADC 2 stop and gate 3, LAST_MASK of this sweep
     sweep(model.DOWN)
     case.wait(600)
     case.adc_stop(2)
@@ -1109,20 +1115,21 @@ def restart(seed):
     case.wait_solved()
     case.check_last_mask()
 
-    # reference stop, then gate 2
+    # Gate 2, then ADC 3 stop. The record pairs masks 0x0F00 and 0xF000, so it
+    # shows the flags of both sweeps.
     sweep(model.UP)
     case.wait(700)
-    case.adc_stop(0)
-    case.wait(400)
-    case.adc_start(0)
+    case.set_control(gate=[2])
+    case.wait(200)
+    case.set_control()
     case.results()
     case.end_sweep()
     sweep(model.DOWN)
     case.wait(600)
-    case.set_control(gate=[2])
-    case.wait(200)
-    case.set_control()
-    case.end_sweep(gap=80)
+    case.adc_stop(3)
+    case.wait(150)
+    case.adc_start(3)
+    case.end_sweep(gap=40)
 
     # quiet sweep and a waiting half
     case.begin_sweep(model.UP, quiet=True)
@@ -1130,32 +1137,23 @@ def restart(seed):
     case.trigger(model.DOWN, accepted=False)
     case.results()
 
-    # gates, ADC 3 stop and soft resets
+    # frame numbers after every stop, then soft resets of all four
     split = 300
-    sweep(model.DOWN, split={0: split, 1: split})
-    case.wait(300)
-    case.adc_stop(3)
-    case.set_control(gate=[0, 1])
-    case.wait(150)
-    case.set_control()
-    case.adc_start(3)
-    case.adc_wait(0)
-    case.adc_wait(1)
+    sweep(model.DOWN, split={partition: split for partition in range(model.PARTITIONS)})
+    case.wait(110)
+    for partition in range(model.PARTITIONS):
+        case.check_start_frame(partition)
+    case.adc_wait(ALL_ADCS)
     case.wait(20)
-    case.set_control(soft=[0, 1])
-    case.wait(50)
-    case.set_control()
-    case.wait(SOFT_RELEASE)
-    case.send_rest(0)
-    case.send_rest(1)
-    case.end_sweep()
-
-    # soft reset of partitions 2 and 3
     case.read(partition_register(2, COEF), custom)
-    case.set_control(soft=[2, 3])
+    case.set_control(soft=range(model.PARTITIONS))
     case.wait(50)
     case.set_control()
     case.read(partition_register(2, COEF), model.reset_coefficient(0))
+    case.wait(SOFT_RELEASE)
+    for partition in range(model.PARTITIONS):
+        case.send_rest(partition)
+    case.end_sweep()
 
     # clean pair after every reset
     sweep(model.UP)

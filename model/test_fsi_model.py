@@ -619,6 +619,24 @@ def test_restart_run_stays_under_50000_cycles():
     assert nominal < 50_000
 
 
+def test_restart_run_stops_every_adc_and_gates_and_resets_every_partition_mid_sweep():
+    case = gen_cases.build("restart")
+    clock = case.clock
+    ops = [(word >> 56, word >> 48 & 0xFF) for word in case.commands]
+    for partition in range(model.PARTITIONS):
+        assert (gen_cases.ADC_STOP, partition) in ops
+        assert (gen_cases.ADC_START, partition) in ops
+        assert ops.count((gen_cases.START_FRAME, partition)) == 2
+    kinds = {(interval.partition, interval.kind) for interval in case.intervals}
+    assert kinds == {(p, k) for p in range(model.PARTITIONS) for k in ("gate", "soft")}
+    # each gate and soft reset hits a sweep that has begun and is not yet followed by another
+    for interval in case.intervals:
+        assert any(interval.partition in sweep.hits and not sweep.quiet
+                   and clock.before(sweep.accept, interval.start)
+                   and clock.before(interval.end, following.accept)
+                   for sweep, following in zip(case.sweeps, case.sweeps[1:]))
+
+
 def test_margins_run_puts_one_point_just_above_the_threshold():
     case = gen_cases.build("margins")
     up = case.sweeps[0]

@@ -92,37 +92,115 @@ former survivors are:
   The chip then finds a third dip, fails the calibration and returns the
   record with mask 0xFFFF.
 
-The all-modules draw stays under its bar, because six of its survivors
+The all-modules draw then stayed under its bar, with six survivors that
 cannot show at the pins in functional mode.
 
+Test-mode run
+-------------
+
+After ``stage_valid`` of the CORDIC became a packed vector, the check
+(``signoff run signoff/fsi_part.toml --only bench,mutants``) drew the same
+mutants as before and still caught 24 and 16 of them. We then added a tenth
+run, testmode, for the survivors that test mode can show. The ring runs on
+``core_clk`` in test mode, so the run writes and reads registers in
+functional mode around two test-mode phases:
+
+- Coefficient 1 of every partition is written and each ADC sends 37 frames.
+  With ``test_mode`` at 1 and ``scan_en`` at 0, ``rst_n`` is held low for
+  400 ns. Back in functional mode ``CONTROL`` and coefficient 1 of every
+  partition read their reset values.
+- In test mode again, the ADCs run at the core period with their edges on
+  core edges, because the partitions then take the lanes on ``core_clk``.
+  Each ADC sends 5 frames, a one-point sweep is triggered, and each ADC sends
+  4 frames, pauses for one clock period and sends 4 more. Every partition
+  then stops on the ADC timeout.
+- In functional mode, ``PART_STATUS`` of every partition reads 0x25 (ADC
+  stop, with no gap and no overflow), ``START_FRAME`` reads 5 and
+  ``SAMPLE_COUNT`` reads 32.
+
+The run takes 8,121 core cycles, 0.08 s in Verilator, and passes on both
+designs' benches. It catches two former survivors:
+
+- Mutant 11, the ADC domain's reset synchronizer with the ``rst_n`` input of
+  its test-mode bypass stuck at 1 (the report names the net after its other
+  load, ``u_core_reset.rst_n_in``). The frame counter keeps the 37 frames
+  from before the reset.
+- Mutant 94, bit 0 of the FIFO write pointer inverted. The inverted bit also
+  feeds the pointer's hold path, so the pointer toggles in every ADC cycle
+  without a write, and it stays in step only while an odd number of cycles
+  lies between two writes. In functional mode frames are two ADC cycles
+  apart and a clock stops only between frames, so the only effect is one
+  empty slot read after a reset, which has no first flag and is dropped. A
+  FIFO filled to its depth does not show it either, because the count of
+  held words is exact again once that slot has been read. In test mode the
+  one-cycle pause puts two cycles between two writes, a word is written
+  over or skipped, and the next word read has a tag gap.
+
+With each fault written into a copy of the RTL, the run stops at these lines
+(the core domain's bypass, not in this draw, is the third):
+
+.. code-block:: text
+
+   BENCH FAIL START_FRAME of partition 0 after the reset in test mode (0x1011) read 0x0000002a, expected 0x00000005
+   BENCH FAIL PART_STATUS of partition 0 after the capture in test mode (0x1012) read 0x00000031, expected 0x00000025
+   BENCH FAIL COEF1 of partition 0 after a reset in test mode (0x1001) read 0x00000100, expected 0x00001b2a
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - nine runs
+     - ten runs
+     - equivalent or set aside
+     - bar
+   * - all modules
+     - 24 of 30
+     - 25 of 30
+     - 3
+     - 26
+   * - control logic
+     - 16 of 20
+     - 17 of 20
+     - 4
+     - 14
+
+The control draw passes. The all-modules draw is still one short of its bar,
+and no run that keeps to the pins can close it:
+
+- Bit 28 of the ADC frame counter (mutant 6) changes after 2^28 frames,
+  10.7 s at one frame per 40 ns and still 3.6 s at the test-mode rate of one
+  frame every two core cycles. Loading the counter from the testbench needs
+  a path into the partition. The design check fails a bench that reaches
+  inside the design, and the mutated partition is written back flat with
+  its registers renamed, so such a run would not even build in this check.
 - ``in_start`` of the filter, ``step_valid`` of the unwrap, the filter's
-  delayed centre sample and stage 1 of a FIFO write-pointer synchronizer
-  are never reset. Each loads from a reset flop on every edge. The
-  partition's core domain leaves reset only on the second edge of its own
-  branch after ``rst_n`` or the soft reset is released, and its gate is open
-  meanwhile, so the stale value is overwritten before any reset flop runs.
-  Only the test-mode bypass releases the domain with the pad, which is left
-  to the scan shift simulation.
-- The core reset synchronizer's output inverted in its test-mode branch:
-  visible only in test mode.
-- Bit 28 of the ADC frame counter: it changes after 2^28 frames, 10.7 s at
-  one frame per 40 ns.
+  delayed centre sample and stage 1 of bit 2 of a write-pointer synchronizer
+  (mutants 2, 25, 27 and 8) are never reset, and neither is the output of
+  the ADC-ready synchronizer in the control draw (mutant 93). Each loads on
+  every edge from a flop or pointer that is held in reset, so a stale value
+  survives only a reset with no edge before its release. In functional mode
+  the partition leaves reset on the second edge of its own branch. With
+  ``FORCE_GATE`` and ``SOFT_RESET`` set together the branch is stopped for
+  the whole reset, but the first edge after the gate opens loads these flops
+  before the second releases the domain. In test mode the pad releases the
+  domain directly, and the specification asks for ``core_clk`` to run
+  through the 400 ns of ``rst_n``. We tried it in a trial run kept out of
+  the bench: with all five flops stripped of their reset in one copy of the
+  RTL, a soft reset of every partition under ``FORCE_GATE`` with every ADC
+  clock stopped, one with the clocks running, the tone pairs after them and
+  the testmode run all passed.
+- Even a stale value would not reach a pin. The filter's fill counts and the
+  unwrap's first flags restart with each sweep, and the centre sample moves
+  only with a valid bit that is reset. A stale pointer bit makes the read
+  side drain empty slots while it is idle, and a partition arms only with
+  its FIFO empty. The ADC-ready output is loaded again on the first edge,
+  before the domain leaves reset.
 
-The control draw passes. Its four survivors are:
+The two other control survivors do not reach a pin:
 
-- The ADC-ready synchronizer's output never reset: hidden for the reason
-  given above for the other unreset flops.
 - ``dec_mag`` loaded in every cycle rather than with ``pt_valid``: the top
   takes ``dec_mag`` only in a ``dec_valid`` cycle, which carries the same
-  value, so no pin shows it.
+  value.
 - ``points`` loaded in every cycle rather than with ``swp_start``: the top
   holds ``swp_points`` from an accepted trigger to the next, and the
   partition reads ``points`` only when it arms after its ``swp_start``.
-- Bit 0 of the FIFO write pointer inverted. The pointer then toggles in
-  each idle cycle, and because frames come every second ADC cycle it still
-  steps by one word per frame. Depending on the frame phase at which the
-  ADC domain left reset, the Gray pointer may run one word ahead, so that
-  the first read after reset takes the empty slot 0, which is dropped, and
-  the FIFO holds 7 words instead of 8. Only a backlog near the full depth
-  would show this. That needs an ADC just faster than the drain, with its
-  send tuned to within a word of an overflow, which no run does yet.

@@ -22,6 +22,7 @@ module adc_source #(
   bit          streaming;
   bit          stop_request;
   bit          stopped;
+  bit          slip_request;
   bit          in_frame;                 // a data frame is on the lanes
   int          frames_sent;              // since the last reset, as the chip counts them
   int          send_start;               // frames_sent when the last send began
@@ -77,6 +78,12 @@ module adc_source #(
 
   task automatic start();
     stop_request = 1'b0;
+  endtask
+
+  // In test mode the chip takes the lanes on core_clk, so one idle clock
+  // period here moves every later frame by one core cycle.
+  task automatic slip();
+    slip_request = 1'b1;
   endtask
 
   task automatic set_period(input int period_ps);
@@ -141,6 +148,7 @@ module adc_source #(
     streaming = 1'b0;
     stop_request = 1'b0;
     stopped = 1'b0;
+    slip_request = 1'b0;
     in_frame = 1'b0;
     frames_sent = 0;
     send_start = 0;
@@ -156,6 +164,13 @@ module adc_source #(
         stopped = 1'b1;
         wait (!stop_request);
         stopped = 1'b0;
+      end
+
+      if (slip_request) begin
+        #(quarter_ns) adc_clk = 1'b1;
+        #(2.0 * quarter_ns) adc_clk = 1'b0;
+        #(quarter_ns);
+        slip_request = 1'b0;
       end
 
       in_frame = 1'b0;

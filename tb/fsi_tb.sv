@@ -335,6 +335,36 @@ module fsi_tb;
     endcase
   endtask
 
+  task automatic adc_slip(input int p);
+    case (p)
+      0: u_adc0.slip();
+      1: u_adc1.slip();
+      2: u_adc2.slip();
+      default: u_adc3.slip();
+    endcase
+  endtask
+
+  task automatic adc_halt(input int p);
+    adc_stop(p);
+    case (p)
+      0: u_adc0.wait_stopped(100);
+      1: u_adc1.wait_stopped(100);
+      2: u_adc2.wait_stopped(100);
+      default: u_adc3.wait_stopped(100);
+    endcase
+  endtask
+
+  // In test mode the partitions take the lanes on core_clk. The ADC then runs
+  // at the core period with its edges on core edges, so that its lanes change
+  // midway between them.
+  task automatic adc_follow_core(input int p);
+    adc_halt(p);
+    adc_period(p, $rtoi(period_ns * 1000.0 + 0.5));
+    @(posedge core_clk);
+    #(period_ns * 0.75);
+    adc_start(p);
+  endtask
+
   // Drop the rest of the send in progress, so that the next send still
   // begins on a sweep boundary of the frame store.
   task automatic adc_flush(input int p);
@@ -517,16 +547,30 @@ module fsi_tb;
       case (op)
         8'h00: return;
         8'h01: core_wait(c);
-        8'h02: reg_write(b, c);
+        8'h02: begin
+          if (b == CONTROL)
+            $display("cycle %0d: CONTROL 0x%08h", core_cycles, c);
+          reg_write(b, c);
+        end
         8'h03: begin
           reg_read(b, data);
           if (data !== c)
             fail($sformatf("command %0d: register 0x%04h read 0x%08h, model 0x%08h", pc - 1, b, data, c));
+          $display("cycle %0d: register 0x%04h reads 0x%08h as the model", core_cycles, b, data);
         end
-        8'h04: trigger(a[0]);
+        8'h04: begin
+          $display("cycle %0d: trigger, %0s-sweep", core_cycles, a[0] ? "up" : "down");
+          trigger(a[0]);
+        end
         8'h05: adc_send(a, c);
-        8'h06: adc_stop(a);
-        8'h07: adc_start(a);
+        8'h06: begin
+          adc_stop(a);
+          $display("cycle %0d: ADC %0d stops", core_cycles, a);
+        end
+        8'h07: begin
+          adc_start(a);
+          $display("cycle %0d: ADC %0d restarts", core_cycles, a);
+        end
         8'h08: begin
           if (a == 8'hFF)
             for (int p = 0; p < 4; p++)
@@ -556,6 +600,7 @@ module fsi_tb;
           if (data !== c)
             fail($sformatf("command %0d: START_FRAME of partition %0d is %0d, model %0d (the last send began after frame %0d)",
                            pc - 1, a, data, c, adc_send_start(a)));
+          $display("cycle %0d: START_FRAME of partition %0d is %0d as the model", core_cycles, a, data);
         end
         8'h0F: begin
           if (a == 8'h00)
@@ -1148,6 +1193,88 @@ module fsi_tb;
     $display("trigger: phases, pairing and a full result buffer checked");
   endtask
 
+  // DIRECTED RUN: TEST MODE
+  // The ring domain runs on core_clk in test mode, so the ring cannot be used
+  // there and every check reads registers after test_mode has fallen again.
+  localparam int COUNTED_FRAMES = 37;    // frames counted before the reset in test mode
+  localparam int IDLE_FRAMES = 5;        // frames counted after it, ahead of the sweep
+  localparam int GROUP_FRAMES = 4;
+
+  task automatic set_test_mode(input bit value);
+    @(negedge core_clk);
+    test_mode = value;
+    core_wait(4);
+  endtask
+
+  task automatic run_testmode();
+    read_taps();
+    fill_tone_frames(1, 1);
+
+    // custom coefficients and a running frame count in every partition
+    for (int p = 0; p < 4; p++)
+      reg_write(part_address(p, 8'h1), 32'h0000_0100 + 32'(p));
+    for (int p = 0; p < 4; p++)
+      adc_send(p, COUNTED_FRAMES);
+    for (int p = 0; p < 4; p++)
+      adc_wait(p, 100_000);
+    for (int p = 0; p < 4; p++)
+      adc_halt(p);
+
+    // rst_n alone resets every domain, with no synchronizer
+    set_test_mode(1'b1);
+    core_wait(20);
+    settle();
+    assert_reset();
+    #400.0;
+    rst_n = 1'b1;
+    core_wait(20);
+    set_test_mode(1'b0);
+    core_wait(20);
+    reg_check(CONTROL, 32'h0, "CONTROL after a reset in test mode");
+    for (int p = 0; p < 4; p++)
+      reg_check(part_address(p, 8'h1), COEF_RESET[1], $sformatf("COEF1 of partition %0d after a reset in test mode", p));
+    $display("testmode: core domains reset by the pad");
+
+    // A capture on core_clk, with the second group of frames one core cycle
+    // later than the frame grid. The ADC side numbers frames from the reset
+    // in test mode.
+    reg_write(SWEEP_POINTS, 32'd1);
+    reg_write(CONTROL, 32'h1);
+    set_test_mode(1'b1);
+    for (int p = 0; p < 4; p++)
+      adc_follow_core(p);
+    for (int p = 0; p < 4; p++)
+      adc_send(p, IDLE_FRAMES);
+    for (int p = 0; p < 4; p++)
+      adc_wait(p, 10_000);
+    trigger(1'b1);
+    core_wait(SEND_DELAY);
+    for (int p = 0; p < 4; p++)
+      adc_send(p, GROUP_FRAMES);
+    for (int p = 0; p < 4; p++)
+      adc_wait(p, 10_000);
+    for (int p = 0; p < 4; p++) begin
+      adc_slip(p);
+      adc_send(p, GROUP_FRAMES);
+    end
+    for (int p = 0; p < 4; p++)
+      adc_wait(p, 10_000);
+    core_wait(600);
+    for (int p = 0; p < 4; p++)
+      adc_halt(p);
+    set_test_mode(1'b0);
+    core_wait(20);
+
+    // every partition ends on the ADC stop, with no gap and every word taken
+    reg_check(SWEEPS, 32'h1, "SWEEPS after the capture in test mode");
+    for (int p = 0; p < 4; p++) begin
+      reg_check(part_address(p, PART_STATUS), 32'h25, $sformatf("PART_STATUS of partition %0d after the capture in test mode", p));
+      reg_check(part_address(p, START_FRAME), 32'(IDLE_FRAMES), $sformatf("START_FRAME of partition %0d after the reset in test mode", p));
+      reg_check(part_address(p, SAMPLE_COUNT), 32'(8 * GROUP_FRAMES), $sformatf("SAMPLE_COUNT of partition %0d after the capture in test mode", p));
+    end
+    $display("testmode: ADC domains reset by the pad, a capture on core_clk across a one-cycle slip");
+  endtask
+
   // MAIN
   // rst_n falls after time 0, so that every asynchronous reset sees its edge
   // whatever state the flops start in.
@@ -1177,6 +1304,7 @@ module fsi_tb;
     case (test_name)
       "workload", "restart", "idle", "lines", "fringe", "margins": run_case(test_name);
       "ring": run_ring();
+      "testmode": run_testmode();
       "resets": run_resets();
       "trigger": run_trigger();
       default: fail($sformatf("unknown run %s", test_name));
