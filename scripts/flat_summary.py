@@ -8,6 +8,8 @@ import sys
 SKEW_LIMITS = {("core_clk", "partition"): 0.5, ("core_clk", "die"): 0.8, ("adc_clk", "partition"): 0.5}
 INSERTION_LIMITS = {"core_clk": 6.0, "adc_clk": 4.5}
 LIMITED_MODE = "func"
+SLOW_RUN = "func_slow"
+FAST_RUN = "func_fast"
 NO_PATHS = 1e20
 
 RESULT_LINES = [
@@ -19,9 +21,14 @@ RESULT_LINES = [
     (re.compile(r"(setup|hold) (violators) (\d+)$"), "count"),
     (re.compile(r"(check) (unconstrained_endpoints|unclocked|multiple_clock|loops|generated_clocks) (\d+)$"),
      "count"),
+    (re.compile(r"(resets) (unassigned) (\d+)$"), "count"),
 ]
 GROUP_LINE = re.compile(r"group (setup|hold) (\S+) (-?\d+\.\d+) (\S.*)$")
 LEVEL_LINE = re.compile(r"level (setup|hold) (\S+) (-?\d+\.\d+) (\d+)$")
+PATH_LINE = re.compile(r"path (setup|hold) (-?\d+\.\d+) (\S+) (\S+)$")
+TIME = r"(-?\d+\.\d+)"
+RESET_LINE = re.compile(rf"reset (\S+) (\w+) (\w+) {TIME} (\d+) (\d+) {TIME} {TIME} {TIME} {TIME}$")
+GATE_LINE = re.compile(rf"gate (setup|hold) (\S+) {TIME} {TIME} {TIME} (\S+) (\S+)$")
 REQUIRED = [
     "run mode", "run corner", "run top_parasitics", "run partitions",
     "parasitics missing", "parasitics skipped", "parasitics dangling", "parasitics abutted",
@@ -44,6 +51,9 @@ def read_result(path):
     figures = {}
     groups = []
     levels = {}
+    paths = {}
+    resets = {}
+    gates = {}
     ended = False
     for number, line in enumerate(open(path).read().splitlines(), 1):
         where = f"{path}:{number}"
@@ -55,6 +65,31 @@ def read_result(path):
         match = LEVEL_LINE.match(line)
         if match:
             levels[(match.group(1), match.group(2))] = (float(match.group(3)), int(match.group(4)))
+            continue
+        match = PATH_LINE.match(line)
+        if match:
+            check, slack, start, end = match.groups()
+            if check in paths:
+                raise InputError(f"{where}: worst {check} path given twice")
+            paths[check] = {"slack": float(slack), "start": start, "end": end}
+            continue
+        match = RESET_LINE.match(line)
+        if match:
+            level, domain, clock, period, flops, untimed, recovery, removal, earliest, latest = match.groups()
+            if (level, domain) in resets:
+                raise InputError(f"{where}: reset domain {level} {domain} given twice")
+            resets[(level, domain)] = {"clock": clock, "period": float(period), "flops": int(flops),
+                                       "untimed": int(untimed), "recovery": float(recovery),
+                                       "removal": float(removal), "earliest": float(earliest),
+                                       "latest": float(latest)}
+            continue
+        match = GATE_LINE.match(line)
+        if match:
+            check, branch, slack, gate_clock, enable_clock, start, pin = match.groups()
+            if (check, branch) in gates:
+                raise InputError(f"{where}: {check} of the {branch} root gate given twice")
+            gates[(check, branch)] = {"slack": float(slack), "gate_clock": float(gate_clock),
+                                      "enable_clock": float(enable_clock), "start": start, "pin": pin}
             continue
         match = GROUP_LINE.match(line)
         if match:
@@ -89,8 +124,14 @@ def read_result(path):
         for check in ("setup", "hold"):
             if (check, level) not in levels:
                 raise InputError(f"{path}: missing {check} slack of {level}")
+    for check in ("setup", "hold"):
+        if check not in paths:
+            raise InputError(f"{path}: missing worst {check} path")
     figures["groups"] = groups
     figures["levels"] = levels
+    figures["paths"] = paths
+    figures["resets"] = resets
+    figures["gates"] = gates
     return figures
 
 
@@ -120,7 +161,8 @@ def clock_family(clock):
 def clock_sets(rows):
     sets = {}
     for row in rows:
-        if row["kind"] != "register":
+        if row["kind"] == "sram":
+            sets.setdefault((row["clock"], f"{row['level']} SRAMs"), []).append(row)
             continue
         sets.setdefault((row["clock"], row["level"]), []).append(row)
         sets.setdefault((row["clock"], "die"), []).append(row)
@@ -144,6 +186,9 @@ def limits_for(mode, clock, scope):
     if mode != LIMITED_MODE:
         return None, None
     family = clock_family(clock)
+    # SRAM clock pins may be advanced on purpose, so only their insertion is bounded.
+    if scope.endswith(" SRAMs"):
+        return None, INSERTION_LIMITS.get(family)
     kind = "die" if scope == "die" else "partition" if scope.startswith("u_part") else scope
     insertion = None
     if family == "core_clk" and scope == "die" or family == "adc_clk" and kind == "partition":
@@ -162,6 +207,9 @@ def check_clock_sets(run, mode, partitions, figures):
                 raise InputError(f"{run}: {partition} has {len(adc)} ADC clocks")
     if ("core_clk", "die") not in present:
         raise InputError(f"{run}: core_clk reaches one level only")
+    for level in ["top"] + partitions:
+        if ("core_clk", f"{level} SRAMs") not in present:
+            raise InputError(f"{run}: no SRAM clock pin in {level}")
 
 
 def number(value):
@@ -227,7 +275,7 @@ def timing_part(runs, results, failures, records):
 
 
 def clock_part(runs, results, arrivals, failures, records):
-    header = ["mode", "corner", "clock", "registers of", "count", "insertion min", "mean", "max", "skew",
+    header = ["mode", "corner", "clock", "sinks", "count", "insertion min", "mean", "max", "skew",
               "skew limit", "insertion limit"]
     rows = []
     sram_rows = []
@@ -257,9 +305,101 @@ def clock_part(runs, results, arrivals, failures, records):
                                   number(row["late"])])
                 records.append(["sram", mode, corner, row["clock"], row["pin"], "insertion", number(row["late"]),
                                 "", ""])
-    return (list_table("Clock insertion and skew at the registers", header, rows)
+    return (list_table("Clock insertion and skew", header, rows)
             + list_table("SRAM clock pins", ["mode", "corner", "clock", "pin", "early insertion", "late insertion"],
                          sram_rows))
+
+
+def functional_runs(results):
+    for run in (SLOW_RUN, FAST_RUN):
+        if run not in results:
+            raise InputError(f"{run}: the clock report needs this run")
+    return results[SLOW_RUN], results[FAST_RUN]
+
+
+def reset_part(results, failures, records):
+    slow, fast = functional_runs(results)
+    expected = [("top", "core"), ("top", "ring")] + [(level, domain) for level in slow["run partitions"]
+                                                      for domain in ("core", "adc")]
+    for run, figures in ((SLOW_RUN, slow), (FAST_RUN, fast)):
+        for level, domain in expected:
+            if (level, domain) not in figures["resets"]:
+                raise InputError(f"{run}: no reset domain {domain} in {level}")
+        if set(figures["resets"]) != set(slow["resets"]):
+            raise InputError(f"{run}: the reset domains differ from those of {SLOW_RUN}")
+        for key, domain in figures["resets"].items():
+            if domain["flops"] == 0:
+                raise InputError(f"{run}: reset domain {' '.join(key)} reaches no register")
+            if domain["untimed"]:
+                failures.append(f"{run}: reset {' '.join(key)} has {domain['untimed']} reset pins without "
+                                f"release timing")
+        if "resets unassigned" not in figures:
+            raise InputError(f"{run}: missing resets unassigned")
+        unassigned = figures["resets unassigned"]
+        records.append(["reset", "func", figures["run corner"], "", "", "registers reset from no domain", unassigned,
+                        "0", "fail" if unassigned else "pass"])
+        if unassigned:
+            failures.append(f"{run}: {unassigned} registers reset from no domain")
+
+    rows = []
+    for key in expected + sorted(set(slow["resets"]) - set(expected)):
+        name = " ".join(key)
+        domain = slow["resets"][key]
+        removal = fast["resets"][key]["removal"]
+        spread = domain["latest"] - domain["earliest"]
+        rows.append([key[0], key[1], domain["clock"], domain["flops"], number(domain["recovery"]), number(removal),
+                     number(domain["earliest"]), number(domain["latest"]), number(spread),
+                     number(domain["period"])])
+        for corner, quantity, value, limit, passed in (
+                ("slow", "recovery slack", domain["recovery"], 0.0, domain["recovery"] >= 0),
+                ("fast", "removal slack", removal, 0.0, removal >= 0),
+                ("slow", "release spread", spread, domain["period"], spread < domain["period"])):
+            records.append(["reset", "func", corner, domain["clock"], name, quantity, number(value), number(limit),
+                            "pass" if passed else "fail"])
+            if not passed:
+                failures.append(f"func_{corner}: reset {name} {quantity} {number(value)} ns against "
+                                f"{number(limit)} ns")
+    return list_table("Reset release (recovery and spread at slow, removal at fast)",
+                      ["level", "domain", "clock", "registers", "recovery slack", "removal slack",
+                       "earliest arrival", "latest arrival", "spread", "period"], rows)
+
+
+def gate_part(results, failures, records):
+    slow, fast = functional_runs(results)
+    rows = []
+    for branch in ["top"] + slow["run partitions"]:
+        for run, figures, check in ((SLOW_RUN, slow, "setup"), (FAST_RUN, fast, "hold")):
+            if (check, branch) not in figures["gates"]:
+                raise InputError(f"{run}: no {check} figure for the root gate of {branch}")
+            gate = figures["gates"][(check, branch)]
+            corner = figures["run corner"]
+            rows.append([branch, check, corner, number(gate["slack"]), number(gate["enable_clock"]),
+                         number(gate["gate_clock"]), f"``{gate['start']}``"])
+            status = "fail" if gate["start"] == "none" or gate["slack"] < 0 else "pass"
+            records.append(["gate", "func", corner, "core_clk", branch, f"{check} slack", number(gate["slack"]),
+                            "0.000", status])
+            if gate["start"] == "none":
+                failures.append(f"{run}: no enable path reaches the root gate of {branch} ({gate['pin']})")
+            elif gate["slack"] < 0:
+                failures.append(f"{run}: root gate of {branch} {check} slack {number(gate['slack'])} ns")
+    return list_table("Root gate enables", ["branch", "check", "corner", "slack", "enable register clock",
+                                            "gate clock", "enable register"], rows)
+
+
+def path_part(results, failures, records):
+    slow, fast = functional_runs(results)
+    rows = []
+    for run, figures, check in ((SLOW_RUN, slow, "setup"), (FAST_RUN, fast, "hold")):
+        path = figures["paths"][check]
+        corner = figures["run corner"]
+        rows.append([check, corner, number(path["slack"]), f"``{path['start']}``", f"``{path['end']}``"])
+        status = "fail" if path["slack"] < 0 else "pass"
+        records.append(["path", "func", corner, "", f"{path['start']} to {path['end']}", f"worst {check} slack",
+                        number(path["slack"]), "0.000", status])
+        if status == "fail":
+            failures.append(f"{run}: worst {check} path {number(path['slack'])} ns from {path['start']} "
+                            f"to {path['end']}")
+    return list_table("Thinnest paths", ["check", "corner", "slack", "startpoint", "endpoint"], rows)
 
 
 def main():
@@ -286,6 +426,9 @@ def main():
         else:
             arrivals = {run: read_arrivals(os.path.join(args.dir, f"{run}.arrivals.csv")) for run in args.runs}
             lines = clock_part(args.runs, results, arrivals, failures, records)
+            lines += reset_part(results, failures, records)
+            lines += gate_part(results, failures, records)
+            lines += path_part(results, failures, records)
     except InputError as error:
         print(f"flat_summary: {error}", file=sys.stderr)
         return 2

@@ -147,11 +147,15 @@ foreach {check side} {setup max hold min} {
     puts $result "$check worst_slack [format %.4f [worst_slack -$side]]"
     puts $result "$check tns [format %.4f [total_negative_slack -$side]]"
     puts $result "$check violators [sta::endpoint_violation_count $side]"
-    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set path_ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    foreach path_end $path_ends {
         set group [string map {" " _} [$path_end path_group_name]]
         set slack [format %.4f [expr {[$path_end slack] * 1e9}]]
         puts $result "group $check $group $slack [get_full_name [$path_end pin]]"
     }
+    set path_end [lindex $path_ends 0]
+    puts $result [format "path %s %.4f %s %s" $check [expr {[$path_end slack] * 1e9}] \
+        [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]]
 }
 
 # SLACK BY LEVEL
@@ -241,24 +245,37 @@ foreach clock [all_clocks] {
 
 set sram_cells $::env(SRAM_CELLS)
 set active_edges [dict create]
+set reset_lib_pins [dict create]
+set register_clocks [dict create]
+set reset_pins [dict create]
 set arrivals [open $::env(ARRIVALS).tmp w]
 puts $arrivals "level,kind,clock,source_edge,pin_edge,late_ns,early_ns,pin"
 foreach pin [all_registers -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set register [get_cells -of_objects $pin]
+    set register_name [get_full_name $register]
+    set cell [get_property $register ref_name]
     set key "$cell/[get_property $pin lib_pin_name]"
     if {![dict exists $active_edges $key]} {
         set edge ""
+        set recovery_pins {}
         foreach timing_edge [get_timing_edges -from $pin] {
-            if {[$timing_edge role] eq "setup"} {
+            set role [$timing_edge role]
+            if {$role eq "setup" && $edge eq ""} {
                 set edge [[lindex [$timing_edge timing_arcs] 0] from_edge_name]
-                break
+            }
+            if {$role eq "recovery"} {
+                lappend recovery_pins [get_property [$timing_edge to_pin] lib_pin_name]
             }
         }
         dict set active_edges $key $edge
+        dict set reset_lib_pins $key [lsort -unique $recovery_pins]
     }
     set edge [dict get $active_edges $key]
     if {$edge eq ""} {
         error "no setup check refers to the clock pin of $cell"
+    }
+    foreach reset_pin [dict get $reset_lib_pins $key] {
+        dict set reset_pins "$register_name/$reset_pin" $register_name
     }
 
     set name [get_full_name $pin]
@@ -272,6 +289,7 @@ foreach pin [all_registers -clock_pins] {
     }
 
     set insertion [dict create]
+    set source_time [dict create]
     foreach side {max min} {
         foreach vertex [$pin vertices] {
             set iterator [$vertex path_iterator $edge $side]
@@ -289,6 +307,7 @@ foreach pin [all_registers -clock_pins] {
                         || ($side eq "max" && $delay > [dict get $insertion $slot])
                         || ($side eq "min" && $delay < [dict get $insertion $slot])} {
                     dict set insertion $slot $delay
+                    dict set source_time $slot [$start arrival]
                 }
             }
             $iterator finish
@@ -296,12 +315,129 @@ foreach pin [all_registers -clock_pins] {
     }
     foreach slot [lsort [dict keys $insertion "* max"]] {
         set clock [lrange $slot 0 1]
+        set late [dict get $insertion $slot]
         set early [dict get $insertion "$clock min"]
-        puts $arrivals [format "%s,%s,%s,%s,%s,%.4f,%.4f,%s" $level $kind {*}$clock $edge \
-            [dict get $insertion $slot] $early $name]
+        puts $arrivals [format "%s,%s,%s,%s,%s,%.4f,%.4f,%s" $level $kind {*}$clock $edge $late $early $name]
+        set clock_name [lindex $clock 0]
+        if {![dict exists $register_clocks $register_name $clock_name]
+                || $late > [lindex [dict get $register_clocks $register_name $clock_name] 0]} {
+            dict set register_clocks $register_name $clock_name [list $late $early [dict get $source_time $slot]]
+        }
     }
 }
 close $arrivals
+
+# RESET DOMAINS
+# A domain is every register whose asynchronous reset pin is in the fanout of its synchronizer's
+# output. The release is timed from the synchronizer's second stage, and each arrival is counted
+# from the pad edge that clocks that stage, so it includes the insertion at the synchronizer.
+set assigned [dict create]
+set synchronizer_stages [dict create]
+foreach entry $::env(RESET_SYNCS) {
+    lassign [split $entry :=] scope domain instance
+    set levels [expr {$scope eq "top" ? "top" : $partitions}]
+    foreach level $levels {
+        set prefix [expr {$level eq "top" ? $instance : "$level/$instance"}]
+        set stage ""
+        foreach candidate [get_cells -quiet $prefix.stage*] {
+            set candidate_name [get_full_name $candidate]
+            if {[dict exists $register_clocks $candidate_name]} {
+                dict set synchronizer_stages $candidate_name 1
+                if {[string match "$prefix.stage2*" $candidate_name]} {
+                    set stage $candidate
+                }
+            }
+        }
+        set output [get_pins -quiet -of_objects [get_cells -quiet $prefix.u_cell] -filter "direction == output"]
+        if {$stage eq "" || [llength $output] != 1} {
+            error "no reset synchronizer $prefix"
+        }
+        set stage_name [get_full_name $stage]
+        lassign [dict keys [dict get $register_clocks $stage_name]] clock
+        set edge_time [lindex [dict get $register_clocks $stage_name $clock] 2]
+        set period [get_property [get_clocks $clock] period]
+
+        set flops {}
+        foreach pin [get_fanout -from $output -endpoints_only -flat] {
+            set pin_name [get_full_name $pin]
+            if {[dict exists $reset_pins $pin_name]} {
+                lappend flops $pin
+                dict set assigned $pin_name 1
+            }
+        }
+
+        set worst [dict create max 1e30 min 1e30]
+        set earliest 1e30
+        set latest -1e30
+        set timed 0
+        if {[llength $flops] > 0} {
+            foreach {side role} {max recovery min removal} {
+                foreach path_end [find_timing_paths -from $stage -to $flops -path_delay $side \
+                        -group_path_count [llength $flops] -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                    if {[$path_end check_role] ne $role} {
+                        continue
+                    }
+                    set slack [expr {[$path_end slack] * 1e9}]
+                    if {$slack < [dict get $worst $side]} {
+                        dict set worst $side $slack
+                    }
+                    if {$side eq "max"} {
+                        incr timed
+                        set arrival [expr {([$path_end data_arrival_time] - $edge_time) * 1e9}]
+                        set earliest [expr {min($earliest, $arrival)}]
+                        set latest [expr {max($latest, $arrival)}]
+                    }
+                }
+            }
+        }
+        puts $result [format "reset %s %s %s %.4f %d %d %.4f %.4f %.4f %.4f" $level $domain $clock $period \
+            [llength $flops] [expr {[llength $flops] - $timed}] [dict get $worst max] [dict get $worst min] \
+            $earliest $latest]
+    }
+}
+
+# A register reset from outside every domain, other than a synchronizer's own stages, has no
+# release timing of its own.
+if {[llength $::env(RESET_SYNCS)] > 0} {
+    set unassigned 0
+    dict for {pin_name register_name} $reset_pins {
+        if {![dict exists $assigned $pin_name] && ![dict exists $synchronizer_stages $register_name]} {
+            incr unassigned
+            if {$unassigned <= 20} {
+                puts "RESET FROM NO DOMAIN: $pin_name"
+            }
+        }
+    }
+    puts $result "resets unassigned $unassigned"
+}
+
+# ROOT GATES
+# The enable check of each root gate, with the clock insertion at the gate and at the register
+# that drives the enable.
+foreach entry $::env(ROOT_GATES) {
+    lassign [split $entry =] branch pin_name
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        error "no root gate enable pin $pin_name"
+    }
+    foreach {check side} {setup max hold min} {
+        set path_end [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+        if {$path_end eq ""} {
+            puts $result [format "gate %s %s %.4f %.4f %.4f none %s" $check $branch 1e30 0 1e30 $pin_name]
+            continue
+        }
+        set startpoint [$path_end startpoint]
+        set register_name [get_full_name [get_cells -of_objects $startpoint]]
+        set clock [get_name [$path_end startpoint_clock]]
+        set enable_clock 1e30
+        if {[dict exists $register_clocks $register_name $clock]} {
+            lassign [dict get $register_clocks $register_name $clock] late early
+            set enable_clock [expr {$side eq "max" ? $late : $early}]
+        }
+        puts $result [format "gate %s %s %.4f %.4f %.4f %s %s" $check $branch [expr {[$path_end slack] * 1e9}] \
+            [expr {[$path_end target_clk_delay] * 1e9}] $enable_clock [get_full_name $startpoint] $pin_name]
+    }
+}
 
 puts $result "end"
 close $result

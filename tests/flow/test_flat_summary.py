@@ -10,7 +10,8 @@ RUNS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 
 
-def result_text(mode, corner, top_parasitics="extracted", setup=0.4, hold=0.05, unconstrained=0):
+def result_text(mode, corner, top_parasitics="extracted", setup=0.4, hold=0.05, unconstrained=0, recovery=0.9,
+                removal=1.2, core_spread=3.4, gate_setup=3.0, gate_hold=2.8, untimed=0, unassigned=0):
     lines = [
         f"run mode {mode}",
         f"run corner {corner}",
@@ -24,10 +25,12 @@ def result_text(mode, corner, top_parasitics="extracted", setup=0.4, hold=0.05, 
         f"setup tns {min(setup, 0):.4f}",
         f"setup violators {1 if setup < 0 else 0}",
         "group setup core_clk 0.4000 u_part0/u_fit.sum[0]$_DFF_PP0_/D",
+        f"path setup {setup:.4f} u_part0/u_fit.sum_low[0]$_DFF_PP0_/Q u_part0/u_fit.sum[0]$_DFF_PP0_/D",
         f"hold worst_slack {hold:.4f}",
         f"hold tns {min(hold, 0):.4f}",
         f"hold violators {1 if hold < 0 else 0}",
         "group hold core_clk 0.0500 u_reg_bank.cfg_we$_DFFE_PP0P_/D",
+        f"path hold {hold:.4f} u_part2/u_fit.fit_sum_y[2]$_DFF_PN0_/Q u_fit_sum_stage.fit_sum_y[86]$_DFF_PN0_/D",
     ]
     for level in ["top"] + PARTITIONS:
         lines.append(f"level setup {level} {setup:.4f} 0")
@@ -38,8 +41,26 @@ def result_text(mode, corner, top_parasitics="extracted", setup=0.4, hold=0.05, 
         "check multiple_clock 0",
         "check loops 0",
         "check generated_clocks 0",
-        "end",
     ]
+    # Shift runs time no reset release, since the rst_n pad bypasses every synchronizer.
+    if mode == "func":
+        lines += [
+            f"reset top core core_clk 6.6660 4325 {untimed} {recovery:.4f} {removal:.4f} 5.5000 "
+            f"{5.5 + core_spread:.4f}",
+            f"reset top ring ring_clk 50.0000 106 0 46.2000 {removal:.4f} 2.5000 4.0000",
+        ]
+        for index, partition in enumerate(PARTITIONS):
+            lines.append(f"reset {partition} core core_clk 6.6660 3897 0 {recovery:.4f} {removal:.4f} 5.1000 "
+                         f"{5.1 + core_spread:.4f}")
+            lines.append(f"reset {partition} adc adc_clk{index} 20.0000 704 0 6.1000 {removal:.4f} 2.5000 5.5000")
+        lines.append(f"resets unassigned {unassigned}")
+    gates = [(f"u_part{index}", f"part_enable[{index}]", f"u_gate_part{index}") for index in range(4)]
+    for branch, enable, gate in gates + [("top", "top_enable", "u_gate_top")]:
+        for check, slack, gate_clock, enable_clock in (("setup", gate_setup, 1.0, 3.79),
+                                                       ("hold", gate_hold, 1.25, 3.25)):
+            lines.append(f"gate {check} {branch} {slack:.4f} {gate_clock:.4f} {enable_clock:.4f} "
+                         f"u_clock_hub.{enable}$_DFF_PN1_/Q u_clock_hub.{gate}.u_cell/GATE")
+    lines.append("end")
     return "\n".join(lines) + "\n"
 
 
@@ -72,10 +93,10 @@ def runs(tmp_path):
     return tmp_path
 
 
-def summarize(folder, part):
+def summarize(folder, part, runs=RUNS):
     rst = folder / f"{part}.rst"
     table = folder / f"{part}.csv"
-    result = subprocess.run([sys.executable, SUMMARY, "--dir", str(folder), "--runs", *RUNS, "--part", part,
+    result = subprocess.run([sys.executable, SUMMARY, "--dir", str(folder), "--runs", *runs, "--part", part,
                              "--rst", str(rst), "--csv", str(table)], capture_output=True, text=True)
     return result
 
@@ -101,6 +122,33 @@ def test_clock_figures(runs):
     assert "clock,func,slow,core_clk,all levels,skew,0.400,0.800,pass" in rows
     assert "clock,func,slow,core_clk,all levels,insertion,3.400,6.000,pass" in rows
     assert "clock,func,slow,adc_clk0,u_part0,insertion,2.200,4.500,pass" in rows
+
+
+def test_sram_rows(runs):
+    summarize(runs, "clocks")
+    rows = (runs / "clocks.csv").read_text().splitlines()
+    assert "clock,func,slow,core_clk,top SRAMs,insertion,2.900,6.000,pass" in rows
+    assert "clock,func,slow,core_clk,u_part3 SRAMs,insertion,3.000,6.000,pass" in rows
+    assert "clock,func,slow,core_clk,top SRAMs,skew,0.000,," in rows
+
+
+def test_reset_figures(runs):
+    summarize(runs, "clocks")
+    rows = (runs / "clocks.csv").read_text().splitlines()
+    assert "reset,func,slow,core_clk,top core,recovery slack,0.900,0.000,pass" in rows
+    assert "reset,func,fast,ring_clk,top ring,removal slack,1.200,0.000,pass" in rows
+    assert "reset,func,slow,core_clk,u_part2 core,release spread,3.400,6.666,pass" in rows
+    assert "reset,func,slow,adc_clk3,u_part3 adc,release spread,3.000,20.000,pass" in rows
+    assert "reset,func,slow,,,registers reset from no domain,0,0,pass" in rows
+
+
+def test_gate_and_path_figures(runs):
+    summarize(runs, "clocks")
+    rows = (runs / "clocks.csv").read_text().splitlines()
+    assert "gate,func,slow,core_clk,u_part1,setup slack,3.000,0.000,pass" in rows
+    assert "gate,func,fast,core_clk,top,hold slack,2.800,0.000,pass" in rows
+    assert ("path,func,fast,,u_part2/u_fit.fit_sum_y[2]$_DFF_PN0_/Q to u_fit_sum_stage.fit_sum_y[86]$_DFF_PN0_/D,"
+            "worst hold slack,0.050,0.000,pass") in rows
 
 
 def test_falling_edge_registers_count_apart(runs):
@@ -224,3 +272,140 @@ def test_partition_without_core_clock_fails(runs):
     result = summarize(runs, "clocks")
     assert result.returncode == 2
     assert "no core_clk register in u_part3" in result.stderr
+
+
+def test_sram_insertion_over_limit_fails(runs):
+    edit(runs / "func_slow.arrivals.csv", "top,sram,core_clk,rise,rise,2.9000", "top,sram,core_clk,rise,rise,6.2000")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "core_clk insertion 6.200 ns over 6.000 ns in top SRAMs" in result.stdout
+
+
+def test_partition_without_sram_fails(runs):
+    text = (runs / "func_slow.arrivals.csv").read_text()
+    kept = [line for line in text.splitlines() if not line.startswith("u_part1,sram")]
+    (runs / "func_slow.arrivals.csv").write_text("\n".join(kept) + "\n")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 2
+    assert "no SRAM clock pin in u_part1" in result.stderr
+
+
+def test_negative_recovery_fails(runs):
+    (runs / "func_slow.result").write_text(result_text("func", "slow", recovery=-0.01))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_slow: reset top core recovery slack -0.010 ns against 0.000 ns" in result.stdout
+
+
+def test_negative_removal_fails(runs):
+    # Removal is judged at the fast corner, so the same figure in the slow run passes.
+    (runs / "func_slow.result").write_text(result_text("func", "slow", removal=-0.02))
+    assert summarize(runs, "clocks").returncode == 0
+    (runs / "func_fast.result").write_text(result_text("func", "fast", removal=-0.02))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_fast: reset u_part1 adc removal slack -0.020 ns against 0.000 ns" in result.stdout
+
+
+def test_release_spread_over_period_fails(runs):
+    (runs / "func_slow.result").write_text(result_text("func", "slow", core_spread=6.7))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_slow: reset u_part0 core release spread 6.700 ns against 6.666 ns" in result.stdout
+
+
+def test_untimed_reset_pin_fails(runs):
+    (runs / "func_fast.result").write_text(result_text("func", "fast", untimed=2))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_fast: reset top core has 2 reset pins without release timing" in result.stdout
+
+
+def test_register_reset_from_no_domain_fails(runs):
+    (runs / "func_slow.result").write_text(result_text("func", "slow", unassigned=1))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_slow: 1 registers reset from no domain" in result.stdout
+
+
+def test_missing_reset_domain_fails(runs):
+    edit(runs / "func_fast.result", "reset u_part3 adc adc_clk3 20.0000 704 0 6.1000 1.2000 2.5000 5.5000\n", "")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 2
+    assert "no reset domain adc in u_part3" in result.stderr
+
+
+def test_reset_domain_without_registers_fails(runs):
+    edit(runs / "func_slow.result", "reset top ring ring_clk 50.0000 106 ", "reset top ring ring_clk 50.0000 0 ")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 2
+    assert "reset domain top ring reaches no register" in result.stderr
+
+
+def test_unparsed_reset_line_fails(runs):
+    edit(runs / "func_slow.result", "reset top ring ring_clk 50.0000", "reset top ring ring_clk 50 ns")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 2
+    assert "unparsed line: reset top ring" in result.stderr
+
+
+def test_negative_gate_setup_fails(runs):
+    (runs / "func_slow.result").write_text(result_text("func", "slow", gate_setup=-0.05))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_slow: root gate of u_part2 setup slack -0.050 ns" in result.stdout
+    assert "gate,func,slow,core_clk,u_part2,setup slack,-0.050,0.000,fail" in (runs / "clocks.csv").read_text()
+
+
+def test_negative_gate_hold_fails(runs):
+    (runs / "func_fast.result").write_text(result_text("func", "fast", gate_hold=-0.01))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_fast: root gate of top hold slack -0.010 ns" in result.stdout
+
+
+def test_gate_without_enable_path_fails(runs):
+    edit(runs / "func_slow.result", "u_clock_hub.part_enable[3]$_DFF_PN1_/Q u_clock_hub.u_gate_part3",
+         "none u_clock_hub.u_gate_part3")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert "func_slow: no enable path reaches the root gate of u_part3" in result.stdout
+
+
+def test_missing_gate_fails(runs):
+    text = (runs / "func_fast.result").read_text()
+    kept = [line for line in text.splitlines() if not line.startswith("gate hold u_part0 ")]
+    (runs / "func_fast.result").write_text("\n".join(kept) + "\n")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 2
+    assert "no hold figure for the root gate of u_part0" in result.stderr
+
+
+def test_negative_hold_path_fails(runs):
+    (runs / "func_fast.result").write_text(result_text("func", "fast", hold=-0.02))
+    result = summarize(runs, "clocks")
+    assert result.returncode == 1
+    assert ("func_fast: worst hold path -0.020 ns from u_part2/u_fit.fit_sum_y[2]$_DFF_PN0_/Q to "
+            "u_fit_sum_stage.fit_sum_y[86]$_DFF_PN0_/D") in result.stdout
+
+
+def test_missing_worst_path_fails(runs):
+    text = (runs / "shift_fast.result").read_text()
+    kept = [line for line in text.splitlines() if not line.startswith("path hold ")]
+    (runs / "shift_fast.result").write_text("\n".join(kept) + "\n")
+    result = summarize(runs, "timing")
+    assert result.returncode == 2
+    assert "missing worst hold path" in result.stderr
+
+
+def test_clock_report_needs_functional_runs(runs):
+    result = summarize(runs, "clocks", runs=["func_slow", "shift_slow", "shift_fast"])
+    assert result.returncode == 2
+    assert "func_fast: the clock report needs this run" in result.stderr
+
+
+def test_missing_unassigned_count_fails(runs):
+    edit(runs / "func_fast.result", "resets unassigned 0\n", "")
+    result = summarize(runs, "clocks")
+    assert result.returncode == 2
+    assert "func_fast: missing resets unassigned" in result.stderr
