@@ -17,10 +17,17 @@ PNR_THREADS = 8
 # The router's own options and hooks for the stock flow's steps: a bound on the clock tree's
 # skew (the level's CTS_SKEW_BOUND), and a last repair of every mode on extracted wires after
 # detailed routing.
-PNR_FLOW_SETTINGS = PNR_CTS_OPTIONS='-max_skew $$(CTS_SKEW_BOUND)' PNR_ROUTE_HOOK=$(abspath tools/route_repair.tcl)
+PNR_FLOW_SETTINGS = PNR_CTS_OPTIONS='-max_skew $$(CTS_SKEW_BOUND)' PNR_ROUTE_HOOK=$(abspath tools/route_repair.tcl) \
+	PNR_EXTRACT_ABUTTED=$(PNR_EXTRACT_ABUTTED)
 
 # Extraction keeps its result where pins abut without a wire and it reads the net as open.
 PNR_EXTRACT_ABUTTED = -allow_connection_faults
+
+# At the top the repair after routing leaves slew and load alone: its repair_design stops with an
+# internal error (index out of bounds in its buffer sites, one past the core's 700 rows) in the
+# rounds that place buffers near by, with every pad net marked don't-touch too. The pad buffers
+# and the repair before routing take care of slew and load there.
+fsi_top_PNR_SETTINGS = ROUTE_REPAIR_OPTIONS=-skip_design
 
 # $(call pnr_script,script) runs one of our own Tcl scripts in a batch session.
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
