@@ -32,7 +32,7 @@ PLACE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floor
 
 # $(call stock_flow,level,targets) takes the stock flow on from our own netlist, in the level's folder.
 stock_flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-	WORK_HOME=$(abspath build/$(1)) NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) \
+	WORK_HOME=$(abspath build/$(1)) NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) $($(1)_PNR_SETTINGS) \
 	-o $($(1)_RESULTS)/1_2_yosys.v -o $($(1)_RESULTS)/1_2_yosys.sdc $(2)
 
 # The shared scripts that the layout stages source; those that only report or write views are
@@ -164,6 +164,17 @@ doc/fsi_part_placed.png: $(fsi_part_PLACE_STAMP)
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/placed_image.tcl > build/fsi_part/image.log 2>&1
 	convert $@ -colors 16 $@
 
+# The routed partition from its final DEF
+doc/fsi_part_routed.png: $(fsi_part_GDS_STAMP)
+	IMAGE_LEFS="$(PLATFORM_LEFS) $(foreach macro,$(fsi_part_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)" \
+		IMAGE_DEF=$(abspath build/fsi_part/final.def) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/common/routed_image.tcl > build/fsi_part/routed_image.log 2>&1
+	convert $@ -colors 16 $@
+
+part-image: doc/fsi_part_placed.png doc/fsi_part_routed.png
+
+.PHONY: part-image
+
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own: with several corners loaded,
 # every view would get the slow clock-to-output and hide hold misses at the top. The router's
@@ -224,6 +235,25 @@ xcheck:
 
 .PHONY: xcheck
 
+# TRIGGER LATENCY
+# The clock hub's own bench times the sweep trigger from its pad to the first edge of every gated
+# branch, at 64 phases, against the limit of 5 core cycles. Only its PASS line passes the target.
+TRIGGER_FILES = $(KIT_MODELS) rtl/common/sync_cell.sv rtl/common/reset_sync.sv rtl/common/clock_mux.sv \
+	rtl/common/clock_gate.sv rtl/top/clock_hub.sv tb/trigger_gate_tb.sv
+
+trigger-latency:
+	rm -rf build/trigger_gate
+	mkdir -p build/trigger_gate
+	@for file in $(abspath $(TRIGGER_FILES)); do \
+		test -f $$file || { echo "trigger-latency: $$file is missing" >&2; exit 1; }; \
+		echo $$file; \
+	done > build/trigger_gate/files.f
+	cd build/trigger_gate && $(call sim_files,files.f,trigger_gate_tb,4,) > sim.log 2>&1 || { cat sim.log; exit 1; }
+	grep '^trigger:' build/trigger_gate/sim.log
+	grep -q '^BENCH PASS' build/trigger_gate/sim.log
+
+.PHONY: trigger-latency
+
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
 # constraints for both modes, and the partition's abstract and timing views, under the names
@@ -233,7 +263,7 @@ PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
 	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
 TOP_VIEWS_HANDOFF = $(foreach corner,slow typ fast,build/fsi_top/fsi_top_$(corner).spef) \
-	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc
+	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc constraints/fsi_chip.func.sdc
 
 handoff: part-views top-gds $(TOP_SIGNOFF_GDS)
 	rm -rf $(HANDOFF)
@@ -255,7 +285,7 @@ SIGNOFF_OUT = build/signoff
 signoff: handoff
 	$(SIGNOFF) run signoff/fsi_part.toml --out $(SIGNOFF_OUT)/fsi_part
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
-	$(MAKE) xcheck scan-shift-part scan-shift-chip equiv-part equiv-top flat-timing clock-report idle-power
+	$(MAKE) xcheck trigger-latency scan-shift-part scan-shift-chip equiv-part equiv-top flat-timing clock-report idle-power
 
 .PHONY: handoff signoff
 
@@ -275,7 +305,7 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_function
+	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_part_function
 	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_function
 
 ci-flow: part-views top-gds top-fill top-timing
@@ -294,6 +324,9 @@ ci-netlist: ci-flow
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
 
-ci: ci-model ci-function xcheck ci-flow ci-layout ci-early ci-netlist ci-checks
+# The function checks and the flow run side by side, and then the checks on the routed levels.
+ci:
+	$(MAKE) -j2 ci-model ci-function xcheck trigger-latency ci-flow
+	$(MAKE) -j2 ci-layout ci-early ci-netlist ci-checks
 
 .PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-netlist ci-checks

@@ -64,9 +64,9 @@ export TNS_END_PERCENT = 100
 
 # CLOCK TREE AND REPAIR
 # The kit's fanout limit of 8 binds the tree too. The tree balances the partitions' clock pins
-# by the insertion delay in their timing views. The setup margin follows the partition's. The top
-# has no repair after routing, and with a hold margin of 0.1 ns one scan path met hold by only
-# -0.001 ns in flat timing at the fast corner, so the top repairs hold with 0.15 ns in hand.
+# by the insertion delay in their timing views. The setup margin follows the partition's. With a
+# hold margin of 0.1 ns at the tree one scan path met hold by only -0.001 ns in flat timing at the
+# fast corner, so the tree's repair keeps 0.15 ns in hand.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_SKEW_BOUND = 0.4
@@ -81,8 +81,16 @@ export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
 export LEVEL_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 
 # ROUTING
-# The repair on extracted wires after detailed routing stopped with an internal error on this
-# level, so the top goes to the finish without it.
+# The last repair after detailed routing times both modes on extracted wires. Port nets join pad
+# and bond pad where their pins abut, which extraction reads as open unless told to keep them.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTE_HOOK)
+export ROUTE_MODES = func $(TOP_FLOW)/flow.sdc shift $(FSI_ROOT)/constraints/fsi_top.shift.sdc
+export ROUTE_EXTRACT_OPTIONS = $(PNR_EXTRACT_ABUTTED)
+
+# The tree's hold repair keeps 0.15 ns. Aiming for that again on the routed top took 1,595 delay
+# cells that left its worst end where it was, and one of them drove an SRAM address pin at 0.70 ns
+# against its 0.595 ns limit. Routed hold reads 0.10 ns or more, so the last repair aims for 0.1.
+export ROUTE_HOLD_MARGIN = 0.1
 export DETAILED_ROUTE_END_ITERATION = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -15,12 +15,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # A TopMetal1 and TopMetal2 ring fed by the core supply pads, Metal1 rails in the rows, TopMetal1
 # straps down the spine and TopMetal2 straps across the whole core, over the partitions too.
+set ring_width 10.0
+set ring_offset 4.5
+set strap_width 2.2
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
-    -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings 3.0 \
+    -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 37.8 -offset 13.6 -extend_to_core_ring
+
+# Strap offsets
+# A strap and the ring are both wider than 2.5 um, so they need 5.0 um between them (TM1.bR,
+# TM2.bR). The ring lies ring_offset outside the core and the straps end inside it, so each end
+# strap must keep 5.0 - ring_offset from the core's edge. The offset is measured to a strap's
+# centre, and VDD and VSS straps alternate at half the pitch. The straps are centred in the core,
+# with as many as fit that clearance: n = floor((span - width - 2 clearance) / step) + 1, and
+# offset = width / 2 + (span - width - (n - 1) step) / 2.
+proc centred_strap_offset {span width step clearance} {
+    set count [expr {int(floor(($span - $width - 2.0 * $clearance) / $step)) + 1}]
+    set offset [expr {$width / 2.0 + ($span - $width - ($count - 1) * $step) / 2.0}]
+    return [expr {round($offset * 100.0) / 100.0}]
+}
+
+set core [[ord::get_db_block] getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set strap_clearance [expr {5.0 - $ring_offset}]
+set tm1_pitch 75.6
+set tm2_pitch 37.8
+set tm1_offset [centred_strap_offset $core_width $strap_width [expr {$tm1_pitch / 2.0}] $strap_clearance]
+set tm2_offset [centred_strap_offset $core_height $strap_width [expr {$tm2_pitch / 2.0}] $strap_clearance]
+puts "core grid: TopMetal1 offset $tm1_offset um over $core_width um, TopMetal2 offset $tm2_offset um over $core_height um"
+
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $tm1_pitch -offset $tm1_offset \
+    -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $tm2_pitch -offset $tm2_offset \
+    -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -27,8 +27,15 @@ doc/fsi_top_placed.png: $(fsi_top_PLACE_STAMP)
 		openroad -exit -no_init -no_splash flow/fsi_top/placed_image.tcl > build/fsi_top/image.log 2>&1
 	convert $@ -colors 16 $@
 
+# The routed top from its final DEF, with the partitions as their abstracts
+doc/fsi_top_routed.png: $(fsi_top_GDS_STAMP)
+	IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(abspath build/fsi_top/final.def) IMAGE=$(abspath $@) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/routed_image.tcl \
+		> build/fsi_top/routed_image.log 2>&1
+	convert $@ -colors 16 $@
+
 top-timing: build/fsi_top/placed_timing_full.rpt
-top-image: doc/fsi_top_placed.png
+top-image: doc/fsi_top_placed.png doc/fsi_top_routed.png
 
 .PHONY: top-timing top-image
 
