@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps down the spine and TopMetal2 straps across the whole core, over the partitions too.
 set ring_width 10.0
 set ring_offset 4.5
-set strap_width 2.2
+set tm1_width 2.2
+# The whole core's current runs along the TopMetal2 straps to the ring. At 2.2 um they read a
+# static drop of 2.01% (limit 2%) at partition 1, so they are 4.0 um wide.
+set tm2_width 4.0
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings 3.0 \
     -core_offsets $ring_offset -connect_to_pads
@@ -42,13 +45,13 @@ set core_height [ord::dbu_to_microns [$core dy]]
 set strap_clearance [expr {5.0 - $ring_offset}]
 set tm1_pitch 75.6
 set tm2_pitch 37.8
-set tm1_offset [centred_strap_offset $core_width $strap_width [expr {$tm1_pitch / 2.0}] $strap_clearance]
-set tm2_offset [centred_strap_offset $core_height $strap_width [expr {$tm2_pitch / 2.0}] $strap_clearance]
+set tm1_offset [centred_strap_offset $core_width $tm1_width [expr {$tm1_pitch / 2.0}] $strap_clearance]
+set tm2_offset [centred_strap_offset $core_height $tm2_width [expr {$tm2_pitch / 2.0}] $strap_clearance]
 puts "core grid: TopMetal1 offset $tm1_offset um over $core_width um, TopMetal2 offset $tm2_offset um over $core_height um"
 
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $tm1_pitch -offset $tm1_offset \
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
     -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $tm2_pitch -offset $tm2_offset \
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset $tm2_offset \
     -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
