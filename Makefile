@@ -285,7 +285,7 @@ SIGNOFF_OUT = build/signoff
 signoff: handoff
 	$(SIGNOFF) run signoff/fsi_part.toml --out $(SIGNOFF_OUT)/fsi_part
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
-	$(MAKE) xcheck trigger-latency scan-shift-part scan-shift-chip equiv-part equiv-top flat-timing clock-report idle-power
+	$(MAKE) xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top flat-timing clock-report idle-power
 
 .PHONY: handoff signoff
 
@@ -323,6 +323,7 @@ ci-netlist: ci-flow
 
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
+	$(MAKE) top-windows
 
 # The function checks and the flow run side by side, and then the checks on the routed levels.
 ci:

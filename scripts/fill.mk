@@ -44,6 +44,14 @@ DENSITY_OUT = $(FILL_OUT)/density
 
 top-fill: build/fsi_top/final_filled.gds
 
+# Every layer's coverage in the density deck's 800 um windows, with its lowest and highest window.
+# FILL_WINDOW_MARGIN keeps each window that many points inside the kit's bounds.
+FILL_WINDOW_MARGIN = 2
+top-windows: build/fsi_top/final_filled.gds
+	mkdir -p $(FILL_OUT)
+	python3 scripts/gds_fill.py windows $< --rules $(FILL_RULES) --margin $(FILL_WINDOW_MARGIN) \
+		--threads $(FILL_THREADS) --json $(FILL_OUT)/windows.json
+
 top-density: build/fsi_top/final_filled.gds
 	$(call density_check,$<,fsi_top,$(DENSITY_OUT))
 
@@ -52,4 +60,4 @@ density-check:
 	test -f $(DENSITY_GDS)
 	$(call density_check,$(DENSITY_GDS),$(DENSITY_TOP),$(DENSITY_OUT))
 
-.PHONY: top-fill top-density density-check
+.PHONY: top-fill top-windows top-density density-check

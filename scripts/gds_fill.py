@@ -27,9 +27,19 @@ PWELL = 46
 METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
 TOP_METALS = [("TopMetal1", 126, "TM1Fil"), ("TopMetal2", 134, "TM2Fil")]
 
-# The kit's rules are 0.42 um from fill to metal and between fill shapes. Both keep a margin here.
-METAL_SPACE = 0.5
-METAL_GAP = 0.5
+# MFil.a1 and MFil.b as the layout rules (5.18) give them and the kit's extra rules check them. The
+# rule JSON holds other values under these names (2.0 and 0.6 um), which no deck reads.
+METAL_FILL_WIDTH = 1.0
+METAL_FILL_SPACE = 0.42
+
+# A pitch of 1.42 um split in thirds puts the shifted strips off the kit's 5 nm grid, so their
+# origins are rounded to it.
+MANUFACTURING_GRID = 0.005
+
+# Metal2 and Metal3 carry the spine's dense routing, so they take fill in every gap between routes
+# that holds one. On all five metals that took Metal4 to 60.6% of the die, over the global maximum,
+# so the other metals keep to strips on fixed grids.
+GAP_FILL_METALS = ("Metal2", "Metal3")
 
 # Fill stays this far from any cell outline on the front-end layers.
 OUTLINE_MARGIN = 0.5
@@ -52,10 +62,14 @@ def unit(width, height, gap, shapes, origin=(0.0, 0.0)):
             "origin": origin}
 
 
+def on_grid(value):
+    return round(value / MANUFACTURING_GRID) * MANUFACTURING_GRID
+
+
 def shifted(width, height, gap, layer, steps):
     """The same box on several grids, each shifted by a fraction of the pitch, to reach narrow gaps"""
     return [unit(width, height, gap, [(layer, 0, 0, width, height)],
-                 ((width + gap) * x / steps, (height + gap) * y / steps))
+                 (on_grid((width + gap) * x / steps), on_grid((height + gap) * y / steps)))
             for x in range(steps) for y in range(steps)
             if (x == 0 or width < height * 2) and (y == 0 or height < width * 2)]
 
@@ -95,12 +109,16 @@ def layer_plans(rules):
 
     # METALS
     for name, layer in METALS:
-        obstacles = drawn(layer, max(rules["MFil_c"], METAL_SPACE)) + [(TRANS, 0, rules["MFil_d"])]
-        plans.append({
-            "name": name, "layers": [(name, layer)], "obstacles": obstacles, "front_end": False,
-            "units": [unit(4.0, 4.0, 1.4, [(layer, 0, 0, 4.0, 4.0)])] + shifted(1.0, 4.0, METAL_GAP, layer, 3) +
-            shifted(4.0, 1.0, METAL_GAP, layer, 3) + shifted(1.0, 1.0, METAL_GAP, layer, 2),
-        })
+        obstacles = drawn(layer, rules["MFil_c"]) + [(TRANS, 0, rules["MFil_d"])]
+        plan = {"name": name, "layers": [(name, layer)], "obstacles": obstacles, "front_end": False,
+                "units": [unit(4.0, 4.0, 1.4, [(layer, 0, 0, 4.0, 4.0)])]}
+        width, space = METAL_FILL_WIDTH, METAL_FILL_SPACE
+        if name in GAP_FILL_METALS:
+            plan["gaps"] = (width, rules["MFil_a2"], space)
+        else:
+            plan["units"] += shifted(width, 4.0, space, layer, 3) + shifted(4.0, width, space, layer, 3) + \
+                shifted(width, width, space, layer, 2)
+        plans.append(plan)
     for name, layer, prefix in TOP_METALS:
         obstacles = drawn(layer, rules[prefix + "_c"]) + [(TRANS, 0, rules[prefix + "_d"])]
         large = rules[prefix + "_a1"] - 0.4
@@ -151,10 +169,44 @@ def place_units(allowed, pattern, scratch):
     return holder
 
 
+def opened(region, width):
+    half = width // 2
+    return region.sized(-half).sized(half)
+
+
+def gap_fill(rest, halo, tile, width, size, space):
+    """Fill laid into what the patterns left, as it lies: cut on a fixed grid into pieces no larger
+    than the widest fill, with pieces too narrow or too close to another dropped"""
+    width, size, space = to_dbu(width), to_dbu(size), to_dbu(space)
+    pitch = size + space
+    cuts = db.Region()
+    first = halo.left // pitch * pitch + size
+    for x in range(first, halo.right, pitch):
+        cuts.insert(db.Box(x, halo.bottom, x + space, halo.top))
+    first = halo.bottom // pitch * pitch + size
+    for y in range(first, halo.top, pitch):
+        cuts.insert(db.Box(halo.left, y, halo.right, y + space))
+    pieces = opened(opened(rest, width) - cuts, width)
+
+    # Opening can split a piece across a short neck and leave the parts closer than the fill
+    # spacing, so every piece in a width or space error goes.
+    errors = pieces.width_check(width).edges() + pieces.space_check(space).edges()
+    pieces = pieces.not_interacting(errors)
+
+    # A piece belongs to the tile that holds the lower left corner of its grid cell.
+    mine = db.Region()
+    for piece in pieces.each():
+        box = piece.bbox()
+        x, y = box.left // pitch * pitch, box.bottom // pitch * pitch
+        if tile.left <= x < tile.right and tile.bottom <= y < tile.top:
+            mine.insert(piece)
+    return mine
+
+
 def fill_tile(job):
     plan, tile = job
     reach = max(space for _, _, space in plan["obstacles"]) + OUTLINE_MARGIN + 1.0 + \
-        sum(max(pattern["pitch"]) for pattern in plan["units"])
+        sum(max(pattern["pitch"]) for pattern in plan["units"]) + sum(plan.get("gaps", ()))
     halo = tile.enlarged(to_dbu(reach), to_dbu(reach))
     halo_region = db.Region(halo)
 
@@ -185,6 +237,8 @@ def fill_tile(job):
     scratch.dbu = LAYOUT.dbu
     owner = db.Region(db.Box(tile.left - 1, tile.bottom - 1, tile.right, tile.top))
     placed = {layer: db.Region() for _, layer in plan["layers"]}
+    free = allowed.dup()
+    squares = db.Region()
     for pattern in plan["units"]:
         if allowed.is_empty():
             break
@@ -198,6 +252,12 @@ def fill_tile(job):
             shapes = db.Region(holder.shapes(scratch.layer(layer, FILL_DATATYPE)))
             placed[layer] += shapes.interacting(mine)
         allowed -= units.sized(to_dbu(pattern["gap"]))
+        squares += units
+
+    if "gaps" in plan:
+        _, layer = plan["layers"][0]
+        rest = free - squares.sized(to_dbu(plan["gaps"][2]))
+        placed[layer] += gap_fill(rest, halo, tile, *plan["gaps"])
 
     result = db.Layout()
     result.dbu = LAYOUT.dbu
@@ -358,6 +418,180 @@ def markers(args):
     return 1 if counts else 0
 
 
+# WINDOW REPORT
+# Each layer as the density deck counts it: its datatypes joined, less the slits. Rule names give
+# the window size and the bounds in the kit's JSON.
+WINDOW_LAYERS = [
+    ("Activ", [(ACTIV, 0), (ACTIV, 20), (ACTIV, FILL_DATATYPE)], None, ("AFil_g_w", "AFil_g2", "AFil_g3")),
+] + [
+    (name, [(layer, 0), (layer, FILL_DATATYPE)], (layer, 24), ("MFil_h_w", "MFil_h", "MFil_k"))
+    for name, layer in METALS
+]
+PR_BOUNDARY = (189, 0)
+EDGE_SEAL = (39, 4)
+MAX_PROCESSES = 4
+
+
+def chip_region():
+    """The density deck's chip area: the prBoundary, else the seal ring's boundary, else the extent"""
+    for layer in (PR_BOUNDARY, EDGE_SEAL):
+        index = LAYOUT.find_layer(*layer)
+        if index is not None:
+            region = db.Region(TOP.begin_shapes_rec(index)).merged()
+            if not region.is_empty():
+                return region
+    return db.Region(TOP.bbox())
+
+
+def window_grid(chip, size, step):
+    """Window boxes as the deck places them: a regular grid from the lower left corner, then rows
+    that end on the top and right edges where the grid falls short of them"""
+    def start(low, length):
+        return low if length >= size else low - (size - step) // 2
+
+    def count(length):
+        return max(1 + (length - size) // step, 1)
+
+    x0 = start(chip.left, chip.width())
+    y0 = start(chip.bottom, chip.height())
+    columns = count(chip.width())
+    rows = count(chip.height())
+    top = y0 + max(chip.height() - size, 0)
+    right = x0 + max(chip.width() - size, 0)
+    need_top = chip.height() > size + (rows - 1) * step
+    need_right = chip.width() > size + (columns - 1) * step
+
+    arrays = [(x0, y0, columns, rows)]
+    if need_top:
+        arrays.append((x0, top, max(2, columns), 1))
+    if need_right:
+        arrays.append((right, y0, 1, max(2, rows)))
+    if (need_top and chip.width() > size) or (need_right and chip.height() > size):
+        arrays.append((right, top, 1, 2))
+
+    windows = set()
+    for left, bottom, across, up in arrays:
+        for i in range(across):
+            for j in range(up):
+                box = db.Box(left + i * step, bottom + j * step, left + i * step + size, bottom + j * step + size)
+                if chip.contains(box.p1) and chip.contains(box.p2):
+                    windows.add((box.left, box.bottom, box.right, box.top))
+    return [db.Box(*window) for window in sorted(windows)]
+
+
+def layer_area(job):
+    name, box = job
+    _, datatypes, slit, _ = next(entry for entry in WINDOW_LAYERS if entry[0] == name)
+    material = db.Region()
+    for layer, datatype in datatypes:
+        material += flat_region(layer, datatype, box)
+    if slit:
+        material -= flat_region(*slit, box)
+    return (material.merged() & db.Region(box)).area()
+
+
+def windows(args):
+    global LAYOUT, TOP
+    rules = {}
+    try:
+        if args.rules:
+            rules = read_rules(args.rules)
+        LAYOUT = db.Layout()
+        LAYOUT.read(args.input)
+    except (OSError, RuntimeError, ValueError, KeyError) as error:
+        print(f"gds_fill: cannot read the input: {error}")
+        return 2
+    if len(LAYOUT.top_cells()) != 1:
+        print(f"gds_fill: {args.input} must hold a single top cell")
+        return 2
+    TOP = LAYOUT.top_cell()
+
+    # BOUNDS
+    layers = [entry for entry in WINDOW_LAYERS if not args.layers or entry[0] in args.layers]
+    if not layers:
+        print(f"gds_fill: no layer among {args.layers} has a window rule")
+        return 2
+    bounds = {}
+    for name, _, _, (size_rule, low_rule, high_rule) in layers:
+        try:
+            size = args.window or rules[size_rule]
+            low = args.min if args.min is not None else 100.0 * rules[low_rule]
+            high = args.max if args.max is not None else 100.0 * rules[high_rule]
+        except KeyError as error:
+            print(f"gds_fill: no value for {error} in the rules or on the command line")
+            return 2
+        bounds[name] = (size, low, high)
+    sizes = {size for size, _, _ in bounds.values()}
+    if len(sizes) != 1:
+        print(f"gds_fill: the layers' windows differ in size ({sorted(sizes)} um), so report them separately")
+        return 2
+    size = to_dbu(sizes.pop())
+
+    # GRID
+    # The window grid is cut at every window edge, so each cell's area is computed once.
+    chip = chip_region()
+    grid = window_grid(chip.bbox(), size, size // 2)
+    if not grid:
+        print(f"gds_fill: no {size * LAYOUT.dbu:g} um window fits the chip area {chip.bbox().to_dtype(LAYOUT.dbu)}")
+        return 2
+    xs = sorted({edge for box in grid for edge in (box.left, box.right)})
+    ys = sorted({edge for box in grid for edge in (box.bottom, box.top)})
+    cells = [db.Box(x0, y0, x1, y1) for x0, x1 in zip(xs, xs[1:]) for y0, y1 in zip(ys, ys[1:])]
+    jobs = [(name, cell) for name, _, _, _ in layers for cell in cells]
+    with multiprocessing.get_context("fork").Pool(min(args.threads, MAX_PROCESSES)) as pool:
+        areas = dict(zip(((name, cell.left, cell.bottom) for name, cell in jobs),
+                         pool.map(layer_area, jobs, chunksize=4)))
+
+    # COVERAGE
+    scale = LAYOUT.dbu
+    report = {"input": args.input, "top": TOP.name, "chip_um": box_um(chip.bbox()),
+              "window_um": size * scale, "step_um": size // 2 * scale, "margin_pct": args.margin, "layers": {}}
+    failures = 0
+    for name, _, _, _ in layers:
+        _, low, high = bounds[name]
+        results = []
+        for window in grid:
+            inside = (chip & db.Region(window)).area()
+            if inside == 0:
+                continue
+            area = sum(areas[(name, cell.left, cell.bottom)] for cell in cells if window.contains(cell.center()))
+            results.append((100.0 * area / inside, window))
+        if not results:
+            print(f"gds_fill: no window overlaps the chip area of {args.input}")
+            return 2
+        lowest = min(results, key=lambda result: result[0])
+        highest = max(results, key=lambda result: result[0])
+        broken = [result for result in results if result[0] < low + args.margin or result[0] > high - args.margin]
+        failures += len(broken)
+        report["layers"][name] = {
+            "min_pct": low, "max_pct": high,
+            "lowest": {"pct": round(lowest[0], 3), "box_um": box_um(lowest[1])},
+            "highest": {"pct": round(highest[0], 3), "box_um": box_um(highest[1])},
+            "out_of_bounds": len(broken),
+            "windows": [[*box_um(window), round(pct, 3)] for pct, window in results],
+        }
+        print(f"{name:<8} lowest {lowest[0]:6.2f} % at {box_text(lowest[1])}, highest {highest[0]:6.2f} % at "
+              f"{box_text(highest[1])}  [{low:.2f} .. {high:.2f} %]")
+        for pct, window in broken:
+            print(f"{name:<8} window {box_text(window)} at {pct:6.2f} % is out of bounds")
+
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump(report, handle, indent=1, sort_keys=True)
+    margin = f" less a margin of {args.margin:g} points" if args.margin else ""
+    print(f"gds_fill: {len(grid)} windows of {size * scale:g} um, {failures} out of bounds{margin}")
+    return 1 if failures else 0
+
+
+def box_um(box):
+    return [round(value * LAYOUT.dbu, 3) for value in (box.left, box.bottom, box.right, box.top)]
+
+
+def box_text(box):
+    left, bottom, right, top = box_um(box)
+    return f"({left:g}, {bottom:g}; {right:g}, {top:g})"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Density fill and seal ring in the top cell of a GDS")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -377,10 +611,23 @@ def main():
     check.add_argument("report")
     check.add_argument("--log", help="the run's log, for its density table")
 
+    report = commands.add_parser("windows", help="coverage of each layer in the density deck's windows")
+    report.add_argument("input")
+    report.add_argument("--rules", nargs="+", help="the kit's rule values (JSON) for window size and bounds")
+    report.add_argument("--min", type=float, help="lowest coverage in percent, for every layer")
+    report.add_argument("--max", type=float, help="highest coverage in percent, for every layer")
+    report.add_argument("--window", type=float, help="window size in um")
+    report.add_argument("--margin", type=float, default=0.0, help="points to keep inside the bounds")
+    report.add_argument("--layers", nargs="*", help="report only these layers (Activ, Metal1 .. Metal5)")
+    report.add_argument("--threads", type=int, default=MAX_PROCESSES, choices=range(1, MAX_PROCESSES + 1))
+    report.add_argument("--json", help="write every window's coverage here")
+
     args = parser.parse_args()
     if args.command == "fill":
         fill(args)
         return 0
+    if args.command == "windows":
+        return windows(args)
     return markers(args)
 
 

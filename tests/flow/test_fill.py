@@ -1,3 +1,4 @@
+import json
 import os
 import subprocess
 import sys
@@ -15,6 +16,7 @@ UNFILLED_TOP = os.path.join(ROOT, "build", "fsi_top", "final.gds")
 DBU = 0.001
 METAL1 = (8, 0)
 METAL2 = (10, 0)
+METAL4 = (50, 0)
 ACTIV = (1, 0)
 FILL_DATATYPE = 22
 
@@ -29,7 +31,8 @@ def run_fill(source, target, *options):
 
 
 def write_block(path):
-    """A 300 um die with a wired cell and a macro, both placed in the top cell"""
+    """A 300 um die with a wired cell and a macro, both placed in the top cell, and routes on Metal2
+    and Metal4 with gaps that only narrow fill can take"""
     layout = db.Layout()
     layout.dbu = DBU
     logic = layout.create_cell("logic")
@@ -45,6 +48,9 @@ def write_block(path):
     metal2 = top.shapes(layout.layer(*METAL2))
     for index in range(20):
         metal2.insert(db.Box(um(60 + 3 * index), um(20), um(60.2 + 3 * index), um(280)))
+    metal4 = top.shapes(layout.layer(*METAL4))
+    for index in range(12):
+        metal4.insert(db.Box(um(20 + 2.5 * index), um(20), um(20.2 + 2.5 * index), um(280)))
     layout.write(str(path))
 
 
@@ -103,6 +109,23 @@ def test_fill_keeps_its_distances(filled):
         assert (fill_shapes(layout, layer) & outlines).is_empty()
     edge = db.Region(db.Box(0, 0, um(300), um(300))) - db.Region(db.Box(um(10), um(10), um(290), um(290)))
     assert (fill_shapes(layout, 10) & edge).is_empty()
+
+
+def test_fill_is_on_the_grid(filled):
+    _, layout = filled
+    for layer in (1, 5, 8, 10, 30, 50, 67, 126, 134):
+        for polygon in fill_shapes(layout, layer).each():
+            assert all(point.x % 5 == 0 and point.y % 5 == 0 for point in polygon.each_point_hull()), layer
+
+
+# The gaps between the Metal2 routes are 2.8 um wide. Fill laid into them as it lies covers 51% of
+# the routed area (less where the 5.42 um cutting grid crosses a gap), 1 um strips on fixed grids
+# covered 30%.
+def test_metal2_fill_takes_the_gaps_between_routes(filled):
+    _, layout = filled
+    routes = db.Region(db.Box(um(60.2), um(30), um(117), um(270)))
+    coverage = (fill_shapes(layout, 10) & routes).area() / routes.area()
+    assert coverage > 0.45, coverage
 
 
 def test_poly_fill_covers_activ_fill(filled):
@@ -185,3 +208,83 @@ def test_unfilled_top_fails_density(tmp_path):
     assert result.returncode != 0
     assert "density markers" in result.stdout
     assert "marker M2" in result.stdout
+
+
+# WINDOW REPORT
+def write_chip(path, side, empty):
+    """A chip with its prBoundary and every windowed layer at 40% in 4 um stripes. Every other
+    Metal2 stripe is fill, and Metal2 is left out of the box `empty`."""
+    layout = db.Layout()
+    layout.dbu = DBU
+    top = layout.create_cell("chip")
+    top.shapes(layout.layer(189, 0)).insert(db.Box(0, 0, um(side), um(side)))
+    stripes = {0: db.Region(), FILL_DATATYPE: db.Region()}
+    for index in range(int(side / 10)):
+        stripes[FILL_DATATYPE if index % 2 else 0].insert(db.Box(um(10 * index), 0, um(10 * index + 4), um(side)))
+    hole = db.Region(db.Box(*(um(value) for value in empty)))
+    for layer in (1, 8, 30, 50, 67):
+        top.shapes(layout.layer(layer, 0)).insert(stripes[0] + stripes[FILL_DATATYPE])
+    for datatype, shapes in stripes.items():
+        top.shapes(layout.layer(10, datatype)).insert(shapes - hole)
+    layout.write(str(path))
+
+
+def window_report(source, *options):
+    return subprocess.run([sys.executable, SCRIPT, "windows", str(source), "--threads", "2", *options],
+                          capture_output=True, text=True)
+
+
+def test_windows_pass_on_even_coverage(tmp_path):
+    write_chip(tmp_path / "even.gds", 1600, (0, 0, 0, 0))
+    result = window_report(tmp_path / "even.gds", "--rules", *RULES, "--json", str(tmp_path / "even.json"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    report = json.loads((tmp_path / "even.json").read_text())
+    assert sorted(report["layers"]) == ["Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+    for layer in report["layers"].values():
+        assert len(layer["windows"]) == 9
+        assert layer["lowest"]["pct"] == pytest.approx(40.0, abs=0.3)
+        assert layer["highest"]["pct"] == pytest.approx(40.0, abs=0.3)
+
+
+def test_windows_fail_on_an_empty_corner(tmp_path):
+    write_chip(tmp_path / "corner.gds", 1600, (800, 800, 1600, 1600))
+    result = window_report(tmp_path / "corner.gds", "--rules", *RULES, "--json", str(tmp_path / "corner.json"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    report = json.loads((tmp_path / "corner.json").read_text())
+    metal2 = report["layers"]["Metal2"]
+    assert metal2["lowest"] == {"pct": 0.0, "box_um": [800.0, 800.0, 1600.0, 1600.0]}
+    assert metal2["out_of_bounds"] == 3
+    assert report["layers"]["Metal3"]["out_of_bounds"] == 0
+    assert "Metal2   window (800, 800; 1600, 1600) at   0.00 % is out of bounds" in result.stdout
+
+
+# Only the windows that end on the top and right edges see a band along them, because the
+# regular 400 um grid of a 1,000 um chip stops at 800 um.
+def test_windows_reach_the_top_and_right_edges(tmp_path):
+    write_chip(tmp_path / "band.gds", 1000, (0, 800, 1000, 1000))
+    result = window_report(tmp_path / "band.gds", "--layers", "Metal2", "--window", "800", "--min", "35",
+                           "--max", "75", "--json", str(tmp_path / "band.json"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    windows = json.loads((tmp_path / "band.json").read_text())["layers"]["Metal2"]["windows"]
+    coverage = {tuple(window[:4]): window[4] for window in windows}
+    assert sorted(coverage) == [(0, 0, 800, 800), (0, 200, 800, 1000), (200, 0, 1000, 800), (200, 200, 1000, 1000)]
+    assert coverage[(0, 0, 800, 800)] == pytest.approx(40.0, abs=0.3)
+    assert coverage[(200, 200, 1000, 1000)] == pytest.approx(30.0, abs=0.3)
+
+
+def test_windows_margin_tightens_the_bounds(tmp_path):
+    write_chip(tmp_path / "even.gds", 1600, (0, 0, 0, 0))
+    bounds = ("--window", "800", "--min", "39", "--max", "75")
+    assert window_report(tmp_path / "even.gds", *bounds).returncode == 0
+    assert window_report(tmp_path / "even.gds", *bounds, "--margin", "2").returncode == 1
+
+
+def test_windows_without_input_or_bounds_fail(tmp_path):
+    assert window_report(tmp_path / "none.gds", "--rules", *RULES).returncode == 2
+    (tmp_path / "cut.gds").write_bytes(b"\x00\x06\x00\x02\x02\x58\x00\x1c\x01\x02")
+    assert window_report(tmp_path / "cut.gds", "--rules", *RULES).returncode == 2
+    write_chip(tmp_path / "even.gds", 1600, (0, 0, 0, 0))
+    assert window_report(tmp_path / "even.gds").returncode == 2
+    assert window_report(tmp_path / "even.gds", "--rules", str(tmp_path / "none.json")).returncode == 2
+    write_chip(tmp_path / "small.gds", 600, (0, 0, 0, 0))
+    assert window_report(tmp_path / "small.gds", "--rules", *RULES).returncode == 2
