@@ -282,12 +282,20 @@ handoff: part-views top-gds $(TOP_SIGNOFF_GDS)
 # top, and the project's own checks on the same files. Each step fails the target on its own.
 SIGNOFF_OUT = build/signoff
 
-signoff: handoff
+signoff-part: part-views
 	$(SIGNOFF) run signoff/fsi_part.toml --out $(SIGNOFF_OUT)/fsi_part
-	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
-	$(MAKE) xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top flat-timing clock-report idle-power
 
-.PHONY: handoff signoff
+# The top's levels check reads the partition's finished run.
+signoff-top: signoff-part handoff
+	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
+
+# The partition's run goes on while the top is built and filled.
+signoff:
+	$(MAKE) -j2 signoff-top
+	$(MAKE) -j3 xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top \
+		flat-timing clock-report idle-power
+
+.PHONY: handoff signoff signoff-part signoff-top
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,

@@ -18,16 +18,16 @@ fsi_part,wire_length_um,1.40152e+06
 fsi_top,bench_idle_end_ns,25862
 fsi_top,bench_idle_start_ns,5864
 fsi_top,bench_samples_per_kcycle,2666
-fsi_top,cell_area_um2,607251
+fsi_top,cell_area_um2,611023
 fsi_top,core_area_um2,6.97546e+06
 fsi_top,die_area_um2,1.12896e+07
 fsi_top,excepted_endpoints,334
 fsi_top,exceptions,27
-fsi_top,hold_slack_ns,0.134401
+fsi_top,hold_slack_ns,0.127717
 fsi_top,max_delays_ns,59.666
 fsi_top,period_ns,6.666
-fsi_top,power_mw,196.853
-fsi_top,setup_slack_ns,0.467187
+fsi_top,power_mw,196.737
+fsi_top,setup_slack_ns,0.505501
 fsi_top,synth_cells,29555
 fsi_top,timed_endpoints,23577
-fsi_top,wire_length_um,2.63638e+06
+fsi_top,wire_length_um,2.64696e+06
