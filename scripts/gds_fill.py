@@ -174,6 +174,28 @@ def opened(region, width):
     return region.sized(-half).sized(half)
 
 
+def inscribed_box(piece, grid):
+    """The largest box on the grid inside a piece, tried from each corner of its bounding box"""
+    outline = db.Region(piece)
+    bounds = piece.bbox()
+    left = -(-bounds.left // grid) * grid
+    bottom = -(-bounds.bottom // grid) * grid
+    right = bounds.right // grid * grid
+    top = bounds.top // grid * grid
+    best = None
+    steps = range(0, max(right - left, top - bottom) + grid, grid)
+    for cut in steps:
+        for box in (db.Box(left, bottom, right - cut, top), db.Box(left, bottom, right, top - cut),
+                    db.Box(left + cut, bottom, right, top), db.Box(left, bottom + cut, right, top)):
+            if box.empty() or box.width() <= 0 or box.height() <= 0:
+                continue
+            if (db.Region(box) - outline).is_empty() and (best is None or box.area() > best.area()):
+                best = box
+        if best is not None:
+            break
+    return best
+
+
 def gap_fill(rest, halo, tile, width, size, space):
     """Fill laid into what the patterns left, as it lies: cut on a fixed grid into pieces no larger
     than the widest fill, with pieces too narrow or too close to another dropped"""
@@ -192,6 +214,20 @@ def gap_fill(rest, halo, tile, width, size, space):
     # spacing, so every piece in a width or space error goes.
     errors = pieces.width_check(width).edges() + pieces.space_check(space).edges()
     pieces = pieces.not_interacting(errors)
+
+    # A piece at a chamfered corner of the seal ring takes its 45 degree edge and points off the
+    # 5 nm grid, so it is cut back to the largest box on the grid inside it.
+    grid = to_dbu(MANUFACTURING_GRID)
+    upright = db.Region()
+    for piece in pieces.each():
+        if all(edge.dx() == 0 or edge.dy() == 0 for edge in piece.each_edge()) and \
+                all(point.x % grid == 0 and point.y % grid == 0 for point in piece.each_point_hull()):
+            upright.insert(piece)
+            continue
+        inner = inscribed_box(piece, grid)
+        if inner is not None and inner.width() >= width and inner.height() >= width:
+            upright.insert(inner)
+    pieces = upright
 
     # A piece belongs to the tile that holds the lower left corner of its grid cell.
     mine = db.Region()

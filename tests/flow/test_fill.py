@@ -288,3 +288,21 @@ def test_windows_without_input_or_bounds_fail(tmp_path):
     assert window_report(tmp_path / "even.gds", "--rules", str(tmp_path / "none.json")).returncode == 2
     write_chip(tmp_path / "small.gds", 600, (0, 0, 0, 0))
     assert window_report(tmp_path / "small.gds", "--rules", *RULES).returncode == 2
+
+
+# Inside the seal ring the room has chamfered corners, and a piece of fill laid as it lies took
+# their 45 degree edges and points off the 5 nm grid.
+def test_gap_fill_keeps_to_upright_pieces_on_the_grid():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import gds_fill
+    gds_fill.LAYOUT = db.Layout()
+    gds_fill.LAYOUT.dbu = DBU
+    corner = [db.Point(0, 0), db.Point(um(40), 0), db.Point(um(40), um(32) + 1),
+              db.Point(um(32) + 1, um(40)), db.Point(0, um(40))]
+    room = db.Region(db.Polygon(corner))
+    halo = db.Box(0, 0, um(40), um(40))
+    pieces = gds_fill.gap_fill(room, halo, halo, 1.0, 5.0, 0.42)
+    assert not pieces.is_empty()
+    for polygon in pieces.each():
+        assert all(edge.dx() == 0 or edge.dy() == 0 for edge in polygon.each_edge())
+        assert all(point.x % 5 == 0 and point.y % 5 == 0 for point in polygon.each_point_hull())
