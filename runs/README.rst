@@ -177,12 +177,45 @@ cells plus macros.
      - 0 router, 1 at sign-off
      - 5,860,797
      - ``fsi_top_route.rst``
+   * - part-route-9
+     - ``fsi_part``
+     - rebuilt with the packed CORDIC valid chain; whole sign-off (FAIL:
+       record of power, since recorded; mutants open)
+     - +0.398
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 625,110 (cells)
+     - ``mutants.rst``
+   * - top-route-7
+     - ``fsi_top``
+     - centred straps, 4.0 um TopMetal2, pad buffers, repair after routing;
+       sign-off in parts (all pass; DRC on the refilled GDS in
+       ``fsi_top_signoff.txt``)
+     - +0.506
+     - 0
+     - +0.128
+     - 0
+     - 0 router
+     - 5,868,277
+     - ``fsi_top_route.rst``
    * - flat-1
      - chip
      - flat timing of both levels' final netlists and parasitics
      - +0.124
      - 0
      - +0.032
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - flat-2
+     - chip
+     - flat timing on top-route-7 and part-route-9
+     - +0.277
+     - 0
+     - +0.059
      -
      -
      -

@@ -220,3 +220,124 @@ buffer close to the pad. Both need a change before the ring offset can land:
 more Metal2 fill in the spine windows, and a buffer after each scan input
 pad. The landed layout is top-route-5.
 
+Grid, pad buffers and the repair after routing
+----------------------------------------------
+
+The landed layout is top-route-7. Three changes go into it, and the
+placement and the ring stay where they were.
+
+- The grid script derives each TopMetal strap offset from the core's size.
+  The straps are centred in the core with as many as keep 0.5 um from its
+  edges, since the ring lies 4.5 um outside the core and a strap wider than
+  2.5 um needs 5.0 um to it. The last TopMetal2 strap is now 10.96 um from
+  the ring (4.92 um before), and TopMetal1's end straps are 19.3 um from it.
+- The eight partition scan inputs, whose pads drive nets of 1,450 to
+  2,440 um, get a buffer next to their pad (``flow/fsi_top/pad_buffers.tcl``).
+  Nets under 1,000 um, among them every ADC lane, keep the pad as driver.
+- The routed top gets the repair on extracted wires that the partition has.
+
+The repair first stopped as in top-route-1. Its log names no net::
+
+    [INFO RCX-0912] Round 2 undone: what it won weighs less than what it lost in total slack, hold or limits: ...
+    Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+            0 |     +0.0% |       0 |       0 |             0 |     42513
+    [CRITICAL LPN-0009] internal error: panicked at crates/lp-opt/src/buf/sites.rs:98:64:
+    index out of bounds: the len is 700 but the index is 700
+
+It stops in the slew and load pass of the third round, in which buffers go
+near their nets. The index is one past the core's 700 rows, so a buffer
+site was sought at or above the core's top edge. With every net of a pad
+cell marked don't-touch it stopped in the same place (trial A), so the net
+is not a pad net. Without that pass (trial B) the repair ran to its end.
+The top therefore skips it, and the pad buffers and the repair before
+routing keep slew and load.
+
+Trial B showed a second fault: the repair read each mode's constraints with
+ideal clocks, and so saw -1.2 ns of hold at the partitions' pins (the
+figure of the placement, before the tree) and added 373 delay cells to
+paths into the partitions. Setup at sign-off fell from +0.514 to +0.039 ns on
+``cfg_wdata[2]`` into partition 3, behind five of them. With the clocks
+propagated the repair read hold at +0.10 ns, but aiming for the tree's
+0.15 ns margin took 1,595 delay cells without moving its worst end, and one
+of them drove an SRAM address pin at 0.697 ns against the pin's 0.595 ns.
+With a margin of 0.1 ns after routing it adds 509 (trial C), which is what
+landed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair after routing
+     - setup (ns)
+     - hold (ns)
+     - slew and load
+   * - top-route-5
+     - none
+     - +0.514
+     - +0.099
+     - pass
+   * - trial B
+     - ideal clocks, hold margin 0.15
+     - +0.039
+     - +0.105
+     - pass
+   * - trial with propagated clocks
+     - hold margin 0.15, 1,595 delay cells
+     - +0.455
+     - +0.155
+     - 1 pin over (SRAM ``A_ADDR[5]``)
+   * - top-route-7 (trial C)
+     - hold margin 0.1, 509 delay cells
+     - +0.467
+     - +0.134
+     - pass
+
+Slack and limits are sign-off's (``--only slack,electrical``). The router's
+own reading of the top stays at -1.9 ns of setup on the port paths, because
+its extraction counts each bond pad as wire, so the repair changes nothing
+there.
+
+Static IR drop then read 2.01% on VDD at partition 1 (limit 2%, 1.79% in
+top-route-5). The straps keep their count, but the whole core's current
+runs along them to the ring, so the TopMetal2 straps went from 2.2 to
+4.0 um at the same pitch and centres. The drop reads 1.67% on VDD and
+1.54% on VSS (``--only ir``), with setup +0.506 ns and hold +0.128 ns.
+
+Flat timing on the final top-route-7 (``make flat-timing``) improves at
+both ends: func slow setup from +0.124 to +0.277 ns, fast hold from +0.032
+to +0.059 ns (``runs/flat_timing.rst``).
+
+The fill (``runs/fill.rst``) then gave a whole-die DRC run of its own
+(``--only drc,lvs``). TM2.bR passed, and so did LVS, but 314 Metal3 fill
+pieces at the seal ring's chamfered corners lay off the 5 nm grid
+(``metal3_filler_Offgrid``), because a piece laid as the room lies took the
+45 degree edge. Such pieces are now cut back to a box on the grid. The DRC
+run on the refilled GDS is recorded in ``runs/fsi_top_signoff.txt``.
+
+Before and after on sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-5
+     - top-route-7
+   * - setup, hold (ns)
+     - +0.514, +0.099
+     - +0.506, +0.128
+   * - static drop VDD, VSS
+     - 1.79%
+     - 1.67%, 1.54%
+   * - worst pad pin slew
+     - 1.294 ns at ``scan_in[9]`` (top-route-6)
+     - no pin over its limit; 0.359 ns at ``adc_lane0[8]``'s core pin, the
+       worst pad pin on the slow corner's reported paths
+   * - lowest 800 um window, Metal2
+     - 24.995% (top-route-6)
+     - 40.41%
+   * - TM2.bR markers
+     - 1
+     - 0
+   * - power, workload run
+     - 193.4 mW
+     - 196.7 mW
