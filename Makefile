@@ -140,6 +140,9 @@ $$($(1)_GDS_STAMP): $$($(1)_ROUTE_STAMP)
 	cp $$($(1)_RESULTS)/6_final.gds build/$(1)/final.gds
 	cp $$($(1)_RESULTS)/6_final.v build/$(1)/final.v
 	touch $$@
+
+# The files that the stamp's recipe copies, for the rules that name them
+build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def: $$($(1)_GDS_STAMP) ;
 endef
 
 $(eval $(call layout_rules,fsi_part))

@@ -22,8 +22,9 @@ $(FILL_OUT)/sealring.gds: flow/fsi_top/config.mk
 		> $(FILL_OUT)/sealring.log 2>&1
 	test -s $@
 
-build/fsi_top/final_filled.gds: build/fsi_top/final.gds $(FILL_OUT)/sealring.gds scripts/gds_fill.py
-	python3 scripts/gds_fill.py fill $< $(FILL_OUT)/fsi_top_filled.gds --rules $(FILL_RULES) \
+# The flow's GDS stamp, not the GDS itself, is the prerequisite: only the stamp has a rule.
+build/fsi_top/final_filled.gds: $(fsi_top_GDS_STAMP) $(FILL_OUT)/sealring.gds scripts/gds_fill.py
+	python3 scripts/gds_fill.py fill build/fsi_top/final.gds $(FILL_OUT)/fsi_top_filled.gds --rules $(FILL_RULES) \
 		--seal $(FILL_OUT)/sealring.gds --keepout $(FILL_KEEPOUT) --threads $(FILL_THREADS) \
 		--summary $(FILL_OUT)/fsi_top_fill.json > $(FILL_OUT)/fsi_top_fill.log 2>&1 \
 		|| { cat $(FILL_OUT)/fsi_top_fill.log; exit 1; }
