@@ -31,7 +31,9 @@ PLACE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floor
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 # $(call stock_flow,level,targets) takes the stock flow on from our own netlist, in the level's folder.
-stock_flow = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+# The stock flow runs one stage at a time (-j1): its stages write several files in one recipe,
+# and under a parallel make it looks for a rule for the second file and stops.
+stock_flow = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$(abspath build/$(1)) NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_FLOW_SETTINGS) $($(1)_PNR_SETTINGS) \
 	-o $($(1)_RESULTS)/1_2_yosys.v -o $($(1)_RESULTS)/1_2_yosys.sdc $(2)
 
