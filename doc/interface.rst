@@ -647,7 +647,8 @@ Resets
      - as above, and only once ``adc_clk<p>`` runs
 
 In ``test_mode`` every synchronizer is bypassed by the ``rst_n`` pad and the
-soft reset bits are masked.
+soft reset bits are masked. The pad then clears every domain at once, whether
+or not ``core_clk`` runs during the reset.
 
 What each reset does:
 

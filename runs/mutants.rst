@@ -204,3 +204,133 @@ The two other control survivors do not reach a pin:
 - ``points`` loaded in every cycle rather than with ``swp_start``: the top
   holds ``swp_points`` from an accepted trigger to the next, and the
   partition reads ``points`` only when it arms after its ``swp_start``.
+
+Partition testbench
+-------------------
+
+Mutant 8 leaves stage 1 of the synchronizer that carries bit 2 of the FIFO
+write pointer into the core domain without a reset. A stale bit survives
+only a reset in which the read clock has no edge. That happens only in test
+mode, where ``rst_n`` bypasses every reset synchronizer and the ADC domain
+runs on ``core_clk``, with ``core_clk`` stopped for the whole reset. The
+chip cannot follow such a reset with a sweep, because the reset clears
+``ENABLE`` and the ring cannot write it in test mode. At the partition's
+own ports ``swp_start`` is an input, so we added a testbench of ``fsi_part``
+alone. It runs in the partition's sign-off as an extra bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mode
+     - core cycles
+     - checks
+   * - sweep
+     - functional, ADC clock 20 ns
+     - 5,653
+     - reset values, coefficient writes, a request held through reset, a
+       three-point sweep against a reference model of the datapath, an abort
+       after the first point, a clean sweep after it, and the fit sums of
+       both halves
+   * - testreset
+     - test mode around functional reads
+     - 1,273
+     - a reset with ``core_clk`` stopped against one with it running
+
+The sweep run computes ``D_k``, ``M_k``, ``Sy`` and ``Sxy`` from the rules of
+the interface specification (Partition datapath) for four tones, one of them
+falling in phase, and compares every decimated point and every fit sum
+exactly. ``START_FRAME`` must name the first frame sent after ``swp_start``,
+and ``SAMPLE_COUNT`` must grow by 4 per frame of the sweep.
+
+The testreset run does the following twice, once with the clock stopped and
+once with it running:
+
+- After a functional reset, a one-point sweep whose ADC sends eight frames
+  and stops writes exactly eight FIFO words. The Gray write pointer is then
+  1100, so stage 1 of bit 2 holds 1. ``PART_STATUS`` must read 0x25 and
+  ``SAMPLE_COUNT`` 32.
+- In test mode the ADC lanes are timed on the core clock's edge grid, with
+  two idle periods after each frame, because the core takes one word in four
+  cycles. ``core_clk`` is stopped on that grid, ``rst_n`` is held low for
+  420 ns and released between two grid edges, and the clock restarts before
+  the next one. From the first edge the ADC sends 40 frames, and
+  ``swp_start`` for one point is sampled on the third edge. The capture
+  ends on the ADC stop.
+- Back in functional mode, ``PART_STATUS``, ``START_FRAME`` and
+  ``SAMPLE_COUNT`` are read.
+
+Both cases must read the same registers, and ``stat_ready``,
+``stat_clk_req``, ``stat_capture_done``, ``stat_flag``, ``stat_fit_done``,
+``dec_valid`` and ``cfg_ack`` must match on each of the first 240 edges
+after the release. The running case must read ``PART_STATUS`` 0x25, and its
+``START_FRAME`` plus a quarter of ``SAMPLE_COUNT`` must give the 40 frames
+sent. On the RTL both cases read 0x25, 1 and 156.
+
+With the stale bit, the first edge makes the FIFO look non-empty. The read
+side then drains 16 empty slots, which are dropped, and the partition arms
+only once the FIFO is empty again, four frames late. The earlier note that
+a stale pointer bit cannot reach a pin holds only for the chip's pins. The
+same run also shows the ADC-ready synchronizer's output without a reset
+(mutant 93), which raises ``stat_ready`` on the first edge.
+
+We built the bench on the RTL and on three copies, each with one fault
+written in, with the flags of the sign-off bench and
+``+verilator+rand+reset+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - sweep
+     - testreset
+   * - as written
+     - pass
+     - pass
+   * - stage 1 of bit 2 of the write pointer synchronizer not reset
+     - pass
+     - fail
+   * - output of the ADC-ready synchronizer not reset
+     - pass
+     - fail
+   * - CORDIC angle ``a_3`` 5189 instead of 5188
+     - fail
+     - pass
+
+.. code-block:: text
+
+   BENCH FAIL START_FRAME after the reset with the clock stopped read 5, with it running 1
+   BENCH FAIL stat_ready, clk_req, capture_done, flag, fit_done, dec_valid and cfg_ack 1000000 on edge 1 after the reset with the clock stopped, 0000000 with it running
+   BENCH FAIL three points: channel 0 point 0 gave D 0x0025045a M 65143, expected 0x00250461 and 65143
+
+The check (``signoff run signoff/fsi_part.toml --only
+design,bench,coverage,mutants``) drew the same mutants and caught mutants 8
+and 93 in testreset. The chip bench still catches its 25 and 17. Coverage
+stays at 99.2% of lines and 98.7% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - chip bench
+     - with the partition testbench
+     - equivalent or set aside
+     - bar
+   * - all modules
+     - 25 of 30
+     - 26 of 30
+     - 3
+     - 26
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 4
+     - 14
+
+Both draws now pass. Sign-off counts an extra bench only outside a release,
+so a release still judges the chip bench alone at 25 of 30. The survivors
+are mutants 2, 6, 25 and 27 in the all-modules draw and 90 and 98 in the
+control draw, for the reasons given above. The testreset run stops the
+clock in an idle partition, where the filter's and the unwrap's flops
+without a reset already hold their reset values, so it cannot show mutants
+2, 25 and 27. A stopped-clock reset in mid-capture was not tried.

@@ -27,6 +27,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds the test pins low"
 
+# PARTITION BENCH
+# Drives fsi_part at its own ports, where swp_start can follow a reset at once.
+[[extra_bench]]
+top = "fsi_part_tb"
+files = ["tb/part/fsi_part_tb.sv"]
+plusargs = ["+test=sweep", "+test=testreset"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
