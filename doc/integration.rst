@@ -87,7 +87,10 @@ typical SRAM model. ``make clock-report`` runs the sessions and writes the
 tables, with every figure against its limit. Figures are from functional
 mode at the slow corner, and hold and removal at the fast corner. Insertion
 is counted from the clock's pad, with the 5% late derate, and skew is the
-spread of late arrivals over the sinks that one pad edge triggers.
+spread of late arrivals over the sinks that one pad edge triggers. The
+figures below are those of the release run (``make signoff`` on release 1.0),
+which rebuilt both levels from their sources and gave the same layouts as
+top-route-7 and part-route-9.
 
 .. list-table:: Clock trees (``make clock-report``)
    :header-rows: 1

@@ -250,3 +250,47 @@ cells plus macros.
      -
      -
      - ``mutants.rst``
+   * - mutants-2
+     - ``fsi_part``
+     - mutation check with the partition's own testbench
+       (``--only design,bench,coverage,mutants``): 26 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
+   * - release-1
+     - both
+     - ``make signoff`` in a clean clone of ``aef245c``: exit 0;
+       partition OPEN (mutants), top OPEN (levels behind the partition)
+     - +0.398, +0.506
+     - 0
+     - +0.122, +0.128
+     - 0
+     - 0
+     - 625,110 and 611,023 (cells)
+     - ``release.rst``
+   * - release-2
+     - both
+     - ``make signoff`` in a clean clone of ``4dd0c98`` (release 1.0):
+       SIGNOFF PASS at both levels
+     - +0.398, +0.506
+     - 0
+     - +0.122, +0.128
+     - 0
+     - 0
+     - 625,110 and 611,023 (cells)
+     - ``release.rst``
+   * - release-2-bars
+     - both
+     - ``--release`` on the build of release-2: partition FAIL (mutants 25
+       of 30 by the chip testbench alone), top PASS
+     - +0.398, +0.506
+     - 0
+     - +0.122, +0.128
+     - 0
+     - 0
+     - 625,110 and 611,023 (cells)
+     - ``release.rst``
