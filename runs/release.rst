@@ -106,3 +106,5 @@ In the clone of release-1, ``make part-check`` passed in 1 s, and
 from the committed files. ``.ci/run`` with an empty ``HOME`` in the clone of
 release-2, on the build that the release run had left, passed in 15 min 20 s
 (exit 0), with the partition's mutants at 26 of 30 and the top's passing.
+In a fresh clone of ``f04cefc`` with an empty build folder and an empty
+``HOME``, ``.ci/run`` passed from scratch in 21 min 58 s (exit 0).
