@@ -572,10 +572,10 @@ Partition registers
        a write are dropped; above ``NPAIRS`` reads 0, writes ignored
    * - 0x10
      - ``SAMPLE_COUNT``
-     - RO
+     - RO, write clears
      - 0
-     - samples taken into sweeps, 4 per accepted word, 32-bit wrapping; only
-       reset clears it
+     - samples taken into sweeps, 4 per accepted word, 32-bit wrapping;
+       reset and, from release 1.1, a write clear it (see `Clearing writes`_)
    * - 0x11
      - ``START_FRAME``
      - RO
@@ -756,19 +756,19 @@ Addresses are 16-bit word addresses on the ring. Addresses ``0x1000 + 0x100 p
        running, 6 ``result_ready``, 7 a record is held for pairing
    * - 0x0011
      - ``TRIGGERS_REFUSED``
-     - RO
+     - RO, write clears
      - 0
-     - 16-bit count
+     - 16-bit count; a write clears it
    * - 0x0012
      - ``SWEEPS``
-     - RO
+     - RO, write clears
      - 0
-     - 16-bit count of accepted sweeps
+     - 16-bit count of accepted sweeps; a write clears it
    * - 0x0013
      - ``UNPAIRED``
-     - RO
+     - RO, write clears
      - 0
-     - 16-bit count
+     - 16-bit count; a write clears it
    * - 0x0014
      - ``RESULT_DATA``
      - RO, pops
@@ -781,9 +781,9 @@ Addresses are 16-bit word addresses on the ring. Addresses ``0x1000 + 0x100 p
      - words held, 9 bits
    * - 0x0016
      - ``RECORDS_DROPPED``
-     - RO
+     - RO, write clears
      - 0
-     - 16-bit count
+     - 16-bit count; a write clears it
    * - 0x0017
      - ``LAST_MASK``
      - RO
@@ -804,7 +804,37 @@ set in both cases). ``START_FRAME`` reads 0 after a soft reset, and is left
 unchanged by a sweep in which the partition took no frame.
 
 Reads of an unmapped address complete with data 0. Writes to a read-only or
-unmapped address complete and change nothing.
+unmapped address complete and change nothing, except the clearing writes
+below.
+
+Clearing writes
+~~~~~~~~~~~~~~~
+
+From release 1.1 on, a write of any data to one of the counters
+``SAMPLE_COUNT`` (partition address 0x10, ring address ``0x1010 + 0x100 p``),
+``TRIGGERS_REFUSED`` (0x0011), ``SWEEPS`` (0x0012), ``UNPAIRED`` (0x0013) or
+``RECORDS_DROPPED`` (0x0016) clears that counter to 0, so that host software
+can restart the counts between measurement campaigns without a reset. The
+write completes like any other write, with status OK and data 0; the other
+counters and every other register keep their values. Release 1.0 ignores
+these writes, as it does all writes to read-only registers.
+
+The clear takes effect at the ``core_clk`` edge at which the register that
+holds the counter takes the write: the top's register bank for the top's
+counters, the partition's configuration port (the edge at which it raises
+``cfg_ack``) for ``SAMPLE_COUNT``. An increment of the same counter due at that
+same edge is lost: the counter holds 0 after the edge, and the event is not
+counted. In the cycle after the write the counter reads 0, and every event from
+that cycle on is counted from 0, so a read that follows the clearing write
+returns the events after it and nothing from before. A write to a partition
+that is held by ``SOFT_RESET`` or ``FORCE_GATE`` is refused with status error
+and clears nothing, as for any partition access. A write to ``SAMPLE_COUNT``
+that meets the partition's reset waits like any other partition access and
+clears the counter in the first cycle after the reset ends, where it already
+holds 0; a packet that reaches the chip while its ring domain is in reset is
+dropped, as the Resets section says. A clearing write in the first cycle after
+a reset ends clears a counter that holds 0 and leaves it at 0, with every event
+after that cycle counted.
 
 Ring
 ----
