@@ -47,7 +47,7 @@ SYNTH_TOP=$($(1)_TOP) SYNTH_FILES="$(abspath $($(1)_RTL))" SYNTH_MACROS="$($(1)_
 	SYNTH_LIBS="$($(1)_LIBS)" SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	EDA_NO_STAMP=1 TMPDIR=/tmp EQUIV_STAGES=$(3)/in/stages \
 	$(SYNTH_EXE) $(abspath tools/equiv/synth_stages.tcl) > $(3)/synth.log 2>&1
-cmp -s $(3)/synth.v build/$(1)/synth.v || echo "equiv: the stages come from another netlist than build/$(1)/synth.v"
+cmp -s $(3)/synth.v $(or $($(1)_EQUIV_SYNTH),build/$(1)/synth.v) || echo "equiv: the stages come from another netlist than $(or $($(1)_EQUIV_SYNTH),build/$(1)/synth.v)"
 
 $(SYNTH_EXE) ref --top $($(1)_TOP) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
 	$(addprefix --lib ,$(SLOW_CELLS) $($(1)_LIBS) $(call equiv_macro_libs,$(1))) \
@@ -68,7 +68,7 @@ for lib in $($(1)_LIBS); do \
 	libs="$$libs, 'in/$$(basename $$lib)'"; \
 done; \
 sed -e "s|@LIBERTY@|$$libs|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
-	tools/equiv/$(1).yaml > $(3)/job.yaml
+	tools/equiv/$(or $($(1)_EQUIV_JOB),$(1)).yaml > $(3)/job.yaml
 ! grep -n @ $(3)/job.yaml
 
 cd $(3) && { timeout $$(( $(EQUIV_BUDGET) + 600 )) $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
@@ -96,3 +96,34 @@ equiv-top: $(EQUIV_TOP_NEEDS)
 	$(call equiv_run,fsi_top,$(EQUIV_TOP_NETLIST),$(EQUIV_DIR)/fsi_top)
 
 .PHONY: equiv-part equiv-part-bad equiv-top
+
+# RELEASE 1.1 ECO
+# Each ECO netlist against the patched RTL, with its level's settings and job. EQUIV_*_ECO_NEEDS
+# empty checks the netlist that is there.
+ifndef fsi_part_ECO_SYNTH_STAMP
+$(error tools/equiv.mk needs eco/eco.mk: include it after that)
+endif
+
+$(foreach level,fsi_part fsi_top,$(foreach setting,TOP MACROS BLACKBOXES SDC LIBS EQUIV_REMOVE, \
+	$(eval $(level)_eco_$(setting) = $$($(level)_$(setting)))))
+fsi_part_eco_EQUIV_JOB = fsi_part
+fsi_top_eco_EQUIV_JOB = fsi_top
+fsi_part_eco_EQUIV_SYNTH = $(ECO_BUILD)/fsi_part/synth.v
+fsi_top_eco_EQUIV_SYNTH = $(ECO_BUILD)/fsi_top/synth.v
+
+EQUIV_PART_ECO_NETLIST = $(ECO_BUILD)/fsi_part/final.v
+EQUIV_PART_ECO_NEEDS = $(ECO_SRC_STAMP) $(fsi_part_ECO_STAMP)
+EQUIV_TOP_ECO_NETLIST = $(ECO_BUILD)/fsi_top/final.v
+EQUIV_TOP_ECO_NEEDS = $(ECO_SRC_STAMP) $(fsi_top_ECO_STAMP)
+
+equiv-part-eco: $(EQUIV_PART_ECO_NEEDS)
+	$(call equiv_run,fsi_part_eco,$(EQUIV_PART_ECO_NETLIST),$(EQUIV_DIR)/fsi_part_eco)
+
+equiv-top-eco: $(EQUIV_TOP_ECO_NEEDS)
+	$(call equiv_run,fsi_top_eco,$(EQUIV_TOP_ECO_NETLIST),$(EQUIV_DIR)/fsi_top_eco)
+
+# The released netlist against the patched RTL, which has to fail
+equiv-part-eco-bad: $(ECO_SRC_STAMP) $(fsi_part_GDS_STAMP)
+	$(call equiv_run,fsi_part_eco,build/fsi_part/final.v,$(EQUIV_DIR)/fsi_part_eco_bad)
+
+.PHONY: equiv-part-eco equiv-top-eco equiv-part-eco-bad
