@@ -208,10 +208,11 @@ part-check: $(fsi_part_PLACE_STAMP)
 
 include flow/fsi_top/top.mk
 include tests/scan/scan.mk
-include tools/equiv.mk
 include flow/chip/chip.mk
 include scripts/power.mk
 include scripts/fill.mk
+include eco/eco.mk
+include tools/equiv.mk
 
 # FOUR-STATE RESET CHECK
 # Only the testbench's PASS line passes the target, so that a run which stops early without an
@@ -226,17 +227,18 @@ KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 XCHECK_FILES = $(KIT_MODELS) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*.sv)) \
 	$(sort $(wildcard rtl/top/*.sv)) tests/xcheck/reset_x_tb.sv
 XCHECK_ARGS =
+XCHECK_DIR = build/xcheck/run
 
 xcheck:
-	rm -rf build/xcheck/run
-	mkdir -p build/xcheck/run
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)
 	@for file in $(abspath $(XCHECK_FILES)); do \
 		test -f $$file || { echo "xcheck: $$file is missing" >&2; exit 1; }; \
 		echo $$file; \
-	done > build/xcheck/run/files.f
-	cd build/xcheck/run && $(call sim_files,files.f,reset_x_tb,4,$(XCHECK_ARGS)) > sim.log 2>&1 || { cat sim.log; exit 1; }
-	cat build/xcheck/run/sim.log
-	grep -q '^XCHECK PASS' build/xcheck/run/sim.log
+	done > $(XCHECK_DIR)/files.f
+	cd $(XCHECK_DIR) && $(call sim_files,files.f,reset_x_tb,4,$(XCHECK_ARGS)) > sim.log 2>&1 || { cat sim.log; exit 1; }
+	cat $(XCHECK_DIR)/sim.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
 
 .PHONY: xcheck
 
@@ -246,16 +248,18 @@ xcheck:
 TRIGGER_FILES = $(KIT_MODELS) rtl/common/sync_cell.sv rtl/common/reset_sync.sv rtl/common/clock_mux.sv \
 	rtl/common/clock_gate.sv rtl/top/clock_hub.sv tb/trigger_gate_tb.sv
 
+TRIGGER_DIR = build/trigger_gate
+
 trigger-latency:
-	rm -rf build/trigger_gate
-	mkdir -p build/trigger_gate
+	rm -rf $(TRIGGER_DIR)
+	mkdir -p $(TRIGGER_DIR)
 	@for file in $(abspath $(TRIGGER_FILES)); do \
 		test -f $$file || { echo "trigger-latency: $$file is missing" >&2; exit 1; }; \
 		echo $$file; \
-	done > build/trigger_gate/files.f
-	cd build/trigger_gate && $(call sim_files,files.f,trigger_gate_tb,4,) > sim.log 2>&1 || { cat sim.log; exit 1; }
-	grep '^trigger:' build/trigger_gate/sim.log
-	grep -q '^BENCH PASS' build/trigger_gate/sim.log
+	done > $(TRIGGER_DIR)/files.f
+	cd $(TRIGGER_DIR) && $(call sim_files,files.f,trigger_gate_tb,4,) > sim.log 2>&1 || { cat sim.log; exit 1; }
+	grep '^trigger:' $(TRIGGER_DIR)/sim.log
+	grep -q '^BENCH PASS' $(TRIGGER_DIR)/sim.log
 
 .PHONY: trigger-latency
 
@@ -294,13 +298,19 @@ signoff-part: part-views
 signoff-top: signoff-part handoff
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
 
-# The partition's run goes on while the top is built and filled.
-signoff:
-	$(MAKE) -j2 signoff-top
-	$(MAKE) -j3 xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top \
-		flat-timing clock-report idle-power
+# Release 1.0 and the release 1.1 ECO (eco/eco.mk) at both levels. The partitions' runs go on while
+# the tops are built and filled, and the own checks while the ECO's top is signed off.
+RELEASE_CHECKS = xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top \
+	flat-timing clock-report idle-power
 
-.PHONY: handoff signoff signoff-part signoff-top
+signoff:
+	$(MAKE) -j3 signoff-top-eco signoff-checks
+
+signoff-checks: | signoff-top handoff-eco
+	$(MAKE) -j3 $(RELEASE_CHECKS)
+	$(MAKE) -j3 eco-checks
+
+.PHONY: handoff signoff signoff-part signoff-top signoff-checks
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,
@@ -316,23 +326,28 @@ CI_LAYOUT_CHECKS = sdc,constrained,macros,grid,routing,slack
 ci-model:
 	python3 -m pytest -q model
 
-ci-function:
+ci-function: $(ECO_SRC_STAMP)
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_part_function
 	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_function
+	$(SIGNOFF) run signoff/fsi_part_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_part_eco_function
+	$(SIGNOFF) run signoff/fsi_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_eco_function
 
-ci-flow: part-views top-gds top-fill top-timing
+# The ECO's top is routed in CI, but not filled; its fill and windows run in make signoff.
+ci-flow: part-views top-gds top-fill top-timing part-eco top-eco-route
 
 ci-layout: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_layout
 	$(SIGNOFF) run signoff/fsi_top.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_layout
+	$(SIGNOFF) run signoff/fsi_part_eco.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_eco_layout
+	$(SIGNOFF) run signoff/fsi_top_eco.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_eco_layout
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --early build/fsi_part/placed.def
 	$(SIGNOFF) run signoff/fsi_top.toml --early build/fsi_top/placed.def
 
 ci-netlist: ci-flow
-	$(MAKE) scan-shift-part scan-shift-chip equiv-part equiv-top
+	$(MAKE) scan-shift-part scan-shift-chip equiv-part equiv-top equiv-part-eco equiv-top-eco eco-diff
 
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow

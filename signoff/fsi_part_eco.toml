@@ -1,0 +1,166 @@
+include = ["signoff/fsi_part.limits.toml", "signoff/power_$power_run.toml"]
+design = "designs/fsi_part_eco.json"
+
+# RELEASE 1.1 ECO
+# The partition of release 1.0 with SAMPLE_COUNT cleared by a write, made on its routed database
+# (eco/fsi_part_eco.tcl). synth is the patched RTL's own synthesis, which equiv proves the ECO
+# netlist against.
+[files]
+synth = "build/eco/fsi_part/synth.v"
+def = "build/eco/fsi_part/final.def"
+gds = "build/eco/fsi_part/final.gds"
+
+[frozen]
+start = "build/fsi_part/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "netlist and logic change by the write decode and a gate in front of each SAMPLE_COUNT register, and base_layers by the new cells; everything else stays as released"
+
+# ECO estimate: the write and address decode (about 4 cells), buffers for its fanout of 32, and
+# one gate for each of the 32 counter bits
+[[goal]]
+figure = "cells_added"
+max = 45
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The 84 nets that the edit touches (the 32 counter inputs, their new gate outputs, the decode's and
+# buffers' own nets and the inputs that the decode loads), and up to 36 neighbours whose wires the
+# detailed router moves aside in the same routing cells. A first bound of 100 left the neighbours
+# out, and the first ECO run rerouted 106 nets, 21 of them neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max = 120
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fsi_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsi_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# In the top's RTL, which the bench runs around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds the test pins low"
+
+# PARTITION BENCH
+# Drives fsi_part at its own ports, where swp_start can follow a reset at once.
+[[extra_bench]]
+top = "fsi_part_tb"
+files = ["tb/part/fsi_part_tb.sv"]
+plusargs = ["+test=sweep", "+test=testreset"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+         "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+         "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every partition register holds 16 bits or fewer, and a write drops bits 31:16"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_adc_reset.stage1", "u_adc_reset.stage2", "u_part_control.u_core_reset.stage1", "u_part_control.u_core_reset.stage2"]
+reason = "rst_n asserts both domains at once and each releases through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.wr_gray", "u_adc_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_part_control.arm"]
+reason = "arm is a level that stays for a whole sweep and low for at least 64 core cycles between sweeps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset.stage2"]
+to = ["u_part_control.u_adc_ready_sync.stage1"]
+reason = "the ADC domain's released reset, read as a ready level in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.memory"]
+to = ["u_part_control.held_word"]
+reason = "a FIFO word is read only after its write pointer has passed the synchronizer, so it is stable by then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_capture.start_frame"]
+to = ["u_part_control.start_frame_q"]
+reason = "START_FRAME is copied when the first-flag word is taken from the FIFO, long after the ADC side made it stable"
+
+# Chain 0 holds the flops of the ADC side, and its last one, which the stitching picks by place,
+# drives scan_out[0].
+[[crossing]]
+scheme = "other"
+from = ["u_adc_*"]
+to = ["scan_out"]
+reason = "only the tester reads scan_out, in shift mode, where core_clk clocks every flop"
+
+# The bench runs the whole chip, so the pad cells' views come along.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# PORT BUDGETS
+# Every port but the clocks, the reset and the ADC pins is registered inside, so the top and
+# the partition share the cycle; 4.0 ns of it lies outside the partition.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["cfg_*", "swp_*", "ref_*", "fit_*", "dec_*", "stat_*"]
+modes = ["func"]
+input_ns = [0.1, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# The chip's 3.0 ns window at the pads, less 0.8 ns for the pad and the wire to the partition
+[[timing.port]]
+name = ["adc_lane*", "adc_frame"]
+modes = ["func"]
+input_ns = [2.2, 7.8]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = ["adc_*", "cfg_*", "swp_*", "ref_*", "fit_*", "dec_*", "stat_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.1, 8.0]
+output_ns = [0.0, 8.0]
+
+# POWER RUN
+# signoff run ... -D power_run=idle takes the idle run for the power check.
+[vars]
+power_run = "workload"
