@@ -266,15 +266,18 @@ trigger-latency:
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
 # constraints for both modes, and the partition's abstract and timing views, under the names
-# that the integration notes give.
-HANDOFF = build/handoff
+# that the integration notes give. make handoff gives the current release, 1.1 (eco/eco.mk), and
+# make handoff-1.0 the views of release 1.0.
+HANDOFF = build/handoff-1.0
 PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
 	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
 TOP_VIEWS_HANDOFF = $(foreach corner,slow typ fast,build/fsi_top/fsi_top_$(corner).spef) \
 	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc constraints/fsi_chip.func.sdc
 
-handoff: part-views top-gds $(TOP_SIGNOFF_GDS)
+handoff: handoff-1.1
+
+handoff-1.0: part-views top-gds $(TOP_SIGNOFF_GDS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/fsi_part $(HANDOFF)/fsi_top
 	cp build/fsi_part/final.gds $(HANDOFF)/fsi_part/fsi_part.gds
@@ -295,7 +298,7 @@ signoff-part: part-views
 	$(SIGNOFF) run signoff/fsi_part.toml --out $(SIGNOFF_OUT)/fsi_part
 
 # The top's levels check reads the partition's finished run.
-signoff-top: signoff-part handoff
+signoff-top: signoff-part handoff-1.0
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
 
 # Release 1.0 and the release 1.1 ECO (eco/eco.mk) at both levels. The partitions' runs go on while
@@ -306,11 +309,11 @@ RELEASE_CHECKS = xcheck trigger-latency top-windows scan-shift-part scan-shift-c
 signoff:
 	$(MAKE) -j3 signoff-top-eco signoff-checks
 
-signoff-checks: | signoff-top handoff-eco
+signoff-checks: | signoff-top handoff-1.1
 	$(MAKE) -j3 $(RELEASE_CHECKS)
 	$(MAKE) -j3 eco-checks
 
-.PHONY: handoff signoff signoff-part signoff-top signoff-checks
+.PHONY: handoff handoff-1.0 signoff signoff-part signoff-top signoff-checks
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,
@@ -330,10 +333,11 @@ ci-function: $(ECO_SRC_STAMP)
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_part_function
 	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_function
-	$(SIGNOFF) run signoff/fsi_part_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_part_eco_function
-	$(SIGNOFF) run signoff/fsi_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_eco_function
+	$(SIGNOFF) run signoff/fsi_part_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_eco_function
+	$(SIGNOFF) run signoff/fsi_top_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_top_eco_function
 
-# The ECO's top is routed in CI, but not filled; its fill and windows run in make signoff.
+# CI routes the ECO's top but does not fill it, and runs the ECO's testbenches and coverage but
+# not its mutants, to stay near half an hour; make signoff runs all of them.
 ci-flow: part-views top-gds top-fill top-timing part-eco top-eco-route
 
 ci-layout: ci-flow

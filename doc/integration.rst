@@ -8,9 +8,11 @@ These notes are for the team that puts the die into its package and system.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, one folder for each level, and lists every file with its
-checksum in ``MANIFEST.sha256``. Chip integration needs these:
+``make handoff`` builds every view of the current release, 1.1, from a clean
+checkout into ``build/handoff-1.1/``, one folder for each level, and lists
+every file with its checksum in ``MANIFEST.sha256``. ``make handoff-1.0``
+gives release 1.0's views in ``build/handoff-1.0/`` under the same names.
+Chip integration needs these:
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +51,26 @@ both modes: its ADC-side registers carry arcs from both ``adc_clk`` and
 ``core_clk``. A top that instantiates the partition must bound the
 ``adc_clk`` to ``core_clk`` checks at the ADC lanes in functional mode, as
 ``fsi_top.func.sdc`` does.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds one function: a write of any data to ``SAMPLE_COUNT`` of a
+partition or to the top's ``TRIGGERS_REFUSED``, ``SWEEPS``, ``UNPAIRED`` or
+``RECORDS_DROPPED`` clears that counter (interface specification, Clearing
+writes). Host software that wrote these read-only addresses before, and
+relied on nothing happening, must stop doing so. No pin, register address,
+clock or timing budget changes.
+
+It was made as an ECO on release 1.0's routed layouts, so for the integrator:
+
+- ``fsi_part.lef`` is byte for byte release 1.0's, and the top's pins, pad
+  ring, outline, clock tree and scan chains are unchanged;
+- ``fsi_part.gds``, ``fsi_part.v``, the partition's Liberty and SPEF, and
+  the top's GDS, netlist and SPEF are new: each level has a few dozen new
+  cells in free sites and rerouted nets near the counters
+  (``runs/eco.rst``), and no released cell moved;
+- the die is timed flat as before, from the new netlists and SPEF.
 
 Pins and board
 --------------

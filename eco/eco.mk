@@ -216,7 +216,7 @@ ECO_PART_VIEWS_HANDOFF = $(ECO_BUILD)/fsi_part/fsi_part.lef \
 ECO_TOP_VIEWS_HANDOFF = $(foreach corner,slow typ fast,$(ECO_BUILD)/fsi_top/fsi_top_$(corner).spef) \
 	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc constraints/fsi_chip.func.sdc
 
-handoff-eco: part-eco top-eco
+handoff-1.1: part-eco top-eco
 	rm -rf $(ECO_HANDOFF)
 	mkdir -p $(ECO_HANDOFF)/fsi_part $(ECO_HANDOFF)/fsi_top
 	cp $(ECO_BUILD)/fsi_part/final.gds $(ECO_HANDOFF)/fsi_part/fsi_part.gds
@@ -233,10 +233,10 @@ handoff-eco: part-eco top-eco
 signoff-part-eco: part-eco $(ECO_SRC_STAMP) $(fsi_part_ECO_SYNTH_STAMP)
 	$(SIGNOFF) run signoff/fsi_part_eco.toml --out $(SIGNOFF_OUT)/fsi_part_eco
 
-signoff-top-eco: signoff-part-eco handoff-eco $(fsi_top_ECO_SYNTH_STAMP) | signoff-top
+signoff-top-eco: signoff-part-eco handoff-1.1 $(fsi_top_ECO_SYNTH_STAMP) | signoff-top
 	$(SIGNOFF) run signoff/fsi_top_eco.toml --out $(SIGNOFF_OUT)/fsi_top_eco
 
-.PHONY: handoff-eco signoff-part-eco signoff-top-eco
+.PHONY: handoff-1.1 signoff-part-eco signoff-top-eco
 
 # PICTURE
 # The routed partition around the clear's decode, from the ECO's DEF
