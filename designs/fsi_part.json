@@ -37,53 +37,24 @@
     "sync": false
   },
   "bench": {
-    "top": "fsi_tb",
+    "top": "fsi_part_tb",
     "files": [
-      "rtl/common/clock_gate.sv",
-      "rtl/common/clock_mux.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sram_256x32.sv",
-      "rtl/common/sram_64x64.sv",
-      "rtl/common/sync_cell.sv",
-      "rtl/top/calibrator.sv",
-      "rtl/top/clock_hub.sv",
-      "rtl/top/fit_sum_stage.sv",
-      "rtl/top/fsi_top.sv",
-      "rtl/top/line_finder.sv",
-      "rtl/top/ls_solver.sv",
-      "rtl/top/pad_in.sv",
-      "rtl/top/pad_out.sv",
-      "rtl/top/pad_ring.sv",
-      "rtl/top/ref_broadcast.sv",
-      "rtl/top/ref_capture.sv",
-      "rtl/top/reg_bank.sv",
-      "rtl/top/result_writer.sv",
-      "rtl/top/ring_if.sv",
-      "rtl/top/seq_divider.sv",
-      "rtl/top/seq_multiplier.sv",
-      "rtl/top/sweep_ctrl.sv",
-      "tb/fsi_tb_pkg.sv",
-      "tb/adc_source.sv",
-      "tb/ring_host.sv",
-      "tb/fsi_tb.sv"
+      "tb/part/fsi_part_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
     "seconds": 40,
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=restart",
       "+test=idle",
-      "+test=lines",
-      "+test=fringe",
-      "+test=ring",
-      "+test=resets",
-      "+test=trigger",
-      "+test=margins",
-      "+test=testmode"
+      "+test=sweep",
+      "+test=testreset",
+      "+test=testmode",
+      "+test=registers",
+      "+test=adcstop",
+      "+test=overflow",
+      "+test=abort",
+      "+test=fit",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

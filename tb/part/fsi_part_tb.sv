@@ -97,6 +97,7 @@ module fsi_part_tb;
 
   localparam real ADC_PERIOD_NS = 20.0;
   localparam real RESET_NS = 420.0;
+  localparam real MIN_RESET_NS = 400.0;  // shortest rst_n that the specification allows
   localparam int  MAX_FRAMES = 128 * 128 + 38;
 
   // CLOCKS
@@ -125,12 +126,6 @@ module fsi_part_tb;
     end
   end
 
-  initial begin
-    adc_clk = 1'b0;
-    #3.1;
-    forever #(ADC_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
-  end
-
   // FAILURE AND WATCHDOG
   string  test_name;
   longint timeout_us;
@@ -143,7 +138,7 @@ module fsi_part_tb;
 
   initial begin
     if (!$value$plusargs("timeout_us=%d", timeout_us))
-      timeout_us = 500;
+      timeout_us = 2000;
     #(real'(timeout_us) * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0d us", test_name, timeout_us));
   end
@@ -163,14 +158,15 @@ module fsi_part_tb;
     settle();
   endtask
 
-  typedef enum int {ACK, READY, CAPTURE_DONE, FIT_DONE} watch_t;
+  typedef enum int {ACK, READY, CAPTURE_DONE, FIT_DONE, CLK_REQ} watch_t;
 
   function automatic logic watched(input watch_t which);
     case (which)
       ACK:          return cfg_ack;
       READY:        return stat_ready;
       CAPTURE_DONE: return stat_capture_done;
-      default:      return stat_fit_done;
+      FIT_DONE:     return stat_fit_done;
+      default:      return stat_clk_req;
     endcase
   endfunction
 
@@ -185,13 +181,28 @@ module fsi_part_tb;
     end
   endtask
 
+  // Core clock stops and restarts while the grid is low, so no edge is cut short
+  task automatic core_clock(input bit run);
+    @(negedge grid);
+    core_run = run;
+  endtask
+
   // ADC
-  // Lanes change a quarter period after each clock edge.
-  logic [47:0] frame_queue [$];
-  int          frames_sent;              // since the last reset
+  // One slot is two clock periods, the four bit times of a frame. The clock
+  // stops and restarts only between slots, low. Lanes change halfway between
+  // two clock edges.
+  logic [51:0] frame_queue [$];          // frame lane pattern and the 48 sample bits
+  int          frames_sent;              // frames of the right pattern since the last reset
   bit          adc_busy;
+  bit          adc_run;
+  bit          adc_parked;
+  bit          adc_stream;               // repeat a filler frame while nothing is queued
   bit          adc_on_core;              // lanes timed on core_clk, for test mode
-  int          adc_gap;                  // idle clock periods after each frame
+  int          adc_gap;                  // idle clock periods after each frame on core_clk
+  real         adc_half_ns;
+
+  localparam logic [3:0]  FRAME_PATTERN = 4'b1100;
+  localparam logic [47:0] FILLER = 48'hA5A_5A5_A5A_5A5;
 
   function automatic logic [11:0] lanes_for(input logic [47:0] word, input int bit_time);
     logic [11:0] lanes;
@@ -201,54 +212,96 @@ module fsi_part_tb;
     return lanes;
   endfunction
 
-  task automatic adc_edge(input bit rising);
-    if (adc_on_core) begin
-      if (rising)
-        @(posedge grid);
-      else
-        @(negedge grid);
-      #(period_ns / 4.0);
+  // edges on the core grid, as the ADC domain takes them in test mode
+  task automatic core_edge(input bit rising);
+    if (rising)
+      @(posedge grid);
+    else
+      @(negedge grid);
+    #(period_ns / 4.0);
+  endtask
+
+  // A queued slot of another pattern is an idle period here
+  task automatic core_slot();
+    logic [47:0] word;
+    core_edge(1'b0);
+    if (frame_queue.size() != 0 && frame_queue[0][51:48] != FRAME_PATTERN) begin
+      void'(frame_queue.pop_front());
+      adc_busy = 1'b1;
+      adc_frame = 1'b0;
+      adc_lane = '0;
+    end else if (frame_queue.size() == 0) begin
+      adc_busy = 1'b0;
+      adc_frame = 1'b0;
+      adc_lane = '0;
     end else begin
-      if (rising)
-        @(posedge adc_clk);
-      else
-        @(negedge adc_clk);
-      #(ADC_PERIOD_NS / 4.0);
+      adc_busy = 1'b1;
+      word = 48'(frame_queue.pop_front());
+      adc_frame = 1'b1;
+      adc_lane = lanes_for(word, 0);
+      core_edge(1'b1);
+      adc_lane = lanes_for(word, 1);
+      core_edge(1'b0);
+      adc_frame = 1'b0;
+      adc_lane = lanes_for(word, 2);
+      core_edge(1'b1);
+      adc_lane = lanes_for(word, 3);
+      frames_sent++;
+      repeat (adc_gap) begin
+        core_edge(1'b0);
+        adc_frame = 1'b0;
+        adc_lane = '0;
+      end
     end
   endtask
 
+  task automatic pin_slot();
+    logic [51:0] entry;
+    real first;
+    real second;
+    bit sending;
+    first = $floor(adc_half_ns * 500.0 + 0.5) / 1000.0;
+    second = adc_half_ns - first;
+    sending = frame_queue.size() != 0 || adc_stream;
+    if (frame_queue.size() != 0)
+      entry = frame_queue.pop_front();
+    else
+      entry = {FRAME_PATTERN, FILLER};
+    adc_busy = sending;
+    for (int bit_time = 0; bit_time < 4; bit_time++) begin
+      #(first);
+      adc_frame = sending & entry[51 - bit_time];
+      adc_lane = sending ? lanes_for(entry[47:0], bit_time) : '0;
+      #(second);
+      adc_clk = bit_time % 2 == 0;
+    end
+    if (sending && entry[51:48] == FRAME_PATTERN)
+      frames_sent++;
+  endtask
+
   initial begin
-    logic [47:0] word;
+    adc_clk = 1'b0;
     adc_lane = '0;
     adc_frame = 1'b0;
     frames_sent = 0;
     adc_busy = 1'b0;
+    adc_run = 1'b1;
+    adc_parked = 1'b0;
+    adc_stream = 1'b0;
     adc_on_core = 1'b0;
     adc_gap = 0;
+    adc_half_ns = ADC_PERIOD_NS / 2.0;
+    #3.1;
     forever begin
-      adc_edge(1'b0);
-      if (frame_queue.size() == 0) begin
+      if (adc_on_core)
+        core_slot();
+      else if (adc_run)
+        pin_slot();
+      else begin
         adc_busy = 1'b0;
-        adc_frame = 1'b0;
-        adc_lane = '0;
-      end else begin
-        adc_busy = 1'b1;
-        word = frame_queue.pop_front();
-        adc_frame = 1'b1;
-        adc_lane = lanes_for(word, 0);
-        adc_edge(1'b1);
-        adc_lane = lanes_for(word, 1);
-        adc_edge(1'b0);
-        adc_frame = 1'b0;
-        adc_lane = lanes_for(word, 2);
-        adc_edge(1'b1);
-        adc_lane = lanes_for(word, 3);
-        frames_sent++;
-        repeat (adc_gap) begin
-          adc_edge(1'b0);
-          adc_frame = 1'b0;
-          adc_lane = '0;
-        end
+        adc_parked = 1'b1;
+        @(adc_run or adc_on_core);
+        adc_parked = 1'b0;
       end
     end
   end
@@ -268,9 +321,35 @@ module fsi_part_tb;
   // followed by two idle periods to keep the FIFO from overflowing.
   task automatic adc_follow_core(input bit on_core);
     adc_wait_idle(10_000);
+    adc_run = !on_core;
     adc_on_core = on_core;
     adc_gap = on_core ? 2 : 0;
     #(3.0 * ADC_PERIOD_NS);
+  endtask
+
+  // The clock parks low after the slot in progress
+  task automatic adc_stop();
+    adc_run = 1'b0;
+    wait (adc_parked == 1'b1);
+  endtask
+
+  task automatic adc_restart();
+    adc_run = 1'b1;
+  endtask
+
+  task automatic adc_period(input real period);
+    adc_half_ns = period / 2.0;
+  endtask
+
+  task automatic wait_frames(input int count);
+    int waited;
+    waited = 0;
+    while (frames_sent < count) begin
+      edge_settle();
+      waited++;
+      if (waited > 200_000)
+        fail($sformatf("ADC: frame %0d not sent", count));
+    end
   endtask
 
   // STIMULUS
@@ -295,18 +374,36 @@ module fsi_part_tb;
       sweep_words[n] = {tone(n, 3, seed), tone(n, 2, seed), tone(n, 1, seed), tone(n, 0, seed)};
   endtask
 
+  // full-scale samples of every sign, for the widest filter sums
+  task automatic fill_extremes(input int frames);
+    logic [11:0] levels [8] = '{12'h7FF, 12'h800, 12'h7FF, 12'h801, 12'h000, 12'h7FE, 12'h800, 12'hFFF};
+    for (int n = 0; n < frames; n++)
+      for (int c = 0; c < 4; c++)
+        sweep_words[n][12 * c +: 12] = levels[(n + 3 * c + (n / 5)) % 8];
+  endtask
+
   task automatic queue_words(input int first, input int count);
     for (int n = first; n < first + count; n++)
-      frame_queue.push_back(sweep_words[n]);
+      frame_queue.push_back({FRAME_PATTERN, sweep_words[n]});
   endtask
 
   // frames outside a sweep
   task automatic queue_idle(input int count);
     repeat (count)
-      frame_queue.push_back(48'hA5A_5A5_A5A_5A5);
+      frame_queue.push_back({FRAME_PATTERN, FILLER});
+  endtask
+
+  // slots of a wrong frame pattern, which the partition drops and does not count
+  task automatic queue_wrong(input logic [3:0] pattern);
+    frame_queue.push_back({pattern, 48'h123_456_789_ABC});
   endtask
 
   // CONFIGURATION ACCESS
+  // cfg_ack rises at the edge at which the partition performs the access,
+  // and that edge is kept, counted in core cycles.
+  longint ack_edge;
+  longint request_edge;
+
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     edge_settle();
@@ -314,7 +411,9 @@ module fsi_part_tb;
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = 1'b1;
+    request_edge = core_cycles;
     wait_level(ACK, 1'b1, 40, $sformatf("cfg_ack for 0x%02h", address));
+    ack_edge = core_cycles;
     read_data = cfg_rdata;
     cfg_req = 1'b0;
     wait_level(ACK, 1'b0, 40, $sformatf("cfg_ack release for 0x%02h", address));
@@ -369,6 +468,13 @@ module fsi_part_tb;
     rst_n = 1'b1;
     @(negedge grid);
     core_run = 1'b1;
+  endtask
+
+  task automatic check_idle_outputs(input string what);
+    if (stat_capture_done !== 1'b0 || stat_flag !== 1'b0 || stat_fit_done !== 1'b0 || stat_clk_req !== 1'b0 ||
+        dec_valid !== 1'b0 || cfg_ack !== 1'b0)
+      fail($sformatf("%s: capture_done %b flag %b fit_done %b clk_req %b dec_valid %b cfg_ack %b", what,
+                     stat_capture_done, stat_flag, stat_fit_done, stat_clk_req, dec_valid, cfg_ack));
   endtask
 
   // PARTITION FILTER LENGTH
@@ -477,20 +583,35 @@ module fsi_part_tb;
   endtask
 
   // DECIMATED POINTS
+  // Between two dec_valid cycles the dec_ outputs hold the last point.
   int          dec_total;
   int          dec_next [4];
   logic [31:0] dec_diff_seen [4][128];
   logic [22:0] dec_mag_seen [4][128];
+  logic [63:0] dec_held;
+  bit          dec_known;
+
+  always @(negedge rst_n)
+    dec_known = 1'b0;
 
   always @(posedge core_clk) begin
     settle();
-    if (dec_valid === 1'b1) begin
+    if (rst_n !== 1'b1) begin
+      dec_known = 1'b0;
+    end else if (dec_valid === 1'b1) begin
       if (dec_point !== 7'(dec_next[dec_channel]))
         fail($sformatf("point %0d of channel %0d came after %0d points of it", dec_point, dec_channel, dec_next[dec_channel]));
       dec_diff_seen[dec_channel][dec_point] = dec_diff;
       dec_mag_seen[dec_channel][dec_point] = dec_mag;
       dec_next[dec_channel]++;
       dec_total++;
+    end else if (dec_known && {dec_channel, dec_point, dec_diff, dec_mag} !== dec_held) begin
+      fail($sformatf("dec_ outputs changed from 0x%016h to 0x%016h without dec_valid", dec_held,
+                     {dec_channel, dec_point, dec_diff, dec_mag}));
+    end
+    if (rst_n === 1'b1) begin
+      dec_held = {dec_channel, dec_point, dec_diff, dec_mag};
+      dec_known = 1'b1;
     end
   end
 
@@ -513,6 +634,8 @@ module fsi_part_tb;
   // SWEEPS
   localparam int SEND_DELAY = 26;        // core cycles from swp_start to the first sweep frame
 
+  // swp_half and swp_points count only in the cycle of swp_start, so they
+  // change right after it.
   task automatic pulse_start(input bit to_half, input int points);
     edge_settle();
     swp_start = 1'b1;
@@ -520,6 +643,8 @@ module fsi_part_tb;
     swp_points = 8'(points);
     edge_settle();
     swp_start = 1'b0;
+    swp_half = !to_half;
+    swp_points = 8'(points ^ 8'h55);
   endtask
 
   // The bench waits long enough after swp_start that arming has reached
@@ -536,9 +661,44 @@ module fsi_part_tb;
   endtask
 
   task automatic finish_sweep(input string what);
-    adc_wait_idle(200_000);
+    adc_wait_idle(800_000);
     wait_level(CAPTURE_DONE, 1'b1, 400, $sformatf("stat_capture_done after %s", what));
     core_wait(2);
+  endtask
+
+  task automatic check_status(input logic [31:0] status, input logic flag, input string what);
+    cfg_check(PART_STATUS, status, $sformatf("PART_STATUS after %s", what));
+    if (stat_flag !== flag)
+      fail($sformatf("stat_flag %b after %s", stat_flag, what));
+  endtask
+
+  // A complete sweep of the words in sweep_words, checked point by point
+  task automatic clean_sweep(input bit to_half, input int points, input int seed, input string what);
+    logic [31:0] count_before;
+    int frames;
+    int first_frame;
+    frames = 128 * points + taps - 1;
+    fill_words(frames, seed);
+    model_sweep(to_half, points);
+    adc_wait_idle(10_000);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(to_half, points, frames, first_frame);
+    finish_sweep(what);
+    check_points(points, what);
+    cfg_check(START_FRAME, 32'(first_frame), $sformatf("START_FRAME after %s", what));
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), $sformatf("SAMPLE_COUNT after %s", what));
+    check_status(32'h1, 1'b0, what);
+  endtask
+
+  // The count of an interrupted sweep grows by four per word taken, which
+  // lies between the words of its complete points and the frames sent.
+  task automatic check_partial_count(input logic [31:0] count_start, input int points, input int sent, input string what);
+    logic [31:0] count;
+    longint grown;
+    cfg_read(SAMPLE_COUNT, count);
+    grown = longint'(count - count_start);
+    if (grown % 4 != 0 || grown > 4 * sent || grown < 4 * (128 * points + taps - 1))
+      fail($sformatf("%s: SAMPLE_COUNT grew by %0d with %0d frames sent and %0d points made", what, grown, sent, points));
   endtask
 
   // REPLAY
@@ -555,31 +715,35 @@ module fsi_part_tb;
                      fit_sum_y, fit_sum_xy, sum_y, sum_xy));
   endtask
 
-  task automatic replay(input bit from_half, input int points, input int window_low, input int window_high,
-                        input string what);
-    logic signed [41:0] sum_y [4];
-    logic signed [76:0] sum_xy [4];
+  task automatic reference_values(input int points, input int seed);
+    for (int k = 0; k < points; k++)
+      ref_values[k] = (k % 2 == 0 ? -1 : 1) * (longint'(34'h2_F1D3_A59C) >> ((k + seed) % 34)) + 12345 * k;
+  endtask
+
+  task automatic expected_fit(input bit from_half, input int points, input int window_low, input int window_high,
+                              output logic signed [41:0] sum_y [4], output logic signed [76:0] sum_xy [4]);
     logic signed [76:0] x_wide;
     logic signed [76:0] y_wide;
-    for (int k = 0; k < points; k++)
-      ref_values[k] = (k % 2 == 0 ? -1 : 1) * (longint'(34'h2_F1D3_A59C) >> k) + 12345 * k;
     for (int c = 0; c < 4; c++) begin
       sum_y[c] = '0;
       sum_xy[c] = '0;
-      for (int k = window_low; k <= window_high; k++) begin
+      for (int k = window_low; k <= window_high && k < points; k++) begin
         x_wide = ref_values[k];
         y_wide = model_sum[from_half][c][k];
         sum_y[c] += 42'(model_sum[from_half][c][k]);
         sum_xy[c] += x_wide * y_wide;
       end
     end
+  endtask
 
+  task automatic broadcast(input bit from_half, input int points, input int window_low, input int window_high,
+                           input int spacing, input string what);
     edge_settle();
     ref_start = 1'b1;
     ref_half = from_half;
     edge_settle();
     ref_start = 1'b0;
-    ref_half = 1'b0;
+    ref_half = !from_half;
     core_wait(2);
     edge_settle();
     if (stat_fit_done !== 1'b0)
@@ -593,9 +757,21 @@ module fsi_part_tb;
       ref_x = 35'(ref_values[k]);
       edge_settle();
       ref_valid = 1'b0;
-      core_wait(2);
+      ref_x = ~ref_x;
+      ref_window = !ref_window;
+      ref_last = 1'b0;
+      core_wait(spacing - 2);
     end
     wait_level(FIT_DONE, 1'b1, 40, $sformatf("stat_fit_done after %s", what));
+  endtask
+
+  task automatic replay(input bit from_half, input int points, input int window_low, input int window_high,
+                        input string what);
+    logic signed [41:0] sum_y [4];
+    logic signed [76:0] sum_xy [4];
+    reference_values(points, 0);
+    expected_fit(from_half, points, window_low, window_high, sum_y, sum_xy);
+    broadcast(from_half, points, window_low, window_high, 4, what);
     for (int c = 0; c < 4; c++)
       check_fit(c, sum_y[c], sum_xy[c], what);
     $display("%s: fit sums of the four channels match", what);
@@ -816,6 +992,715 @@ module fsi_part_tb;
     $display("testreset: the clock-stopped reset leaves the same state as the running one");
   endtask
 
+  // RUN: TEST MODE
+  // In test mode the ADC domain runs on core_clk and rst_n reaches every
+  // domain directly.
+  task automatic run_testmode();
+    int first_frame;
+    int frames;
+
+    read_taps();
+    cfg_write(8'h1, 32'h0000_0100);
+    queue_idle(37);
+    adc_wait_idle(10_000);
+    set_test_mode(1'b1);
+    edge_settle();
+    rst_n = 1'b0;
+    #(MIN_RESET_NS);
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    core_wait(4);
+    set_test_mode(1'b0);
+    wait_level(READY, 1'b1, 20, "stat_ready after a reset in test mode");
+    cfg_check(8'h1, COEF_RESET[1], "COEF1 after a reset in test mode");
+
+    // a write that lands one period late breaks the FIFO's pointer pairs
+    set_test_mode(1'b1);
+    adc_follow_core(1'b1);
+    fill_words(8, 29);
+    queue_idle(5);
+    adc_wait_idle(10_000);
+    clear_points();
+    pulse_start(1'b0, 1);
+    core_wait(SEND_DELAY - 1);
+    queue_words(0, 4);
+    queue_wrong(4'b0000);
+    queue_words(4, 4);
+    adc_wait_idle(10_000);
+    wait_level(CAPTURE_DONE, 1'b1, 200, "stat_capture_done after eight words in test mode");
+    adc_follow_core(1'b0);
+    set_test_mode(1'b0);
+    core_wait(20);
+    check_status(32'h25, 1'b1, "eight words in test mode");
+    cfg_check(START_FRAME, 32'd5, "START_FRAME after eight words in test mode");
+    cfg_check(SAMPLE_COUNT, 32'd32, "SAMPLE_COUNT after eight words in test mode");
+
+    // a reset with the core clock stopped in the middle of a capture
+    set_test_mode(1'b1);
+    adc_follow_core(1'b1);
+    frames = 128 * 2 + taps - 1;
+    fill_words(frames, 30);
+    start_sweep(1'b0, 2, 200, first_frame);
+    wait_frames(first_frame + 200);
+    test_mode_reset(1'b1);
+    frames = 128 + taps - 1;
+    fill_words(frames, 31);
+    model_sweep(1'b1, 1);
+    clear_points();
+    pulse_start(1'b1, 1);
+    core_wait(SEND_DELAY - 1);
+    queue_words(0, frames);
+    adc_wait_idle(100_000);
+    wait_level(CAPTURE_DONE, 1'b1, 400, "stat_capture_done after a reset in a capture in test mode");
+    core_wait(2);
+    check_points(1, "a sweep after a reset in a capture in test mode");
+    adc_follow_core(1'b0);
+    set_test_mode(1'b0);
+    core_wait(20);
+    check_status(32'h1, 1'b0, "a sweep after a reset in a capture in test mode");
+    cfg_check(START_FRAME, 32'h0, "START_FRAME after a reset in a capture in test mode");
+    cfg_check(SAMPLE_COUNT, 32'(4 * frames), "SAMPLE_COUNT after a reset in a capture in test mode");
+  endtask
+
+  // RUN: WORKLOAD
+  // A full sweep at the ADC's own rate, with the replay of the sweep before
+  // it running meanwhile, as in the chip's steady state.
+  task automatic run_workload();
+    logic signed [41:0] sum_y [4];
+    logic signed [76:0] sum_xy [4];
+    logic [31:0] count [2];
+    longint read_edge [2];
+    int short_frames;
+    int frames;
+    int first_frame;
+    real rate;
+
+    read_taps();
+    clean_sweep(1'b1, 3, 5, "three points before the full sweep");
+    reference_values(3, 0);
+    expected_fit(1'b1, 3, 0, 2, sum_y, sum_xy);
+    short_frames = 128 * 3 + taps - 1;
+
+    frames = 128 * 128 + taps - 1;
+    fill_words(frames, 6);
+    model_sweep(1'b0, 128);
+    start_sweep(1'b0, 128, frames, first_frame);
+    wait_frames(first_frame + 1000);
+    cfg_read(SAMPLE_COUNT, count[0]);
+    read_edge[0] = ack_edge;
+    broadcast(1'b1, 3, 0, 2, 6, "replay of half 1 during the full sweep");
+    for (int c = 0; c < 4; c++)
+      check_fit(c, sum_y[c], sum_xy[c], "replay of half 1 during the full sweep");
+    wait_frames(first_frame + frames - 200);
+    cfg_read(SAMPLE_COUNT, count[1]);
+    read_edge[1] = ack_edge;
+    rate = real'(count[1] - count[0]) / real'(read_edge[1] - read_edge[0]);
+    $display("FIGURE samples_per_kcycle %0d", longint'(rate * 1000.0));
+
+    finish_sweep("the full sweep");
+    check_points(128, "the full sweep");
+    cfg_check(START_FRAME, 32'(first_frame), "START_FRAME after the full sweep");
+    cfg_check(SAMPLE_COUNT, 32'(4 * (short_frames + frames)), "SAMPLE_COUNT after the full sweep");
+    check_status(32'h1, 1'b0, "the full sweep");
+    replay(1'b0, 128, 9, 118, "replay of the full sweep");
+  endtask
+
+  // RUN: IDLE
+  // Every ADC streams and no sweep runs. The chip's clock hub then closes
+  // the partition's gate, so the core clock stops between the power marks.
+  localparam int IDLE_CYCLES = 3000;
+
+  task automatic run_idle();
+    int first_frame;
+    read_taps();
+    adc_stream = 1'b1;
+    core_wait(500);
+    check_status(32'h1, 1'b0, "reset with the ADC streaming");
+    core_wait(20);
+    check_idle_outputs("idle with the ADC streaming");
+    core_clock(1'b0);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    #(real'(IDLE_CYCLES) * period_ns);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    core_clock(1'b1);
+    core_wait(4);
+    check_idle_outputs("the end of the idle stretch");
+    check_status(32'h1, 1'b0, "the idle stretch");
+    cfg_check(SAMPLE_COUNT, 32'h0, "SAMPLE_COUNT after the idle stretch");
+    cfg_check(START_FRAME, 32'h0, "START_FRAME after the idle stretch");
+    adc_stream = 1'b0;
+    adc_wait_idle(10_000);
+    if (frames_sent < 400)
+      fail($sformatf("the ADC sent only %0d frames in the idle run", frames_sent));
+
+    // the frame counter ran through the idle stretch
+    clean_sweep(1'b0, 1, 7, "one point after the idle stretch");
+  endtask
+
+  // RUN: REGISTERS
+  function automatic logic [31:0] pattern_of(input int address);
+    return {8'(address) ^ 8'hC3, 8'(address), ~8'(address), 8'(address * 37 + 5)};
+  endfunction
+
+  function automatic logic [31:0] reset_value(input int address);
+    if (address < npairs)
+      return 32'(COEF_RESET[address]);
+    case (address)
+      32'h12:  return 32'h1;
+      32'h13:  return 32'h5A00 + 32'(taps);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [15:0] single;
+    int first_frame;
+    int frames;
+
+    read_taps();
+    for (int address = 0; address < 256; address++)
+      cfg_check(8'(address), reset_value(address), $sformatf("register 0x%02h after reset", address));
+
+    // a write to every address changes only the coefficients
+    for (int address = 0; address < 256; address++)
+      cfg_write(8'(address), pattern_of(address));
+    for (int address = 0; address < 256; address++)
+      cfg_check(8'(address), address < npairs ? {16'h0, pattern_of(address)[15:0]} : reset_value(address),
+                $sformatf("register 0x%02h after a write to every address", address));
+
+    // each coefficient bit alone, with bits 31:16 of the write set
+    for (int i = 0; i < npairs; i++)
+      for (int b = 0; b < 16; b++) begin
+        single = 16'(1) << b;
+        cfg_write(8'(i), {16'hFFFF ^ 16'(b), single});
+        cfg_check(8'(i), {16'h0, single}, $sformatf("COEF%0d with bit %0d set", i, b));
+        cfg_write(8'(i), {16'(b), ~single});
+        cfg_check(8'(i), {16'h0, ~single}, $sformatf("COEF%0d with bit %0d clear", i, b));
+      end
+
+    // a request held long is performed once and acknowledged until it drops
+    edge_settle();
+    cfg_we = 1'b0;
+    cfg_addr = PART_ID;
+    cfg_req = 1'b1;
+    wait_level(ACK, 1'b1, 40, "cfg_ack of a long request");
+    repeat (30) begin
+      edge_settle();
+      if (cfg_ack !== 1'b1 || cfg_rdata !== reset_value(PART_ID))
+        fail($sformatf("a long request: cfg_ack %b and data 0x%08h while cfg_req stays high", cfg_ack, cfg_rdata));
+    end
+    cfg_req = 1'b0;
+    wait_level(ACK, 1'b0, 40, "cfg_ack release of a long request");
+
+    // the filter takes the written coefficients, at their extremes
+    coefficient[0] = -32768;
+    coefficient[1] = 32767;
+    if (npairs > 2)
+      coefficient[2] = -1;
+    for (int i = 0; i < npairs; i++)
+      cfg_write(8'(i), 32'(coefficient[i]));
+    for (int i = 0; i < npairs; i++)
+      cfg_check(8'(i), {16'h0, 16'(coefficient[i])}, $sformatf("COEF%0d before the sweep", i));
+    frames = 128 * 2 + taps - 1;
+    fill_extremes(frames);
+    model_sweep(1'b1, 2);
+    start_sweep(1'b1, 2, frames, first_frame);
+    finish_sweep("two points of full-scale samples");
+    check_points(2, "two points of full-scale samples");
+    check_status(32'h1, 1'b0, "two points of full-scale samples");
+    replay(1'b1, 2, 0, 1, "replay of full-scale samples");
+
+    coefficient[0] = 12345;
+    coefficient[1] = -23456;
+    if (npairs > 2)
+      coefficient[2] = 7;
+    for (int i = 0; i < npairs; i++)
+      cfg_write(8'(i), {16'hDEAD, 16'(coefficient[i])});
+    clean_sweep(1'b0, 1, 8, "one point with written coefficients");
+    cfg_read(SAMPLE_COUNT, data);
+    if (data !== 32'(4 * (frames + 128 + taps - 1)))
+      fail($sformatf("SAMPLE_COUNT read %0d after two sweeps", data));
+  endtask
+
+  // RUN: ADC STOPS
+  localparam int PAUSE_CYCLES = 20;
+  localparam int STOP_CYCLES = 150;
+
+  task automatic run_adcstop();
+    logic [31:0] count_before;
+    logic [31:0] frame_before;
+    int first_frame;
+    int frames;
+    longint start_edge;
+
+    read_taps();
+
+    // a short pause flags nothing
+    frames = 128 * 2 + taps - 1;
+    fill_words(frames, 9);
+    model_sweep(1'b0, 2);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(1'b0, 2, frames, first_frame);
+    wait_frames(first_frame + 150);
+    adc_stop();
+    core_wait(PAUSE_CYCLES);
+    adc_restart();
+    finish_sweep("a sweep with a short ADC pause");
+    check_points(2, "a sweep with a short ADC pause");
+    cfg_check(START_FRAME, 32'(first_frame), "START_FRAME after a short ADC pause");
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), "SAMPLE_COUNT after a short ADC pause");
+    check_status(32'h1, 1'b0, "a short ADC pause");
+
+    // a stop after the first point ends the capture
+    fill_words(frames, 10);
+    model_sweep(1'b1, 1);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(1'b1, 2, frames, first_frame);
+    wait_frames(first_frame + 200);
+    adc_stop();
+    wait_level(CAPTURE_DONE, 1'b1, STOP_CYCLES, "stat_capture_done after the ADC stops");
+    check_points(1, "a sweep whose ADC stops");
+    check_status(32'h25, 1'b1, "an ADC stop");
+    check_partial_count(count_before, 1, frames_sent - first_frame, "an ADC stop");
+    core_wait(STOP_CYCLES);
+    adc_restart();
+    adc_wait_idle(100_000);
+    core_wait(100);
+    if (dec_total != 4)
+      fail($sformatf("%0d points after the ADC restarted in a stopped sweep", dec_total - 4));
+
+    // a sweep in which the ADC sends nothing stops 64 cycles after arming
+    cfg_read(START_FRAME, frame_before);
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    pulse_start(1'b0, 1);
+    start_edge = core_cycles;
+    while (core_cycles < start_edge + 64) begin
+      edge_settle();
+      if (stat_capture_done !== 1'b0)
+        fail($sformatf("stat_capture_done rose %0d cycles after swp_start with no frame sent", core_cycles - start_edge));
+    end
+    wait_level(CAPTURE_DONE, 1'b1, 60, "stat_capture_done with no frame sent");
+    check_status(32'h25, 1'b1, "a sweep with no frame");
+    cfg_check(START_FRAME, frame_before, "START_FRAME after a sweep with no frame");
+    cfg_check(SAMPLE_COUNT, count_before, "SAMPLE_COUNT after a sweep with no frame");
+    if (dec_total != 0)
+      fail("points from a sweep with no frame");
+    core_wait(100);
+
+    // slots of a wrong pattern inside a sweep are dropped and not counted
+    frames = 128 + taps - 1;
+    fill_words(frames, 11);
+    model_sweep(1'b0, 1);
+    cfg_read(SAMPLE_COUNT, count_before);
+    queue_wrong(4'b1000);
+    queue_idle(2);
+    adc_wait_idle(10_000);
+    start_sweep(1'b0, 1, 0, first_frame);
+    queue_words(0, 40);
+    queue_wrong(4'b1110);
+    queue_words(40, 40);
+    queue_wrong(4'b0100);
+    queue_wrong(4'b1111);
+    queue_words(80, frames - 80);
+    finish_sweep("a sweep with wrong frame patterns");
+    check_points(1, "a sweep with wrong frame patterns");
+    cfg_check(START_FRAME, 32'(first_frame), "START_FRAME after wrong frame patterns");
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), "SAMPLE_COUNT after wrong frame patterns");
+    check_status(32'h1, 1'b0, "wrong frame patterns");
+
+    // the frame counter went on through the stops
+    clean_sweep(1'b1, 1, 12, "one point after the ADC stops");
+    replay(1'b1, 1, 0, 0, "replay after the ADC stops");
+  endtask
+
+  // RUN: OVERFLOW AND CLOCK STOP
+  localparam real FAST_PERIOD_NS = 8.0;
+  localparam int  FAST_AFTER = 280;
+  localparam int  SHORT_HOLD = 30;
+  localparam int  LONG_HOLD = 200;
+
+  task automatic run_overflow();
+    logic [31:0] count_before;
+    int first_frame;
+    int frames;
+
+    read_taps();
+
+    // an ADC faster than the core drains the FIFO
+    frames = 128 * 3 + taps - 1;
+    fill_words(frames, 13);
+    model_sweep(1'b0, 2);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(1'b0, 3, FAST_AFTER, first_frame);
+    adc_wait_idle(100_000);
+    adc_period(FAST_PERIOD_NS);
+    queue_words(FAST_AFTER, frames - FAST_AFTER);
+    wait_level(CAPTURE_DONE, 1'b1, 2000, "stat_capture_done after a FIFO overflow");
+    adc_wait_idle(100_000);
+    adc_period(ADC_PERIOD_NS);
+    core_wait(20);
+    check_points(2, "a sweep with a FIFO overflow");
+    check_status(32'h39, 1'b1, "a FIFO overflow");
+    check_partial_count(count_before, 2, frames_sent - first_frame, "a FIFO overflow");
+    core_wait(100);
+
+    clean_sweep(1'b1, 1, 14, "one point after a FIFO overflow");
+
+    // a short stop of the core clock loses nothing
+    frames = 128 * 2 + taps - 1;
+    fill_words(frames, 15);
+    model_sweep(1'b0, 2);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(1'b0, 2, frames, first_frame);
+    wait_frames(first_frame + 150);
+    core_clock(1'b0);
+    core_wait(SHORT_HOLD);
+    core_clock(1'b1);
+    finish_sweep("a sweep with the core clock held briefly");
+    check_points(2, "a sweep with the core clock held briefly");
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), "SAMPLE_COUNT after the core clock was held briefly");
+    check_status(32'h1, 1'b0, "the core clock held briefly");
+
+    // a long one overflows the FIFO
+    fill_words(frames, 16);
+    model_sweep(1'b1, 1);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(1'b1, 2, frames, first_frame);
+    wait_frames(first_frame + 150);
+    core_clock(1'b0);
+    core_wait(LONG_HOLD);
+    if (stat_capture_done !== 1'b0)
+      fail("stat_capture_done rose while the core clock was held");
+    core_clock(1'b1);
+    wait_level(CAPTURE_DONE, 1'b1, 200, "stat_capture_done after the core clock was held");
+    adc_wait_idle(100_000);
+    core_wait(20);
+    check_points(1, "a sweep with the core clock held");
+    check_status(32'h39, 1'b1, "the core clock held");
+    check_partial_count(count_before, 1, frames_sent - first_frame, "the core clock held");
+    core_wait(100);
+
+    clean_sweep(1'b0, 1, 17, "one point after the core clock was held");
+    replay(1'b0, 1, 0, 0, "replay after the core clock was held");
+  endtask
+
+  // RUN: ABORT
+  task automatic run_abort();
+    logic [31:0] count_before;
+    logic [31:0] frame_before;
+    int first_frame;
+    int frames;
+
+    read_taps();
+
+    // abort held through idle, as for a partition that missed a sweep
+    edge_settle();
+    swp_abort = 1'b1;
+    core_wait(200);
+    check_status(32'h1, 1'b0, "swp_abort held in idle");
+    if (stat_capture_done !== 1'b0 || dec_valid !== 1'b0)
+      fail("outputs changed with swp_abort held in idle");
+    swp_abort = 1'b0;
+    core_wait(4);
+    clean_sweep(1'b0, 2, 18, "two points after swp_abort in idle");
+
+    // abort before the first frame
+    cfg_read(START_FRAME, frame_before);
+    cfg_read(SAMPLE_COUNT, count_before);
+    frames = 128 + taps - 1;
+    fill_words(frames, 19);
+    clear_points();
+    pulse_start(1'b1, 1);
+    swp_abort = 1'b1;
+    wait_level(CAPTURE_DONE, 1'b1, 40, "stat_capture_done after an abort before the first frame");
+    queue_words(0, frames);
+    adc_wait_idle(100_000);
+    core_wait(20);
+    if (dec_total != 0)
+      fail("points from a sweep aborted before its first frame");
+    check_status(32'h21, 1'b1, "an abort before the first frame");
+    cfg_check(START_FRAME, frame_before, "START_FRAME after an abort before the first frame");
+    cfg_check(SAMPLE_COUNT, count_before, "SAMPLE_COUNT after an abort before the first frame");
+    core_wait(100);
+    swp_abort = 1'b0;
+    core_wait(2);
+
+    // abort in the last point, with a replay of the other half running
+    frames = 128 * 2 + taps - 1;
+    fill_words(frames, 20);
+    model_sweep(1'b1, 1);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(1'b1, 2, frames, first_frame);
+    wait_frames(first_frame + 250);
+    fork
+      replay(1'b0, 2, 0, 1, "replay during an abort");
+      begin
+        core_wait(3);
+        swp_abort = 1'b1;
+        wait_level(CAPTURE_DONE, 1'b1, 20, "stat_capture_done after a late abort");
+      end
+    join
+    adc_wait_idle(100_000);
+    core_wait(20);
+    check_points(1, "a sweep aborted in its last point");
+    check_status(32'h21, 1'b1, "an abort in the last point");
+    check_partial_count(count_before, 1, frames_sent - first_frame, "an abort in the last point");
+    core_wait(100);
+    swp_abort = 1'b0;
+    core_wait(2);
+
+    clean_sweep(1'b1, 1, 21, "one point after the aborts");
+    replay(1'b1, 1, 0, 0, "replay after the aborts");
+  endtask
+
+  // RUN: FIT
+  // fit_sel changes in every cycle, and each channel's sums must follow
+  // exactly three cycles later.
+  localparam int SELECT_ORDER [12] = '{0, 1, 2, 3, 1, 3, 0, 2, 2, 0, 3, 1};
+
+  task automatic fit_latency(input string what);
+    logic [41:0] sum_y [4];
+    logic [76:0] sum_xy [4];
+    logic [118:0] seen [15];
+    for (int c = 0; c < 4; c++) begin
+      edge_settle();
+      fit_sel = 2'(c);
+      repeat (4)
+        edge_settle();
+      sum_y[c] = fit_sum_y;
+      sum_xy[c] = fit_sum_xy;
+    end
+    for (int c = 0; c < 4; c++)
+      for (int d = 0; d < c; d++)
+        if (sum_y[c] == sum_y[d] && sum_xy[c] == sum_xy[d])
+          fail($sformatf("%s: channels %0d and %0d have the same sums", what, d, c));
+    edge_settle();
+    for (int n = 0; n < 15; n++) begin
+      if (n < 12)
+        fit_sel = 2'(SELECT_ORDER[n]);
+      edge_settle();
+      seen[n] = {fit_sum_y, fit_sum_xy};
+    end
+    for (int n = 0; n < 12; n++)
+      if (seen[n + 2] !== {sum_y[SELECT_ORDER[n]], sum_xy[SELECT_ORDER[n]]})
+        fail($sformatf("%s: fit_sel %0d not followed by its sums three cycles later", what, SELECT_ORDER[n]));
+  endtask
+
+  task automatic run_fit();
+    logic signed [41:0] sum_y [4];
+    logic signed [76:0] sum_xy [4];
+    int first_frame;
+    int frames;
+
+    read_taps();
+    clean_sweep(1'b0, 3, 22, "three points into half 0");
+
+    // a replay while the other half captures
+    frames = 128 * 4 + taps - 1;
+    fill_words(frames, 23);
+    model_sweep(1'b1, 4);
+    reference_values(3, 5);
+    expected_fit(1'b0, 3, 0, 2, sum_y, sum_xy);
+    start_sweep(1'b1, 4, frames, first_frame);
+    wait_frames(first_frame + 300);
+    broadcast(1'b0, 3, 0, 2, 4, "replay during a capture");
+    for (int c = 0; c < 4; c++)
+      check_fit(c, sum_y[c], sum_xy[c], "replay during a capture");
+    fit_latency("replay during a capture");
+    finish_sweep("four points during a replay");
+    check_points(4, "four points during a replay");
+    check_status(32'h1, 1'b0, "four points during a replay");
+
+    // windows of every shape, and the done flag held until the next start
+    replay(1'b1, 4, 0, 3, "replay of four points");
+    core_wait(50);
+    if (stat_fit_done !== 1'b1)
+      fail("stat_fit_done fell before the next ref_start");
+    replay(1'b1, 4, 2, 2, "replay with one point in the window");
+    replay(1'b1, 4, 5, 5, "replay with an empty window");
+    replay(1'b1, 4, 3, 3, "replay with the last point alone in the window");
+    replay(1'b0, 3, 0, 0, "replay with the first point alone in the window");
+    reference_values(4, 17);
+    for (int k = 0; k < 4; k++)
+      ref_values[k] = k % 2 == 0 ? -(longint'(1) << 34) : (longint'(1) << 34) - 1;
+    expected_fit(1'b1, 4, 0, 3, sum_y, sum_xy);
+    broadcast(1'b1, 4, 0, 3, 7, "replay of full-scale references");
+    for (int c = 0; c < 4; c++)
+      check_fit(c, sum_y[c], sum_xy[c], "replay of full-scale references");
+    fit_latency("replay of full-scale references");
+  endtask
+
+  // RUN: RESETS
+  // A request raised in reset is performed in the first cycle after the core
+  // domain's release, the second edge of core_clk after rst_n rises.
+  localparam int ACK_CYCLES = 2;         // core edges from a request to its cfg_ack
+  localparam int RELEASE_EDGES = 2;
+
+  task automatic held_request(input logic [7:0] address);
+    cfg_we = 1'b0;
+    cfg_addr = address;
+    cfg_req = 1'b1;
+  endtask
+
+  task automatic check_held_ack(input longint release_edge, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    wait_level(ACK, 1'b1, 40, $sformatf("cfg_ack after %s", what));
+    data = cfg_rdata;
+    if (core_cycles != release_edge + RELEASE_EDGES + ACK_CYCLES - 1)
+      fail($sformatf("%s: cfg_ack rose on core edge %0d after rst_n rose, expected %0d", what, core_cycles - release_edge + 1,
+                     RELEASE_EDGES + ACK_CYCLES));
+    if (data !== expected)
+      fail($sformatf("%s: the held read returned 0x%08h, expected 0x%08h", what, data, expected));
+    cfg_req = 1'b0;
+    wait_level(ACK, 1'b0, 40, $sformatf("cfg_ack release after %s", what));
+  endtask
+
+  task automatic check_reset_values(input bit adc_ready, input string what);
+    for (int i = 0; i < npairs; i++)
+      cfg_check(8'(i), COEF_RESET[i], $sformatf("COEF%0d after %s", i, what));
+    cfg_check(SAMPLE_COUNT, 32'h0, $sformatf("SAMPLE_COUNT after %s", what));
+    cfg_check(START_FRAME, 32'h0, $sformatf("START_FRAME after %s", what));
+    cfg_check(PART_STATUS, 32'(adc_ready), $sformatf("PART_STATUS after %s", what));
+    core_wait(100);
+    check_idle_outputs(what);
+    if (fit_sum_y !== '0 || fit_sum_xy !== '0)
+      fail($sformatf("fit sums 0x%011h and 0x%020h after %s", fit_sum_y, fit_sum_xy, what));
+    for (int i = 0; i < npairs; i++)
+      coefficient[i] = COEF_RESET[i];
+  endtask
+
+  task automatic check_in_reset(input string what);
+    if (stat_ready !== 1'b0 || cfg_ack !== 1'b0 || stat_capture_done !== 1'b0 || stat_flag !== 1'b0 ||
+        stat_fit_done !== 1'b0 || dec_valid !== 1'b0)
+      fail($sformatf("%s: ready %b ack %b capture_done %b flag %b fit_done %b dec_valid %b in reset", what, stat_ready,
+                     cfg_ack, stat_capture_done, stat_flag, stat_fit_done, dec_valid));
+  endtask
+
+  task automatic run_resets();
+    longint release_edge;
+    int first_frame;
+    int frames;
+
+    read_taps();
+    cfg_write(8'h0, 32'h0000_4321);
+    coefficient[0] = 32'h4321;
+    clean_sweep(1'b1, 1, 24, "one point before the resets");
+
+    // both domains, in a sweep, with a sweep started as soon as both are ready
+    frames = 128 * 2 + taps - 1;
+    fill_words(frames, 25);
+    start_sweep(1'b0, 2, frames, first_frame);
+    wait_frames(first_frame + 180);
+    frame_queue.delete();
+    adc_wait_idle(1000);
+    edge_settle();
+    rst_n = 1'b0;
+    held_request(PART_ID);
+    #(MIN_RESET_NS);
+    check_in_reset("a reset in a sweep");
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    release_edge = core_cycles + 1;
+    check_held_ack(release_edge, reset_value(PART_ID), "a reset in a sweep");
+    wait_level(READY, 1'b1, 20, "stat_ready after a reset in a sweep");
+    check_reset_values(1'b1, "a reset in a sweep");
+
+    frames = 128 + taps - 1;
+    fill_words(frames, 26);
+    model_sweep(1'b0, 1);
+    clear_points();
+    edge_settle();
+    rst_n = 1'b0;
+    #(MIN_RESET_NS);
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    wait_level(READY, 1'b1, 20, "stat_ready after a reset before a sweep");
+    swp_start = 1'b1;
+    swp_half = 1'b0;
+    swp_points = 8'd1;
+    edge_settle();
+    swp_start = 1'b0;
+    swp_points = 8'd77;
+    core_wait(SEND_DELAY - 1);
+    queue_words(0, frames);
+    finish_sweep("a sweep started right after a reset");
+    check_points(1, "a sweep started right after a reset");
+    cfg_check(START_FRAME, 32'h0, "START_FRAME of a sweep started right after a reset");
+    cfg_check(SAMPLE_COUNT, 32'(4 * frames), "SAMPLE_COUNT of a sweep started right after a reset");
+    check_status(32'h1, 1'b0, "a sweep started right after a reset");
+
+    // the core domain alone, with the ADC clock stopped
+    adc_stop();
+    edge_settle();
+    rst_n = 1'b0;
+    held_request(PART_STATUS);
+    #(MIN_RESET_NS);
+    check_in_reset("a reset with the ADC clock stopped");
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    release_edge = core_cycles + 1;
+    check_held_ack(release_edge, 32'h0, "a reset with the ADC clock stopped");
+    core_wait(100);
+    if (stat_ready !== 1'b0)
+      fail("stat_ready rose with the ADC clock stopped");
+    check_reset_values(1'b0, "a reset with the ADC clock stopped");
+
+    // a sweep started meanwhile ends at once and is flagged
+    clear_points();
+    pulse_start(1'b0, 1);
+    wait_level(CAPTURE_DONE, 1'b1, 20, "stat_capture_done of a sweep with the ADC domain in reset");
+    core_wait(20);
+    if (dec_total != 0)
+      fail("points from a sweep with the ADC domain in reset");
+    check_status(32'h20, 1'b1, "a sweep with the ADC domain in reset");
+    core_wait(100);
+    adc_restart();
+    wait_level(READY, 1'b1, 40, "stat_ready once the ADC clock runs");
+    clean_sweep(1'b1, 1, 27, "one point after the ADC clock started");
+
+    // the ADC domain alone, with the core clock stopped through the reset
+    core_clock(1'b0);
+    edge_settle();
+    rst_n = 1'b0;
+    #(MIN_RESET_NS);
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    #(3.0 * ADC_PERIOD_NS);
+    queue_idle(9);
+    adc_wait_idle(10_000);
+    edge_settle();
+    held_request(START_FRAME);
+    core_clock(1'b1);
+    release_edge = core_cycles + 1;
+    check_held_ack(release_edge, 32'h0, "a reset with the core clock stopped");
+    wait_level(READY, 1'b1, 20, "stat_ready after a reset with the core clock stopped");
+    check_reset_values(1'b1, "a reset with the core clock stopped");
+    clean_sweep(1'b0, 1, 28, "one point after a reset with the core clock stopped");
+    if (frames_sent != 9 + 128 + taps - 1)
+      fail($sformatf("%0d frames sent since the reset with the core clock stopped", frames_sent));
+
+    // a reset clears the sums of a replay
+    reference_values(1, 0);
+    broadcast(1'b0, 1, 0, 0, 4, "replay before a reset");
+    if (fit_sum_y === '0 && fit_sum_xy === '0 && model_sum[0][0][0] != 0)
+      fail("fit sums stayed zero after a replay");
+    edge_settle();
+    rst_n = 1'b0;
+    #(MIN_RESET_NS);
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    wait_level(READY, 1'b1, 20, "stat_ready after a reset after a replay");
+    check_reset_values(1'b1, "a reset after a replay");
+  endtask
+
   // MAIN
   // rst_n falls after time 0, so that every asynchronous reset sees its edge.
   initial begin
@@ -843,6 +1728,10 @@ module fsi_part_tb;
     taps = 11;
     npairs = 3;
     half = 5;
+    ack_edge = 0;
+    request_edge = 0;
+    dec_known = 1'b0;
+    dec_held = '0;
     clear_points();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sweep";
@@ -855,8 +1744,17 @@ module fsi_part_tb;
     wait_level(READY, 1'b1, 20, "stat_ready after the first reset");
 
     case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
       "sweep": run_sweep();
       "testreset": run_testreset();
+      "testmode": run_testmode();
+      "registers": run_registers();
+      "adcstop": run_adcstop();
+      "overflow": run_overflow();
+      "abort": run_abort();
+      "fit": run_fit();
+      "resets": run_resets();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
