@@ -334,3 +334,55 @@ control draw, for the reasons given above. The testreset run stops the
 clock in an idle partition, where the filter's and the unwrap's flops
 without a reset already hold their reset values, so it cannot show mutants
 2, 25 and 27. A stopped-clock reset in mid-capture was not tried.
+
+Partition testbench as the partition's bench
+--------------------------------------------
+
+The partition's design bench is now ``tb/part/fsi_part_tb.sv``, which
+drives ``fsi_part`` at its own ports in eleven runs: workload (four channels
+at two ADC words in three core cycles, a full 128-point sweep, with its
+``FIGURE`` lines), idle, sweep, testreset, testmode, registers, adcstop,
+overflow, abort, fit and resets. Every data check is exact against the
+bench's reference model. The chip testbench stays the top's bench and still
+runs the partitions inside the chip. Run part-function
+(``signoff run signoff/fsi_part.toml --only
+lock,design,bench,coverage,mutants``, on the commit that makes the change)
+gave, by the partition bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition bench alone
+     - bar at a release
+   * - lines
+     - 99.7% (755 of 757)
+     - 90%
+   * - branches
+     - 99.6% (238 of 239)
+     - 90%
+   * - mutants, all modules
+     - 26 of 30 (3 equivalent)
+     - 26
+   * - mutants, control logic
+     - 20 of 20 (2 equivalent, 2 set aside)
+     - 14
+
+The survivors are mutants 2, 25 and 27 (``in_start``, ``step_valid`` and
+``tree_centre`` without a reset) and 6 (bit 28 of the frame counter). The
+first three are flops that reload from their inputs before their domain
+leaves reset, so no output differs after any legal reset. Bit 28 of the
+frame counter needs 2^28 frames, far beyond a run of the bench's length. The
+uncovered lines are ``hilbert_fir.sv`` 114 and 115, a filter sample that
+arrives in the same cycle as the sweep start, which none of the partition
+bench's runs produces; we list it as a gap of that bench.
+The partition's power and idle figures now come from its own workload and
+idle runs: 49.6 mW on the workload (41.4 mW when the chip bench drove it).
+
+With the release 1.1 test patch (``eco/tb_part.patch``, twelfth run
+``clear``) the same check on the patched sources (``signoff run
+signoff/fsi_part_eco.toml --only lock,design,bench,coverage,mutants``, run
+part-eco-function) gave 99.7% of lines (757 of 759), 99.6% of branches, 26
+of 30 mutants and 20 of 20 in control logic, with the same four survivors.
+The clear run fails on release 1.0's RTL (``BENCH FAIL SAMPLE_COUNT after a
+clear (0x10) read 0x00000228, expected 0x00000000``).

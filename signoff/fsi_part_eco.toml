@@ -44,22 +44,11 @@ sdc = ["constraints/fsi_part.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# In the top's RTL, which the bench runs around the partition
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds the test pins low"
-
-# PARTITION BENCH
-# Drives fsi_part at its own ports, where swp_start can follow a reset at once.
-[[extra_bench]]
-top = "fsi_part_tb"
-files = ["tb/part/fsi_part_tb.sv"]
-plusargs = ["+test=sweep", "+test=testreset"]
 
 # STRUCTURE
 [[allow]]
@@ -112,19 +101,6 @@ scheme = "other"
 from = ["u_adc_*"]
 to = ["scan_out"]
 reason = "only the tester reads scan_out, in shift mode, where core_clk clocks every flop"
-
-# The bench runs the whole chip, so the pad cells' views come along.
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # PORT BUDGETS
 # Every port but the clocks, the reset and the ADC pins is registered inside, so the top and
