@@ -294,3 +294,62 @@ cells plus macros.
      - 0
      - 625,110 and 611,023 (cells)
      - ``release.rst``
+   * - flat-3
+     - chip
+     - flat timing of a rebuild of release 1.0 from an empty build folder
+     - +0.277
+     - 0
+     - +0.059
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - part-function
+     - partition
+     - sign-off's function checks with the partition testbench as the
+       design bench: mutants 26 of 30 and 20 of 20, coverage 99.7% and 99.6%
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
+   * - eco-part-1
+     - partition
+     - the ECO on the routed release database, and a whole sign-off run of
+       ``fsi_part_eco.toml`` with the chip testbench still as its bench:
+       every check passed but the mutants' release figure of that bench (25
+       of 30) and the record; 42 cells added, 0 moved, 105 nets rerouted
+     - +0.406
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 625,500 (cells)
+     - ``eco.rst``
+   * - eco-top-1
+     - top
+     - the ECO on the routed release database with the partition's ECO
+       views, and a whole sign-off run of ``fsi_top_eco.toml`` with
+       ``--record``: every check passed but levels, which needs the
+       partition's final run; 86 cells added, 0 moved, 202 nets rerouted
+     - +0.503
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 611,807 (cells)
+     - ``eco.rst``
+   * - part-eco-function
+     - partition
+     - sign-off's function checks on the patched sources with the partition
+       testbench and its clear run: mutants 26 of 30 and 20 of 20, coverage
+       99.7% and 99.6%
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
