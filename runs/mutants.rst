@@ -338,16 +338,83 @@ without a reset already hold their reset values, so it cannot show mutants
 Partition testbench as the partition's bench
 --------------------------------------------
 
-The partition's design bench is now ``tb/part/fsi_part_tb.sv``, which
-drives ``fsi_part`` at its own ports in eleven runs: workload (four channels
-at two ADC words in three core cycles, a full 128-point sweep, with its
-``FIGURE`` lines), idle, sweep, testreset, testmode, registers, adcstop,
-overflow, abort, fit and resets. Every data check is exact against the
-bench's reference model. The chip testbench stays the top's bench and still
-runs the partitions inside the chip. Run part-function
-(``signoff run signoff/fsi_part.toml --only
-lock,design,bench,coverage,mutants``, on the commit that makes the change)
-gave, by the partition bench alone:
+The partition's design bench is now ``tb/part/fsi_part_tb.sv``, which drives
+``fsi_part`` at its own ports, so a release judges the partition by it
+alone. The chip testbench stays the top's bench. The partition's
+configuration no longer lists an extra bench, the top's 64x64 SRAM or the pad
+cells' Liberty files, which only the chip bench needed. Every data check is
+exact against the bench's reference model of the datapath.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - content
+   * - workload
+     - 101,535
+     - a three-point sweep, then a full 128-point sweep at the ADC's own rate
+       (one word in six core cycles, 667 samples per 1,000 cycles) with the
+       replay of the first running meanwhile, and the replay of the full one
+   * - idle
+     - 1,542
+     - the ADC streaming with no sweep, the core clock stopped for 3,000
+       cycles between the power marks as the clock hub's gate does, then a
+       sweep whose ``START_FRAME`` counts the idle frames
+   * - sweep
+     - 5,656
+     - as before, with ``swp_half`` and ``swp_points`` changed right after
+       each ``swp_start``
+   * - testreset
+     - 1,273
+     - unchanged
+   * - testmode
+     - 2,096
+     - a reset in test mode, eight words with a one-period pause on the core
+       clock, and a reset with the core clock stopped in mid-capture
+   * - registers
+     - 7,584
+     - all 256 addresses read after reset and after a write to each, every
+       coefficient bit, a request held for 30 cycles, and sweeps with
+       full-scale samples and extreme coefficients
+   * - adcstop
+     - 5,850
+     - a 20-cycle pause, a stop after the first point, a sweep with no frame
+       (no end before 64 cycles), and wrong frame patterns inside a sweep
+   * - overflow
+     - 7,290
+     - an 8 ns ADC clock mid-sweep (``PART_STATUS`` 0x39), the core clock
+       held for 30 cycles (no loss) and for 200 (overflow)
+   * - abort
+     - 5,671
+     - ``swp_abort`` held in idle, an abort before the first frame, and one in
+       the last point while the other half is replayed
+   * - fit
+     - 6,123
+     - a replay during a capture, windows of one, none and all points,
+       full-scale ``ref_x``, and ``fit_sel`` changed in every cycle with the
+       sums exactly three cycles later
+   * - resets
+     - 5,910
+     - 400 ns resets of both domains in a sweep, of the core domain with the
+       ADC clock stopped and of the ADC domain with the core clock stopped,
+       each with a read held through it and acknowledged on the fourth edge
+       after ``rst_n`` rises, and a sweep started as soon as ``stat_ready``
+       rises
+
+Besides the checks of each run, a monitor fails any change of the ``dec_``
+outputs in a cycle without ``dec_valid``. Together with the changed
+``swp_points`` this catches the two control survivors of the earlier check
+(90 and 98). The runs take 0.5 s in all on the RTL.
+
+Run part-function (``signoff run signoff/fsi_part.toml --only
+lock,design,bench,coverage,mutants``) drew the same mutants as before and
+gave the figures below. A run with the release bars (``signoff run
+signoff/fsi_part.toml --release``, part-release-bars) on release 1.0's
+layouts gave SIGNOFF PASS with 30 checks passed, gatesim included on both
+netlists. It ran on a working copy of the bench that also had an unused
+variable and an unused case of its watch function taken out, which the
+committed bench keeps.
 
 .. list-table::
    :header-rows: 1
@@ -368,21 +435,37 @@ gave, by the partition bench alone:
      - 20 of 20 (2 equivalent, 2 set aside)
      - 14
 
-The survivors are mutants 2, 25 and 27 (``in_start``, ``step_valid`` and
-``tree_centre`` without a reset) and 6 (bit 28 of the frame counter). The
-first three are flops that reload from their inputs before their domain
-leaves reset, so no output differs after any legal reset. Bit 28 of the
-frame counter needs 2^28 frames, far beyond a run of the bench's length. The
-uncovered lines are ``hilbert_fir.sv`` 114 and 115, a filter sample that
-arrives in the same cycle as the sweep start, which none of the partition
-bench's runs produces; we list it as a gap of that bench.
-The partition's power and idle figures now come from its own workload and
-idle runs: 49.6 mW on the workload (41.4 mW when the chip bench drove it).
+Survivors:
+
+- Mutant 6, bit 28 of the frame counter, needs 2^28 frames, as given above.
+- Mutants 2, 25 and 27 (``in_start``, ``step_valid`` and ``tree_centre``
+  without a reset) keep a stale value only through a reset with no clock
+  edge. The testmode run now stops the core clock in mid-capture, resets in
+  test mode and starts a sweep right after, and its points still match the
+  model with each of the three mutants. The filter's fill and the unwrap's
+  first output restart with each sweep, so a stale value does not reach a
+  port.
+
+The uncovered lines are ``hilbert_fir.sv`` 114 and 115, a filter sample in
+the same cycle as the sweep's start. We found no port sequence that gives
+it, because the partition arms only with its FIFO empty.
+
+The partition's power now comes from its own runs: 49.6 mW on the workload
+(41.4 mW when the chip bench drove it) and 2.27 mW over the idle stretch
+(``--only power -D power_run=idle``, run ``h1/power_idle``).
 
 With the release 1.1 test patch (``eco/tb_part.patch``, twelfth run
 ``clear``) the same check on the patched sources (``signoff run
 signoff/fsi_part_eco.toml --only lock,design,bench,coverage,mutants``, run
 part-eco-function) gave 99.7% of lines (757 of 759), 99.6% of branches, 26
 of 30 mutants and 20 of 20 in control logic, with the same four survivors.
-The clear run fails on release 1.0's RTL (``BENCH FAIL SAMPLE_COUNT after a
-clear (0x10) read 0x00000228, expected 0x00000000``).
+On release 1.0's RTL the clear run stops at its first clear. With each
+failing check taken out in turn, the next ones fail as well, and only the
+clears after the resets pass, because the counter already holds 0 there:
+
+.. code-block:: text
+
+   BENCH FAIL SAMPLE_COUNT after a clear (0x10) read 0x00000228, expected 0x00000000
+   BENCH FAIL a clear on the edge of an increment: SAMPLE_COUNT read 0x00000338 on core edge 5 after the clear on edge 1450, expected 0x00000000
+   BENCH FAIL a clear an edge before an increment: SAMPLE_COUNT read 0x000003a8 on core edge 5 after the clear on edge 1617, expected 0x00000004
+   BENCH FAIL SAMPLE_COUNT read 2128 after the sweep with clears
