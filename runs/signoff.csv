@@ -42,7 +42,7 @@ fsi_top,exceptions,27
 fsi_top,hold_slack_ns,0.127717
 fsi_top,max_delays_ns,59.666
 fsi_top,period_ns,6.666
-fsi_top,power_mw,31.0764
+fsi_top,power_mw,229.52
 fsi_top,setup_slack_ns,0.505501
 fsi_top,synth_cells,29555
 fsi_top,timed_endpoints,23577
@@ -58,7 +58,7 @@ fsi_top_eco,exceptions,27
 fsi_top_eco,hold_slack_ns,0.127718
 fsi_top_eco,max_delays_ns,59.666
 fsi_top_eco,period_ns,6.666
-fsi_top_eco,power_mw,31.0801
+fsi_top_eco,power_mw,229.536
 fsi_top_eco,setup_slack_ns,0.502514
 fsi_top_eco,synth_cells,29710
 fsi_top_eco,timed_endpoints,23577
