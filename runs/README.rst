@@ -353,3 +353,37 @@ cells plus macros.
      -
      -
      - ``mutants.rst``
+   * - part-release-bars
+     - partition
+     - ``--release`` on release 1.0's layouts with the partition testbench
+       as its bench: SIGNOFF PASS, 30 checks
+     - +0.398
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 625,110 (cells)
+     - ``mutants.rst``
+   * - release-3
+     - both releases
+     - ``make signoff`` in a clean clone of ``9a0f3a0``: both partitions
+       SIGNOFF PASS, the release's top FAIL on its record alone, which
+       stopped the target; the ECO's top and the own checks then by hand
+     - +0.398, +0.406, +0.506
+     - 0
+     - +0.122, +0.122, +0.128
+     - 0
+     - 0
+     -
+     - ``release.rst``
+   * - ci-3
+     - both releases
+     - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``9a0f3a0``,
+       beside release-3: passed in 49 min 23 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``

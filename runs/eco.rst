@@ -103,12 +103,10 @@ leaves 42 cells and 106 nets.
 Before and after
 ----------------
 
-Release 1.0's figures are from sign-off's runs on its layouts and release
-1.1's from the whole runs of ``signoff/fsi_part_eco.toml`` and
-``signoff/fsi_top_eco.toml`` in the working build (eco-part-1 and eco-top-1),
-power from the record runs of both releases with the partition's own
-testbench. Flat figures are from ``make flat-timing`` (flat-3) and ``make
-eco-flat-timing``.
+The figures are from the whole sign-off runs of release-3 (both partitions
+and the release's top) and of the ECO's top on the same build, all with the
+partition's own testbench (``runs/release.rst``). Flat figures are from
+``make flat-timing`` and ``make eco-flat-timing`` on that build.
 
 .. list-table::
    :header-rows: 1
@@ -134,28 +132,28 @@ eco-flat-timing``.
      - 0, pass, pass
      - 0, pass, pass
    * - static IR drop, VDD
-     - 0.05%
-     - 0.10%
-     - 1.67%
-     - 1.67%
+     - 0.12%
+     - 0.12%
+     - 1.96%
+     - 1.96%
    * - power on the workload (mW)
      - 49.61
      - 49.61
-     - 31.08
-     - 31.08
+     - 229.52
+     - 229.54
    * - flat setup, flat hold (ns)
      - 
      - 
      - +0.277, +0.059
      - +0.277, +0.059
 
-The top's power counts its own cells; each partition counts in its own run.
+The top's power counts its own cells and each partition's power from the
+partition's own run, once for every copy.
 The counters' own paths have room: at the partition's ``sample_count`` D
 pins the router's setup slack went from 0.920 to 0.568 ns and hold from
 0.179 to 0.251 ns, and at the top's counters from 1.442 to 1.144 ns and
-0.208 to 0.262 ns. The partition's IR figure moved from 0.05% to 0.10% at
-the same power; both are a tenth of the limit or less, and we have not
-traced the difference.
+0.208 to 0.262 ns. IR drop is given at the power of the partition
+testbench's workload for both releases (release-3).
 
 The routed partition around the clear's decode (``make eco-image``, 60 um
 square; the ``eco_`` cells sit between the counter registers):

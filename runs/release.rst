@@ -74,6 +74,67 @@ The last lines of the two sign-off runs of release-2 (the full lists are in
    SIGNOFF PASS fsi_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+Release-3: both releases in one run
+-----------------------------------
+
+Release-3 ran ``make signoff`` in a fresh clone of ``9a0f3a0`` with an empty
+build folder. That target now rebuilds release 1.0, applies the ECO patches
+to a copy, runs both ECO stages, and signs off all four configurations: the
+two partitions side by side, then the release's top, then the ECO's top,
+with the own checks of both releases after the release's top. CI (``.ci/run``
+with an empty ``HOME``) ran on the same commit in another clone at the same
+time and passed in 49 min 23 s, slowed by the release run beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ns)
+   * - ``fsi_part`` (release 1.0, partition testbench)
+     - SIGNOFF PASS, 30 passed
+     - +0.398, +0.122
+   * - ``fsi_part_eco``
+     - SIGNOFF PASS, 31 passed (frozen and goals among them)
+     - +0.406, +0.122
+   * - ``fsi_top`` (release 1.0)
+     - SIGNOFF FAIL, 30 passed, failed: record
+     - +0.506, +0.128
+   * - ``fsi_top_eco``
+     - not reached by the target; run by hand on its build (below): SIGNOFF
+       PASS, 32 passed (frozen, goals and levels among them)
+     - +0.503, +0.128
+
+The top's run failed on its record alone::
+
+    power_mw 229.52, recorded as 31.076 (within 0.622)
+
+We had renewed the top's power figure with ``signoff run ... --record
+--only power`` after the partition's bench changed. Without the levels check
+that run counted the top's own cells and left out the four partitions, whose
+power a whole run takes from the partition's own run. ``--only power,levels``
+gives the whole run's figure (229.52 mW, and 229.54 mW for the ECO's top),
+and ``runs/signoff.csv`` now holds those. The failed top run stopped the
+target, so the ECO's top and the own checks were not run by it. We then ran
+them by hand on the same build: the ECO top's whole run with the corrected
+record (``signoff run signoff/fsi_top_eco.toml``), the release's checks
+(``make xcheck trigger-latency top-windows scan-shift-part scan-shift-chip
+equiv-part equiv-top flat-timing clock-report idle-power``) and ``make
+eco-checks``. Every one of these passed on both releases: the four-state
+reset check (``XCHECK PASS``), the trigger latency (3.01 to 3.99 core
+cycles), the fill's 64 windows (lowest Metal2 window 40.41% and 40.35%),
+the scan shift of both levels (``SCAN PASS``), equivalence of every netlist
+(the ECO's against the patched RTL), the netlist difference of both ECO
+levels (``NETLIST DIFF PASS``), flat timing (func setup +0.277 ns at the
+slow corner, hold +0.059 ns at the fast corner, in both releases), the clock
+report and idle power (10.04% for the chip and 4.58% for the partition alone,
+in both releases, now that the partition's power comes from its own
+testbench).
+
+So release-3 is not a clean end-to-end run, and release 1.1 is not declared
+on it. The next release run on the current commit, with the corrected
+record, is the one that can declare it.
+
 Release bars
 ------------
 
