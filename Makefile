@@ -213,6 +213,7 @@ include scripts/power.mk
 include scripts/fill.mk
 include eco/eco.mk
 include tools/equiv.mk
+include tests/errata/errata.mk
 
 # FOUR-STATE RESET CHECK
 # Only the testbench's PASS line passes the target, so that a run which stops early without an

@@ -99,6 +99,12 @@ is out of reset. Each ADC forwards its own 50 MHz clock, and an ADC may stop
 it while it sleeps. The chip flags a sweep that loses its ADC and carries on
 with the others.
 
+Both releases have one known fault here (``runs/errata.rst``). An ADC that
+stops its clock less than three frame slots (120 ns) after a sweep's last
+frame, and restarts it after the next sweep has armed, loses every second
+sweep, which is flagged as an ADC stop. Keep each ADC's clock running for at
+least three frame slots after the last frame of a sweep.
+
 Clock and reset figures
 ~~~~~~~~~~~~~~~~~~~~~~~
 

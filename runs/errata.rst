@@ -1,0 +1,127 @@
+Errata
+======
+
+ADC clock stopped between sweeps
+--------------------------------
+
+An ADC may stop its clock while it sleeps and restart it on a frame
+boundary (interface specification, ADC lanes). When it stops the
+clock within about 100 ns of a sweep's last frame and wakes it with the next
+sweep's first frame, the partition loses every second sweep: no word of that
+sweep is taken, the sweep ends on the 64-cycle ADC-stop count, and its
+``PART_STATUS`` reads 0x25 (ADC stop, aborted). Releases 1.0 and 1.1 both
+have the fault. The RTL was not changed for it.
+
+Cause
+~~~~~
+
+``arm`` crosses into the ADC domain as a level through a two-flop
+synchronizer in ``adc_capture``, and the ADC side starts a sweep only on its
+rising edge. The core drops ``arm`` about 15 core cycles after the last
+frame, once it has taken the last word. If ``adc_clk`` has no rising edge
+between that fall and the rise for the next sweep, the ADC side never sees
+``arm`` low. It then writes the next sweep's words without the first flag
+and with the old tag count, the core discards every word before a first
+flag, and the stop count expires 64 cycles after arming. The abort drops
+``arm`` while the clock runs, so the sweep after it arms normally.
+
+A trace of the failing stimulus with probes on internal signals (a scratch
+copy of the run below, not committed; core cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 1152
+     - last word of sweep 0 taken, ``arm`` falls; the ADC clock is already
+       parked
+   * - 1498
+     - ``swp_start`` of sweep 1, ``arm`` rises
+   * - 1520
+     - ADC clock restarts with the first frame; no ``arm`` edge on the ADC
+       side
+   * - 1534
+     - first word written with the first flag clear and tag 10
+   * - 1563
+     - stop count expires, sweep 1 aborted, ``arm`` falls
+   * - 1567
+     - the ADC side sees ``arm`` low; sweep 2 will arm normally
+
+Conditions
+~~~~~~~~~~
+
+Partition testbench, one point a sweep, four sweeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - varied
+     - sweeps lost
+     - no loss
+   * - idle slots after the last frame before the clock parks
+     - 2 slots (80 ns)
+     - 3 slots (120 ns) or more
+   * - first frame after ``swp_start``, clock parked 2 slots after the last
+     - +1 cycle and later
+     - 0 cycles or earlier
+   * - time the clock stays stopped (0 to 2,000 cycles)
+     - no effect
+     -
+
+At the chip's pins an ADC that wakes with its first frame passes only when
+that frame starts 5 or 6 core cycles after the edge of ``sweep_trig``. The
+40-cycle bound on the first frame does not protect against the fault.
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+The lost sweep is flagged, never silent. The partition's mask bits are set in
+the record (all 16 for partition 0, which holds the reference and gas
+channels, so the sweep fails calibration), ``PART_STATUS`` reads 0x25,
+``SAMPLE_COUNT`` does not grow and ``START_FRAME`` keeps the last sweep's
+value. The cause reads as an ADC stop although the ADC delivered its frames.
+
+Workaround and fix
+~~~~~~~~~~~~~~~~~~
+
+The ADC must keep its clock running for at least three frame slots (120 ns)
+after a sweep's last frame, or restart it no later than ``swp_start`` reaches
+the partition. The chip testbench sends four frames after each sweep, so it
+never met the fault.
+
+The fix for a later release is a two-bit Gray-coded sweep state in place of
+the level ``arm``: the core steps it at arming and at disarming, it crosses
+bit by bit, and the ADC side starts a sweep on any armed code that it has
+not seen yet. That costs one core flop, one synchronizer and one compare
+register.
+
+Related weaknesses
+~~~~~~~~~~~~~~~~~~
+
+- The capture pipeline writes a frame's word three ADC edges after the
+  frame. An ADC that stops its clock exactly at the end of the last frame
+  leaves the last words inside ``adc_capture``, and the sweep ends as an ADC
+  stop. The specification does not say how long the clock must run after
+  the last frame.
+- The chip testbench starts each sweep's first frame 41 to 47 core cycles
+  after the edge of ``sweep_trig`` (its ``SEND_DELAY``), just outside the
+  specification's bound of 40.
+
+Test
+~~~~
+
+``make adc-sleep`` applies ``tests/errata/adc_sleep.patch`` and
+``adc_sleep_run.svh`` to a copy of the partition testbench under
+``build/errata``. Its run with three idle slots passes and its run with two
+fails, so the target fails while the fault stands. It is a listed miss, kept
+out of CI and out of the partition's sign-off bench, whose release figures
+it would otherwise change.
+
+.. code-block:: text
+
+   adcsleep: sweep 0 took 138 of 138 words, PART_STATUS 0x01
+   adcsleep: sweep 1 took 0 of 138 words, PART_STATUS 0x25
+   adcsleep: sweep 2 took 138 of 138 words, PART_STATUS 0x01
+   adcsleep: sweep 3 took 0 of 138 words, PART_STATUS 0x25
+   BENCH FAIL 2 of 4 sweeps lost words with the ADC clock stopped between sweeps (tail 2 slots)
