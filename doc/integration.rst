@@ -99,11 +99,15 @@ is out of reset. Each ADC forwards its own 50 MHz clock, and an ADC may stop
 it while it sleeps. The chip flags a sweep that loses its ADC and carries on
 with the others.
 
-Both releases have one known fault here (``runs/errata.rst``). An ADC that
+Both releases have two known faults here (``runs/errata.rst``). An ADC that
 stops its clock less than three frame slots (120 ns) after a sweep's last
 frame, and restarts it after the next sweep has armed, loses every second
 sweep, which is flagged as an ADC stop. Keep each ADC's clock running for at
-least three frame slots after the last frame of a sweep.
+least three frame slots after the last frame of a sweep. A trigger that
+comes less than 64 core cycles (430 ns) after a capture ended or after
+``FORCE_GATE`` was released can arm the partitions late and lose the
+sweep's first frames, so the host must leave that time before the next
+trigger.
 
 Clock and reset figures
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,11 @@
 Errata
 ======
 
+Two faults of the released RTL were found after release 1.0 by runs of the
+testbenches that the sign-off benches do not make. Both are in releases 1.0
+and 1.1, both are flagged to the host when they strike, and neither was
+changed in the RTL.
+
 ADC clock stopped between sweeps
 --------------------------------
 
@@ -9,8 +14,7 @@ boundary (interface specification, ADC lanes). When it stops the
 clock within about 100 ns of a sweep's last frame and wakes it with the next
 sweep's first frame, the partition loses every second sweep: no word of that
 sweep is taken, the sweep ends on the 64-cycle ADC-stop count, and its
-``PART_STATUS`` reads 0x25 (ADC stop, aborted). Releases 1.0 and 1.1 both
-have the fault. The RTL was not changed for it.
+``PART_STATUS`` reads 0x25 (ADC stop, aborted).
 
 Cause
 ~~~~~
@@ -96,8 +100,51 @@ bit by bit, and the ADC side starts a sweep on any armed code that it has
 not seen yet. That costs one core flop, one synchronizer and one compare
 register.
 
+Late arming after an abort
+--------------------------
+
+The interface specification (Partition ports) says that a partition arms
+within 20 core cycles of the ``swp_start`` of an accepted trigger. The
+partition also keeps ``arm`` low for 64 core cycles between two sweeps, and
+it meets that promise by delaying the next arming. The top accepts a trigger
+as soon as no capture runs, which can be 13 to 17 core cycles after ``arm``
+fell. Runs of the chip testbench with probes on internal signals measured,
+from ``swp_start`` to ``arm``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - arming after ``swp_start`` (core cycles)
+     - first frame at 40 cycles after the trigger
+   * - sweeps well apart (every committed run, 287 armings)
+     - 3
+     - taken
+   * - back-to-back sweeps at the fastest acceptance
+     - up to 25
+     - taken
+   * - trigger at once after a capture that ended on an ADC stop
+     - 49
+     - 2 or 3 frames lost
+   * - trigger at once after ``FORCE_GATE`` is released mid-capture
+     - 56 to 61
+     - 3 or 4 frames lost
+
+An ADC that sends exactly the sweep's frames then ends the sweep short, as an
+ADC stop (``PART_STATUS`` 0x25). One that sends spare frames after the sweep
+has it taken late without a flag, and only ``START_FRAME`` shows the shift.
+The partition testbench shows the first case at the partition's ports: a
+sweep started 10 or 20 core cycles after an aborted capture ended loses its
+points, and one started 30 or more cycles after passes.
+
+Until the RTL is fixed, the host must wait 64 core cycles (430 ns) after a
+capture ends or after it releases ``FORCE_GATE`` before the next trigger. The
+fix is for the top to accept a trigger only when every enabled partition has
+kept ``arm`` low for its quiet time, or for the specification to bound the
+trigger spacing instead.
+
 Related weaknesses
-~~~~~~~~~~~~~~~~~~
+------------------
 
 - The capture pipeline writes a frame's word three ADC edges after the
   frame. An ADC that stops its clock exactly at the end of the last frame
@@ -106,17 +153,21 @@ Related weaknesses
   the last frame.
 - The chip testbench starts each sweep's first frame 41 to 47 core cycles
   after the edge of ``sweep_trig`` (its ``SEND_DELAY``), just outside the
-  specification's bound of 40.
+  specification's bound of 40, and its comment still describes a quiet count
+  cut short by the clock gate, which an earlier fix removed. The same eight
+  runs with every first frame at or before 40 cycles also passed in a
+  scratch copy.
 
-Test
-~~~~
+Tests
+-----
 
-``make adc-sleep`` applies ``tests/errata/adc_sleep.patch`` and
-``adc_sleep_run.svh`` to a copy of the partition testbench under
-``build/errata``. Its run with three idle slots passes and its run with two
-fails, so the target fails while the fault stands. It is a listed miss, kept
-out of CI and out of the partition's sign-off bench, whose release figures
-it would otherwise change.
+``make adc-sleep`` and ``make abort-restart`` apply
+``tests/errata/errata.patch`` and ``errata_runs.svh`` to a copy of the
+partition testbench under ``build/errata``. Each runs once with the
+workaround's timing, which passes, and once with the legal timing that the
+fault breaks, which fails, so both targets fail while the faults stand. They
+are listed misses, kept out of CI and out of the partition's sign-off bench,
+whose release figures they would otherwise change.
 
 .. code-block:: text
 
@@ -125,3 +176,5 @@ it would otherwise change.
    adcsleep: sweep 2 took 138 of 138 words, PART_STATUS 0x01
    adcsleep: sweep 3 took 0 of 138 words, PART_STATUS 0x25
    BENCH FAIL 2 of 4 sweeps lost words with the ADC clock stopped between sweeps (tail 2 slots)
+
+   BENCH FAIL a sweep started 10 cycles after an abort: 0 decimated points, expected 4

@@ -48,3 +48,26 @@
       fail($sformatf("%0d of %0d sweeps lost words with the ADC clock stopped between sweeps (tail %0d slots)",
                      missed, sweeps, tail));
   endtask
+
+  // RUN: SWEEP STARTED SOON AFTER AN ABORT
+  // A sweep that ends on the ADC-stop count is followed by the next
+  // swp_start +settle=N core cycles after stat_capture_done, with the first
+  // frame at the testbench's usual delay. The partition must arm within 20
+  // core cycles of swp_start and take that sweep whole.
+  task automatic run_quickstart();
+    int settle, frames, first_frame;
+
+    if (!$value$plusargs("settle=%d", settle))
+      settle = 10;
+    read_taps();
+    frames = 128 + taps - 1;
+
+    adc_wait_idle(10_000);
+    clear_points();
+    pulse_start(1'b0, 1);
+    wait_level(CAPTURE_DONE, 1'b1, STOP_CYCLES + 40, "stat_capture_done after a sweep with no frames");
+    check_status(32'h25, 1'b1, "a sweep with no frames");
+    core_wait(settle);
+
+    clean_sweep(1'b1, 1, 11, $sformatf("a sweep started %0d cycles after an abort", settle));
+  endtask
