@@ -387,3 +387,38 @@ cells plus macros.
      -
      -
      - ``release.rst``
+   * - release-4
+     - both releases
+     - ``make signoff`` in a clean clone of ``36490b9``: all four
+       configurations SIGNOFF PASS and every own check passing, exit 0 in
+       2 h 33 min; release 1.1 declared
+     - +0.398, +0.406, +0.506, +0.503
+     - 0
+     - +0.122, +0.122, +0.128, +0.128
+     - 0
+     - 0
+     -
+     - ``release.rst``
+   * - release-4-bars
+     - both releases
+     - ``--release`` on the build of release-4: SIGNOFF PASS on all four
+       configurations
+     - +0.398, +0.406, +0.506, +0.503
+     - 0
+     - +0.122, +0.122, +0.128, +0.128
+     - 0
+     - 0
+     -
+     - ``release.rst``
+   * - errata
+     - partition
+     - ``make adc-sleep abort-restart`` on the RTL of both releases: the
+       workaround runs pass, the runs with an ADC clock parked two slots
+       after the last frame and with a sweep 10 cycles after an abort fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``errata.rst``

@@ -31,7 +31,10 @@ Yosys proves equal to the old logic.
      - 14
 
 These are the figures of ``signoff run signoff/fsi_top.toml --only
-bench,mutants`` with the nine runs of the chip testbench. The first run
+bench,mutants`` with the nine runs of the chip testbench. The release run
+release-4 (``release.rst``) caught 28 of 30 and 17 of 20 on the same design,
+in its whole run and with ``--release``, with one mutant set aside by rule
+in that draw, and 28 of 30 and 18 of 20 on the ECO's top. The first run
 also missed the solver's overflow flags and an always-ready
 ``channel_serializer``. The last pair of the lines run, with lengths over
 2^31 and two FIFO overruns, now catches both.

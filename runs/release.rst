@@ -135,29 +135,111 @@ So release-3 is not a clean end-to-end run, and release 1.1 is not declared
 on it. The next release run on the current commit, with the corrected
 record, is the one that can declare it.
 
+Release-4: release 1.1 declared
+-------------------------------
+
+Release-4 ran ``make signoff`` in a fresh clone of ``36490b9`` with an empty
+build folder, and ended with exit 0 after 2 h 33 min. It was slower than
+release-3 because the runs with the release bars (below) ran beside it on
+its own build from the moment each configuration had passed. Every
+configuration gave SIGNOFF PASS, and every own check of both releases
+passed, so release 1.1 is declared on ``36490b9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ns)
+     - power (mW), IR drop
+   * - ``fsi_part`` (release 1.0)
+     - SIGNOFF PASS, 30 passed
+     - +0.398, +0.122
+     - 49.61, 0.12%
+   * - ``fsi_part_eco``
+     - SIGNOFF PASS, 31 passed (frozen and goals among them)
+     - +0.406, +0.122
+     - 49.61, 0.12%
+   * - ``fsi_top`` (release 1.0)
+     - SIGNOFF PASS, 31 passed
+     - +0.506, +0.128
+     - 229.52, 1.96%
+   * - ``fsi_top_eco``
+     - SIGNOFF PASS, 32 passed (frozen, goals and levels against the ECO
+       partition's run among them)
+     - +0.503, +0.128
+     - 229.54, 1.96%
+
+The ECO's goals read 42 cells added in the partition and 86 in the top, none
+moved, removed or resized, and 105 and 202 nets rerouted, the same as in
+release-3. The own checks gave the same figures in both releases:
+``XCHECK PASS``, trigger latency 3.01 to 3.99 core cycles, lowest Metal2
+window 40.41% (release 1.0) and 40.35% (release 1.1), ``SCAN PASS`` on all
+ten chains of the chip and both of the partition, every netlist equivalent
+(the ECO's against the patched RTL), ``NETLIST DIFF PASS`` at both levels,
+flat func setup +0.277 ns at the slow corner and hold +0.059 ns at the fast
+corner, and idle power 10.04% for the chip (4.58% for the partition alone).
+
+.. code-block:: text
+
+   SIGNOFF PASS fsi_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fsi_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS fsi_top_eco: 32 passed; not applicable: rebuilt, faults
+   Exit status: 0
+
 Release bars
 ------------
 
 ``signoff run ... --release`` holds each level to the release bars, at which
-an extra testbench no longer counts.
+an extra testbench no longer counts and nothing may be open. On the build of
+release-4, each configuration ran whole with its own ``--out``, beside the
+release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - mutants, all and control
+     - coverage, lines and branches
+   * - ``fsi_part``
+     - SIGNOFF PASS, 30 passed
+     - 26 of 30 (86.7%), 20 of 20
+     - 99.74%, 99.58%
+   * - ``fsi_part_eco``
+     - SIGNOFF PASS, 31 passed
+     - 26 of 30 (86.7%), 20 of 20
+     - 99.74%, 99.58%
+   * - ``fsi_top``
+     - SIGNOFF PASS, 31 passed
+     - 28 of 30 (93.3%), 17 of 20
+     - 98.59%, 98.09%
+   * - ``fsi_top_eco``
+     - SIGNOFF PASS, 32 passed
+     - 28 of 30 (93.3%), 18 of 20
+     - 98.60%, 98.11%
+
+The bars are 85% and 70% of mutants and 90% of lines and branches. The
+partitions stand on their own testbench. The release top's levels check read
+the release partition's ``--release`` run, and the ECO top's read the ECO
+partition's whole run of release-4.
 
 .. code-block:: text
 
-   $ signoff run signoff/fsi_part.toml --release --out build/so_part_release
-   FAIL  mutants      1 of 2 items passed, 556 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
-   SIGNOFF FAIL fsi_part (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
-
-   $ signoff run signoff/fsi_top.toml --release --out build/so_top_release
-   PASS  mutants      2 of 2 items passed, 979 s
-   PASS  drc          3 of 3 items passed, 2251 s
-   PASS  levels       1 of 1 items passed, 0 s
+   $ signoff run signoff/fsi_part.toml --release --out build/signoff/part-release
+   SIGNOFF PASS fsi_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run signoff/fsi_part_eco.toml --release --out build/signoff/part-eco-release
+   SIGNOFF PASS fsi_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+   $ signoff run signoff/fsi_top.toml --release --out build/signoff/top-release
    SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
+   $ signoff run signoff/fsi_top_eco.toml --release --out build/signoff/top-eco-release
+   SIGNOFF PASS fsi_top_eco: 32 passed; not applicable: rebuilt, faults
 
-The top meets the release bars. Its levels check reads the partition's whole
-run of release-2, which passed without them. The partition fails on its
-mutants alone: the chip testbench catches 25 of 30, one short of the bar
-(``mutants.rst``).
+Release 1.0's first runs with the bars, on the build of release-2, had the
+partition fail on its mutants alone (25 of 30 by the chip testbench, one
+short of the bar) and the top pass. The partition's own testbench closed
+that (``mutants.rst``).
 
 What else was tried as a new user
 ---------------------------------
