@@ -410,6 +410,17 @@ cells plus macros.
      - 0
      -
      - ``release.rst``
+   * - ci-4
+     - both releases
+     - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``e58d41d``:
+       passed in 26 min 33 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
    * - errata
      - partition
      - ``make adc-sleep abort-restart`` on the RTL of both releases: the
