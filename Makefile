@@ -212,6 +212,7 @@ include flow/chip/chip.mk
 include scripts/power.mk
 include scripts/fill.mk
 include eco/eco.mk
+include eco/eco12.mk
 include tools/equiv.mk
 include tests/errata/errata.mk
 
@@ -315,6 +316,22 @@ signoff-checks: | signoff-top handoff-1.1
 	$(MAKE) -j3 eco-checks
 
 .PHONY: handoff handoff-1.0 signoff signoff-part signoff-top signoff-checks
+
+# RELEASE IDENTITY
+# Releases 1.0 and 1.1 rebuilt from today's sources must give the hand-off of release-4, with only
+# the GDS dates and the SPEF *DATE lines free to differ. The references come from the release-4
+# folders, by the command on their first line.
+HANDOFF_REFERENCES = runs/handoff
+
+release-identity-1.0: handoff-1.0
+	python3 scripts/handoff_check.py check $(HANDOFF) $(HANDOFF_REFERENCES)/handoff-1.0.sha256
+
+release-identity-1.1: handoff-1.1
+	python3 scripts/handoff_check.py check $(ECO_HANDOFF) $(HANDOFF_REFERENCES)/handoff-1.1.sha256
+
+release-identity: release-identity-1.0 release-identity-1.1
+
+.PHONY: release-identity release-identity-1.0 release-identity-1.1
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,

@@ -87,6 +87,8 @@ def main():
                         help="regular expression of INSTANCE/PIN that a released instance may have reconnected")
     parser.add_argument("--physical", default=r"^(FILLER|TAP|PHY|fill|tap)",
                         help="instances that may come and go (fill and tap cells)")
+    parser.add_argument("--buffered", default=None,
+                        help="masters of added buffers: a released pin may move behind a chain of them that starts on its old net")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -113,11 +115,36 @@ def main():
     nets_added = sorted(new_nets - old_nets)
     nets_removed = sorted(old_nets - new_nets)
 
+    # A released pin that the repair put behind new buffers keeps its logic: the new net is driven,
+    # through added buffers only, from the net that the pin had.
+    buffered = []
+    if args.buffered:
+        buffer_pattern = re.compile(args.buffered)
+        driven_by = {}
+        for name in added:
+            master, pins = eco[name]
+            if buffer_pattern.search(master) and set(pins) >= {"A", "X"}:
+                driven_by[pins["X"]] = pins["A"]
+
+        def reaches(net, target):
+            for _ in range(8):
+                if net not in driven_by:
+                    return False
+                net = driven_by[net]
+                if net == target:
+                    return True
+            return False
+
+        buffered = [(pin, old, new) for pin, old, new in rewired
+                    if not rewired_pattern.search(pin) and old is not None and reaches(new, old)]
+    buffered_pins = {pin for pin, _, _ in buffered}
+
     faults = []
     faults += [f"added instance {name} does not match {args.added}" for name in added if not added_pattern.search(name)]
     faults += [f"released instance {name} is gone" for name in removed]
     faults += [f"{name} changed from {old} to {new}" for name, old, new in resized]
-    faults += [f"{pin} rewired from {old} to {new}" for pin, old, new in rewired if not rewired_pattern.search(pin)]
+    faults += [f"{pin} rewired from {old} to {new}" for pin, old, new in rewired
+               if not rewired_pattern.search(pin) and pin not in buffered_pins]
     if released_assigns != eco_assigns:
         faults.append("the assign statements differ")
     if not added:
@@ -131,7 +158,7 @@ def main():
              f"instances added: {len(added)} (" + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())) + ")",
              f"instances removed: {len(removed)}",
              f"instances resized: {len(resized)}",
-             f"pins rewired on released instances: {len(rewired)}",
+             f"pins rewired on released instances: {len(rewired)}, of which {len(buffered)} behind new buffers",
              f"nets added: {len(nets_added)}",
              f"nets removed: {len(nets_removed)}",
              ""]
@@ -139,7 +166,7 @@ def main():
               for name in added]
     lines += [f"removed {name}" for name in removed]
     lines += [f"resized {name} {old} -> {new}" for name, old, new in resized]
-    lines += [f"rewired {pin} {old} -> {new}" for pin, old, new in rewired]
+    lines += [f"rewired {pin} {old} -> {new}" + (" (buffered)" if pin in buffered_pins else "") for pin, old, new in rewired]
     lines += [f"net added {net}" for net in nets_added]
     lines += [f"net removed {net}" for net in nets_removed]
     lines += [f"FAULT {fault}" for fault in faults]

@@ -1,0 +1,81 @@
+{
+  "top": "fsi_part",
+  "files": [
+    "build/eco12/src/rtl/common/clock_gate.sv",
+    "build/eco12/src/rtl/common/clock_mux.sv",
+    "build/eco12/src/rtl/common/reset_sync.sv",
+    "build/eco12/src/rtl/common/sram_256x32.sv",
+    "build/eco12/src/rtl/common/sync_cell.sv",
+    "build/eco12/src/rtl/part/adc_capture.sv",
+    "build/eco12/src/rtl/part/adc_fifo.sv",
+    "build/eco12/src/rtl/part/channel_serializer.sv",
+    "build/eco12/src/rtl/part/cordic_vector.sv",
+    "build/eco12/src/rtl/part/fit_accumulator.sv",
+    "build/eco12/src/rtl/part/fsi_part.sv",
+    "build/eco12/src/rtl/part/hilbert_fir.sv",
+    "build/eco12/src/rtl/part/mult_35x35.sv",
+    "build/eco12/src/rtl/part/part_control.sv",
+    "build/eco12/src/rtl/part/sweep_buffer.sv",
+    "build/eco12/src/rtl/part/unwrap_decimate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fsi_part_tb",
+    "files": [
+      "build/eco12/src/tb/part/fsi_part_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=sweep",
+      "+test=testreset",
+      "+test=testmode",
+      "+test=registers",
+      "+test=adcstop",
+      "+test=overflow",
+      "+test=abort",
+      "+test=fit",
+      "+test=resets",
+      "+test=clear"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fsi_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/fsi_part/config.mk",
+    "sdc": [
+      "constraints/fsi_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
