@@ -127,3 +127,28 @@ equiv-part-eco-bad: $(ECO_SRC_STAMP) $(fsi_part_GDS_STAMP)
 	$(call equiv_run,fsi_part_eco,build/fsi_part/final.v,$(EQUIV_DIR)/fsi_part_eco_bad)
 
 .PHONY: equiv-part-eco equiv-top-eco equiv-part-eco-bad
+
+# RELEASE 1.2 ECO
+# As for release 1.1, against the 1.2 RTL and its own synthesis
+ifndef fsi_part_ECO12_SYNTH_STAMP
+$(error tools/equiv.mk needs eco/eco12.mk: include it after that)
+endif
+
+$(foreach level,fsi_part fsi_top,$(foreach setting,TOP MACROS BLACKBOXES SDC LIBS EQUIV_REMOVE, \
+	$(eval $(level)_eco12_$(setting) = $$($(level)_$(setting)))))
+fsi_part_eco12_EQUIV_JOB = fsi_part
+fsi_top_eco12_EQUIV_JOB = fsi_top
+fsi_part_eco12_EQUIV_SYNTH = $(ECO12_BUILD)/fsi_part/synth.v
+fsi_top_eco12_EQUIV_SYNTH = $(ECO12_BUILD)/fsi_top/synth.v
+
+equiv-part-eco12: $(ECO12_SRC_STAMP) $(fsi_part_ECO12_STAMP)
+	$(call equiv_run,fsi_part_eco12,$(ECO12_BUILD)/fsi_part/final.v,$(EQUIV_DIR)/fsi_part_eco12)
+
+equiv-top-eco12: $(ECO12_SRC_STAMP) $(fsi_top_ECO12_STAMP)
+	$(call equiv_run,fsi_top_eco12,$(ECO12_BUILD)/fsi_top/final.v,$(EQUIV_DIR)/fsi_top_eco12)
+
+# The release 1.1 netlist against the 1.2 RTL, which has to fail
+equiv-part-eco12-bad: $(ECO12_SRC_STAMP) $(fsi_part_ECO_STAMP)
+	$(call equiv_run,fsi_part_eco12,$(ECO_BUILD)/fsi_part/final.v,$(EQUIV_DIR)/fsi_part_eco12_bad)
+
+.PHONY: equiv-part-eco12 equiv-top-eco12 equiv-part-eco12-bad
