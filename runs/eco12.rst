@@ -67,7 +67,9 @@ flops, 35 nor2b, 3 xor2, 2 or2, 12 buffers and one delay cell), 0 moved,
 removed or resized, 125 nets rerouted (20 neighbours), the same chain
 lengths and sinks, router timing 0.203 / 0.087 ns repaired and 2.226 / 0.161
 ns at the edited D pins. ``make eco12-diff-fsi_part`` passes: 58 instances
-added, 53 released pins rewired, 11 of them behind new buffers.
+added, 53 released pins rewired, 11 of them behind new buffers. ``make
+equiv-part-eco12`` proves this netlist equivalent to the 1.2 RTL (exit 0,
+scan_en held at 0).
 
 What the checks found
 ---------------------
@@ -94,8 +96,18 @@ What the checks found
 Open
 ----
 
-- The equivalence of the second ECO netlist, and every sign-off and own
-  check on 1.2, are still to run. The top's 1.2 stage ran once (with the
+- Every sign-off and own check on the second ECO netlist is still to run,
+  beyond the equivalence above and this partial sign-off run on it:
+
+  .. code-block:: text
+
+     signoff run signoff/fsi_part_eco12.toml --only crossings,structure,frozen,rtl,equiv
+     PASS  structure    7 of 7 items passed, 13 s
+     PASS  crossings    10 of 10 items passed, 27 s
+     PASS  equiv        6 of 6 items passed, 34 s
+     PASS  frozen       5 of 5 items passed, 51 s
+     PASS  rtl          7 of 7 items passed, 210 s
+     SIGNOFF PARTIAL fsi_part_eco12 (not signed off): 5 passed The top's 1.2 stage ran once (with the
   first partition), through its fill.
 - The chip bench patch (parked ADC clock over four sweeps, arming after each
   kind of abort, first frames within 40 cycles with one run at 40) and the
