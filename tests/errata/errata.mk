@@ -1,10 +1,22 @@
 # ERRATA
-# Runs that show known faults of the released RTL (runs/errata.rst). Each target applies the
-# patch to a copy of the partition testbench and runs it twice: with the host or ADC timing of the
-# workaround, which must pass, and with legal timing that the fault breaks, which fails while the
-# fault stands. The targets fail with it, and CI leaves them out.
-ERRATA_DIR = build/errata
-ERRATA_FILES = $(KIT_MODELS) $(fsi_part_RTL)
+# Runs that show the faults of releases 1.0 and 1.1 (runs/errata.rst). Each target applies the
+# patch to a copy of release 1.0's partition testbench and runs it twice on the RTL of
+# ERRATA_RELEASE: with the host or ADC timing of the workaround, which must pass, and with legal
+# timing that the fault breaks, which fails while the fault stands. Release 1.2 fixes both, so the
+# targets pass on it and fail on 1.0 and 1.1.
+ERRATA_RELEASE = 1.2
+ERRATA_RTL_1.0 = $(fsi_part_RTL)
+ERRATA_RTL_1.1 = $(fsi_part_eco_RTL)
+ERRATA_RTL_1.2 = $(fsi_part_eco12_RTL)
+ERRATA_SOURCES_1.0 =
+ERRATA_SOURCES_1.1 = $(ECO_SRC_STAMP)
+ERRATA_SOURCES_1.2 = $(ECO12_SRC_STAMP)
+ERRATA_DIR = build/errata/$(ERRATA_RELEASE)
+ERRATA_FILES = $(KIT_MODELS) $(ERRATA_RTL_$(ERRATA_RELEASE))
+
+ifeq ($(ERRATA_RTL_$(ERRATA_RELEASE)),)
+$(error ERRATA_RELEASE must be 1.0, 1.1 or 1.2, not '$(ERRATA_RELEASE)')
+endif
 
 # $(call errata_run,name,run,workaround plusargs,fault plusargs)
 define errata_run
@@ -18,17 +30,19 @@ cd $(ERRATA_DIR)/$(1) && patch -s fsi_part_tb.sv < $(abspath tests/errata/errata
 done > $(ERRATA_DIR)/$(1)/files.f
 cd $(ERRATA_DIR)/$(1) && $(call sim_files,files.f,fsi_part_tb,4,+test=$(2) $(3)) > workaround.log 2>&1 \
 	|| { cat workaround.log; exit 1; }
+echo "$(1), release $(ERRATA_RELEASE), workaround:"
 grep -E '^($(2):|BENCH)' $(ERRATA_DIR)/$(1)/workaround.log
+echo "$(1), release $(ERRATA_RELEASE), legal timing:"
 cd $(ERRATA_DIR)/$(1) && $(call sim_files,files.f,fsi_part_tb,4,+test=$(2) $(4)) > fault.log 2>&1; \
 	grep -E '^($(2):|BENCH)' fault.log; grep -q '^BENCH PASS' fault.log
 endef
 
 # ADC clock parked three idle slots after the last frame, then two
-adc-sleep:
+adc-sleep: $(ERRATA_SOURCES_$(ERRATA_RELEASE))
 	$(call errata_run,adc-sleep,adcsleep,+tail=3,+tail=2)
 
 # Next sweep 80 core cycles after an aborted capture ends, then 10
-abort-restart:
+abort-restart: $(ERRATA_SOURCES_$(ERRATA_RELEASE))
 	$(call errata_run,abort-restart,quickstart,+settle=80,+settle=10)
 
 .PHONY: adc-sleep abort-restart
