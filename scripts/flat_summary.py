@@ -310,6 +310,40 @@ def clock_part(runs, results, arrivals, failures, records):
                          sram_rows))
 
 
+def sink_part(runs, results, arrivals, patterns, failures, records):
+    header = ["mode", "corner", "clock", "pin", "insertion early", "late", "offset from mean", "set skew",
+              "skew limit", "insertion limit"]
+    rows = []
+    for run in runs:
+        mode, corner = results[run]["run mode"], results[run]["run corner"]
+        figures = {(figure["clock"], figure["set"]): figure for figure in clock_sets(arrivals[run])}
+        for pattern in patterns:
+            matched = [row for row in arrivals[run] if row["kind"] == "register" and re.search(pattern, row["pin"])]
+            if not matched:
+                raise InputError(f"{run}: sink pattern {pattern} matches no register")
+            for row in matched:
+                figure = figures[(row["clock"], row["level"])]
+                skew_limit, insertion_limit = limits_for(mode, row["clock"], row["level"])
+                offset = row["late"] - figure["mean"]
+                rows.append([mode, corner, row["clock"], f"``{row['pin']}``", number(row["early"]),
+                             number(row["late"]), number(offset), number(figure["skew"]),
+                             "" if skew_limit is None else number(skew_limit),
+                             "" if insertion_limit is None else number(insertion_limit)])
+                # A sink must lie within its set's skew limit of every other sink of that set and edge.
+                peers = [peer["late"] for peer in arrivals[run] if peer["kind"] == "register"
+                         and (peer["clock"], peer["level"], peer["source_edge"])
+                         == (row["clock"], row["level"], row["source_edge"])]
+                spread = max(row["late"] - min(peers), max(peers) - row["late"])
+                for quantity, value, limit in (("sink spread", spread, skew_limit),
+                                               ("sink insertion", row["late"], insertion_limit)):
+                    status = "" if limit is None else "fail" if value > limit else "pass"
+                    records.append(["sink", mode, corner, row["clock"], row["pin"], quantity, number(value),
+                                    "" if limit is None else number(limit), status])
+                    if status == "fail":
+                        failures.append(f"{run}: {row['pin']} {quantity} {number(value)} ns over {number(limit)} ns")
+    return list_table("Named sinks", header, rows)
+
+
 def functional_runs(results):
     for run in (SLOW_RUN, FAST_RUN):
         if run not in results:
@@ -409,6 +443,8 @@ def main():
     parser.add_argument("--part", choices=["timing", "clocks"], required=True)
     parser.add_argument("--rst", help="tables to write, in reStructuredText")
     parser.add_argument("--csv", help="figures to write, one a row")
+    parser.add_argument("--sinks", nargs="+", default=[],
+                        help="regular expressions of register clock pins to list apart, with the clocks part")
     args = parser.parse_args()
 
     failures = []
@@ -426,6 +462,8 @@ def main():
         else:
             arrivals = {run: read_arrivals(os.path.join(args.dir, f"{run}.arrivals.csv")) for run in args.runs}
             lines = clock_part(args.runs, results, arrivals, failures, records)
+            if args.sinks:
+                lines += sink_part(args.runs, results, arrivals, args.sinks, failures, records)
             lines += reset_part(results, failures, records)
             lines += gate_part(results, failures, records)
             lines += path_part(results, failures, records)

@@ -68,9 +68,14 @@ flat-timing: $(FLAT_RESULTS)
 	python3 scripts/flat_summary.py --dir $(FLAT_DIR) --runs $(FLAT_RUNS) --part timing \
 		--rst $(FLAT_DIR)/flat_timing.rst --csv $(FLAT_DIR)/flat_timing.csv
 
+# CLOCK_SINKS lists clock pins, as regular expressions, whose insertion and spread the report gives
+# apart, such as the sinks that an ECO added.
+CLOCK_SINKS =
+
 clock-report: $(FLAT_RESULTS)
 	python3 scripts/flat_summary.py --dir $(FLAT_DIR) --runs $(FLAT_RUNS) --part clocks \
-		--rst $(FLAT_DIR)/clock_report.rst --csv $(FLAT_DIR)/clock_report.csv
+		--rst $(FLAT_DIR)/clock_report.rst --csv $(FLAT_DIR)/clock_report.csv \
+		$(if $(CLOCK_SINKS),--sinks $(foreach sink,$(CLOCK_SINKS),'$(sink)'))
 
 # The sessions run one after another, so that they keep to FLAT_THREADS together.
 .NOTPARALLEL: flat-timing clock-report

@@ -409,3 +409,34 @@ def test_missing_unassigned_count_fails(runs):
     result = summarize(runs, "clocks")
     assert result.returncode == 2
     assert "func_fast: missing resets unassigned" in result.stderr
+
+
+def summarize_sinks(folder, patterns):
+    table = folder / "sinks.csv"
+    result = subprocess.run([sys.executable, SUMMARY, "--dir", str(folder), "--runs", *RUNS, "--part", "clocks",
+                             "--csv", str(table), "--sinks", *patterns], capture_output=True, text=True)
+    return result, table
+
+
+def test_named_sinks_listed(runs):
+    result, table = summarize_sinks(runs, [r"u_fit\.sum\[1\]", r"rise_lane\[0\]"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Named sinks" in result.stdout
+    rows = table.read_text().splitlines()
+    assert "sink,func,slow,core_clk,u_part0/u_fit.sum[1]$_DFF_PP0_/CLK,sink spread,0.200,0.500,pass" in rows
+    assert "sink,func,slow,adc_clk2,u_part2/u_adc_capture.rise_lane[0]$_DFF_PP0_/CLK,sink insertion,1.400,4.500,pass" in rows
+
+
+def test_unmatched_sink_fails(runs):
+    result, _ = summarize_sinks(runs, [r"u_part_control\.sweep_odd"])
+    assert result.returncode == 2
+    assert "matches no register" in result.stderr
+
+
+def test_late_sink_fails(runs):
+    for run in RUNS:
+        edit(runs / f"{run}.arrivals.csv", "1.6000,1.5000,u_part1/u_adc_capture.rise_lane[1]",
+             "2.2000,2.1000,u_part1/u_adc_capture.rise_lane[1]")
+    result, _ = summarize_sinks(runs, [r"u_part1/u_adc_capture\.rise_lane\[1\]"])
+    assert result.returncode == 1
+    assert "rise_lane[1]$_DFF_PP0_/CLK sink spread 0.800 ns over 0.500 ns" in result.stdout
