@@ -268,8 +268,8 @@ trigger-latency:
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
 # constraints for both modes, and the partition's abstract and timing views, under the names
-# that the integration notes give. make handoff gives the current release, 1.1 (eco/eco.mk), and
-# make handoff-1.0 the views of release 1.0.
+# that the integration notes give. make handoff gives the current release, 1.2 (eco/eco12.mk), and
+# make handoff-1.1 (eco/eco.mk) and handoff-1.0 the views of the earlier releases.
 HANDOFF = build/handoff-1.0
 PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
@@ -277,7 +277,7 @@ PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 TOP_VIEWS_HANDOFF = $(foreach corner,slow typ fast,build/fsi_top/fsi_top_$(corner).spef) \
 	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc constraints/fsi_chip.func.sdc
 
-handoff: handoff-1.1
+handoff: handoff-1.2
 
 handoff-1.0: part-views top-gds $(TOP_SIGNOFF_GDS)
 	rm -rf $(HANDOFF)
@@ -303,19 +303,26 @@ signoff-part: part-views
 signoff-top: signoff-part handoff-1.0
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
 
-# Release 1.0 and the release 1.1 ECO (eco/eco.mk) at both levels. The partitions' runs go on while
-# the tops are built and filled, and the own checks while the ECO's top is signed off.
+# make signoff signs off release 1.2 (eco/eco12.mk) at both levels, runs the own checks on it
+# while its top is signed off, and shows releases 1.0 and 1.1 rebuilt identical to their
+# hand-off (release-identity). make signoff-1.1 signs off releases 1.0 and 1.1 again in full.
+signoff:
+	$(MAKE) -j3 signoff-top-eco12 signoff-checks-1.2 release-identity
+
+signoff-checks-1.2: | signoff-part-eco12 handoff-1.2
+	$(MAKE) -j3 eco12-checks
+
 RELEASE_CHECKS = xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top \
 	flat-timing clock-report idle-power
 
-signoff:
+signoff-1.1:
 	$(MAKE) -j3 signoff-top-eco signoff-checks
 
 signoff-checks: | signoff-top handoff-1.1
 	$(MAKE) -j3 $(RELEASE_CHECKS)
 	$(MAKE) -j3 eco-checks
 
-.PHONY: handoff handoff-1.0 signoff signoff-part signoff-top signoff-checks
+.PHONY: handoff handoff-1.0 signoff signoff-checks-1.2 signoff-1.1 signoff-part signoff-top signoff-checks
 
 # RELEASE IDENTITY
 # Releases 1.0 and 1.1 rebuilt from today's sources must give the hand-off of release-4, with only
@@ -347,22 +354,26 @@ CI_LAYOUT_CHECKS = sdc,constrained,macros,grid,routing,slack
 ci-model:
 	python3 -m pytest -q model
 
-ci-function: $(ECO_SRC_STAMP)
+ci-function: $(ECO_SRC_STAMP) $(ECO12_SRC_STAMP)
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_part_function
 	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_function
 	$(SIGNOFF) run signoff/fsi_part_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_eco_function
 	$(SIGNOFF) run signoff/fsi_top_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_top_eco_function
+	$(SIGNOFF) run signoff/fsi_part_eco12.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_eco12_function
+	$(SIGNOFF) run signoff/fsi_top_eco12.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_top_eco12_function
 
-# CI routes the ECO's top but does not fill it, and runs the ECO's testbenches and coverage but
-# not its mutants, to stay near half an hour; make signoff runs all of them.
-ci-flow: part-views top-gds top-fill top-timing part-eco top-eco-route
+# CI routes the ECOs' tops but does not fill them, and runs the ECOs' testbenches and coverage but
+# not their mutants, to stay well under an hour; make signoff runs all of them.
+ci-flow: part-views top-gds top-fill top-timing part-eco top-eco-route part-eco12 top-eco12-route
 
 ci-layout: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_layout
 	$(SIGNOFF) run signoff/fsi_top.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_layout
 	$(SIGNOFF) run signoff/fsi_part_eco.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_eco_layout
 	$(SIGNOFF) run signoff/fsi_top_eco.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_eco_layout
+	$(SIGNOFF) run signoff/fsi_part_eco12.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_eco12_layout
+	$(SIGNOFF) run signoff/fsi_top_eco12.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_eco12_layout
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --early build/fsi_part/placed.def
@@ -370,10 +381,11 @@ ci-early: ci-flow
 
 ci-netlist: ci-flow
 	$(MAKE) scan-shift-part scan-shift-chip equiv-part equiv-top equiv-part-eco equiv-top-eco eco-diff
+	$(MAKE) eco12-scan-shift equiv-part-eco12 equiv-top-eco12 eco12-diff
 
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
-	$(MAKE) top-windows
+	$(MAKE) top-windows eco12-errata
 
 # The function checks and the flow run side by side, and then the checks on the routed levels.
 ci:

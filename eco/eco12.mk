@@ -44,52 +44,7 @@ top-eco12-synth: $(fsi_top_ECO12_SYNTH_STAMP)
 
 .PHONY: part-eco12-synth top-eco12-synth
 
-# ECO STAGES
-# Each level's 1.2 script runs on that level's routed release 1.1 database and writes its database,
-# DEF, netlist, GDS and report into the level's folder under build/eco12.
-ECO12_SCRIPTS = eco/eco12_steps.tcl eco/eco_steps.tcl tools/eco_repair.tcl tools/eco_route_check.tcl
-
-eco12_cell_libs = $(call CELL_LIB,$(CELL_CORNER_$(2))) $(if $(filter fsi_top,$(1)),$(call IO_LIB,$(IO_CORNER_$(2)))) \
-	$(foreach macro,$($(1)_MACROS),$(SRAM_VIEWS)/lib/$(macro)_$(SRAM_CORNER_$(2)).lib) \
-	$(if $(filter fsi_top,$(1)),$(abspath $(ECO12_BUILD)/fsi_part)/fsi_part_$(2).lib)
-
-ECO12_LEFS_fsi_part = $(ECO_LEFS_fsi_part)
-ECO12_LEFS_fsi_top = $(subst $(abspath $(ECO_BUILD)/fsi_part/fsi_part.lef),$(abspath $(ECO12_BUILD)/fsi_part/fsi_part.lef),$(ECO_LEFS_fsi_top))
-ECO12_GDS_fsi_part = $(ECO_GDS_fsi_part)
-ECO12_GDS_fsi_top = $(subst $(abspath $(ECO_BUILD)/fsi_part/final.gds),$(abspath $(ECO12_BUILD)/fsi_part/final.gds),$(ECO_GDS_fsi_top))
-
-ECO12_NEEDS_fsi_part =
-ECO12_NEEDS_fsi_top = $(ECO12_BUILD)/fsi_part/fsi_part.lef
-
-# $(call eco12_stage_rules,level)
-define eco12_stage_rules
-$(1)_ECO12_STAMP := $(ECO12_BUILD)/$(1)/.eco-$$(call content_hash,eco/$(1)_eco12.tcl $$(ECO12_SCRIPTS) eco/eco12.mk eco/eco.mk)-$$(notdir $$($(1)_ECO_STAMP))
-
-$$($(1)_ECO12_STAMP): $$($(1)_ECO_STAMP) $$(ECO12_NEEDS_$(1))
-	rm -f $(ECO12_BUILD)/$(1)/.eco-*
-	rm -rf $(ECO12_BUILD)/$(1)/work
-	mkdir -p $(ECO12_BUILD)/$(1)
-	ECO_START_ODB=$$(abspath $(ECO_BUILD)/$(1)/final.odb) \
-		SLOW_LIB_FILES="$$(call eco12_cell_libs,$(1),slow)" FAST_LIB_FILES="$$(call eco12_cell_libs,$(1),fast)" \
-		PLATFORM_DIR=$$(PLATFORM_DIR) RCX_RULES=$$(PLATFORM_DIR)/rcx_patterns.rules MIN_ROUTING_LAYER=Metal2 \
-		DETAILED_ROUTE_END_ITERATION=20 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" REPAIR_SETUP_MARGIN=0.1 \
-		$$(ECO_SETTINGS_$(1)) ECO_REPAIR_HOOK=$$(abspath tools/eco_repair.tcl) ECO_CHECK_HOOK=$$(abspath tools/eco_route_check.tcl) \
-		ECO_WORK_DIR=$$(abspath $(ECO12_BUILD)/$(1)/work) ECO_OUT_ODB=$$(abspath $(ECO12_BUILD)/$(1)/final.odb) \
-		ECO_OUT_DEF=$$(abspath $(ECO12_BUILD)/$(1)/final.def) ECO_OUT_VERILOG=$$(abspath $(ECO12_BUILD)/$(1)/final.v) \
-		ECO_REPORT=$$(abspath $(ECO12_BUILD)/$(1)/eco.rpt) ECO_OUT_GDS=$$(abspath $(ECO12_BUILD)/$(1)/final.gds) \
-		FLOW_HOME=$$(FLOW_HOME) KLAYOUT_TECH_FILE=$$(PLATFORM_DIR)/sg13g2.lyt \
-		ECO_LEFS="$$(ECO12_LEFS_$(1))" ECO_GDS_CELLS="$$(ECO12_GDS_$(1))" GDS_ALLOW_EMPTY='$$(ECO_GDS_ALLOW_EMPTY)' \
-		$$(call pnr_script,eco/$(1)_eco12.tcl) > $(ECO12_BUILD)/$(1)/eco.log 2>&1 \
-		|| { tail -n 30 $(ECO12_BUILD)/$(1)/eco.log; exit 1; }
-	cat $(ECO12_BUILD)/$(1)/eco.rpt | head -n 20
-	touch $$@
-endef
-
-$(eval $(call eco12_stage_rules,fsi_part))
-$(eval $(call eco12_stage_rules,fsi_top))
-
-$(ECO12_BUILD)/fsi_part/final.def $(ECO12_BUILD)/fsi_part/final.v $(ECO12_BUILD)/fsi_part/final.gds: $(fsi_part_ECO12_STAMP) ;
-$(ECO12_BUILD)/fsi_top/final.def $(ECO12_BUILD)/fsi_top/final.v $(ECO12_BUILD)/fsi_top/final.gds: $(fsi_top_ECO12_STAMP) ;
+include eco/eco12_stage.mk
 
 # PARTITION VIEWS
 # As for release 1.1, one corner a session. The abstract must stay the released one.
@@ -140,7 +95,7 @@ top-eco12: top-eco12-route $(ECO12_BUILD)/fsi_top/final_filled.gds
 # of the quiet count and of the three ADC registers that a new sweep now overrides, the loads of
 # the start_frame enable, the start gate's A_N pin, and the scan inputs of the two released flops
 # that the new flops now feed, and released pins that the repair put behind new buffers. The top has
-# no edit, and its netlist must be release 1.1's.
+# no edit, and its netlist and DEF must be release 1.1's.
 ECO12_ADDED_fsi_part = ^(eco12_|u_part_control\.(arm_q|sweep_odd)\$$|u_adc_capture\.(u_sweep_odd_sync\.(stage1|q)|sweep_next)\$$)
 ECO12_REWIRED_fsi_part = ^(u_(channel_serializer\.(remaining\[[01]\]|smp_valid)|hilbert_fir\.(in|diff|product|fir)_valid|hilbert_fir\.tree_valid\[1\]|cordic_vector\.(stage_valid\[[0-7]\]|cor_valid)|unwrap_decimate\.((step|phase|sum|pt)_valid|started\[[0-3]\])|part_control\.quiet_count\[[0-6]\])\$$[A-Z0-9_]+/D|u_adc_capture\.(first_pending|overflow|tag\[3\])\$$[A-Z0-9_]+/D|(_46916_/A1|rebuffer246[145]/A)|u_adc_capture\.u_arm_sync\.stage1\$$[A-Z0-9_]+/SCD|u_part_control\.arm\$$[A-Z0-9_]+/SCD|_46615_/A_N)$$
 
@@ -149,9 +104,94 @@ eco12-diff-fsi_part: $(ECO_BUILD)/fsi_part/final.v $(ECO12_BUILD)/fsi_part/final
 		--added '$(ECO12_ADDED_fsi_part)' --rewired '$(ECO12_REWIRED_fsi_part)' --buffered '^sg13g2_(buf|dlygate)' \
 		--report $(ECO12_BUILD)/fsi_part/netlist_diff.txt
 
-eco12-diff-fsi_top: $(ECO_BUILD)/fsi_top/final.v $(ECO12_BUILD)/fsi_top/final.v
-	cmp $^ && echo "NETLIST DIFF PASS: the 1.2 top netlist is release 1.1's"
+eco12-diff-fsi_top: $(ECO_BUILD)/fsi_top/final.v $(ECO12_BUILD)/fsi_top/final.v $(ECO12_BUILD)/fsi_top/final.def
+	cmp $(ECO_BUILD)/fsi_top/final.v $(ECO12_BUILD)/fsi_top/final.v
+	cmp $(ECO_BUILD)/fsi_top/final.def $(ECO12_BUILD)/fsi_top/final.def
+	@echo "NETLIST DIFF PASS: the 1.2 top netlist and DEF are release 1.1's"
 
 eco12-diff: eco12-diff-fsi_part eco12-diff-fsi_top
 
 .PHONY: eco12-diff
+
+# OWN CHECKS ON RELEASE 1.2
+# The release's checks again, on the 1.2 sources and layouts, each into a folder of its own. The
+# clock report lists the five new flops of each partition apart from the rest of their trees.
+ECO12_XCHECK_FILES = $(KIT_MODELS) $(sort $(wildcard $(ECO12_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO12_SRC)/rtl/part/*.sv)) \
+	$(sort $(wildcard $(ECO12_SRC)/rtl/top/*.sv)) $(ECO12_SRC)/tests/xcheck/reset_x_tb.sv
+ECO12_TRIGGER_FILES = $(KIT_MODELS) $(addprefix $(ECO12_SRC)/,rtl/common/sync_cell.sv rtl/common/reset_sync.sv \
+	rtl/common/clock_mux.sv rtl/common/clock_gate.sv rtl/top/clock_hub.sv tb/trigger_gate_tb.sv)
+ECO12_SINKS = u_part[0-3]/u_part_control\.(arm_q|sweep_odd)\x24 \
+	u_part[0-3]/u_adc_capture\.(u_sweep_odd_sync\.(stage1|q)|sweep_next)\x24
+
+eco12-xcheck: $(ECO12_SRC_STAMP)
+	$(MAKE) xcheck XCHECK_DIR=$(ECO12_BUILD)/xcheck XCHECK_FILES="$(ECO12_XCHECK_FILES)"
+
+eco12-trigger-latency: $(ECO12_SRC_STAMP)
+	$(MAKE) trigger-latency TRIGGER_DIR=$(ECO12_BUILD)/trigger_gate TRIGGER_FILES="$(ECO12_TRIGGER_FILES)"
+
+eco12-windows: $(ECO12_BUILD)/fsi_top/final_filled.gds
+	python3 scripts/gds_fill.py windows $< --rules $(FILL_RULES) --margin $(FILL_WINDOW_MARGIN) \
+		--threads $(FILL_THREADS) --json $(ECO12_FILL_OUT)/windows.json
+
+eco12-scan-shift: $(ECO12_BUILD)/fsi_part/final.v $(ECO12_BUILD)/fsi_top/final.v
+	$(MAKE) scan-shift-part scan-shift-chip SCAN_BUILD=$(ECO12_BUILD)/scan \
+		SCAN_PART_NETLIST=$(ECO12_BUILD)/fsi_part/final.v SCAN_TOP_NETLIST=$(ECO12_BUILD)/fsi_top/final.v
+
+eco12-flat-timing: part-eco12 top-eco12-route
+	$(MAKE) flat-timing clock-report FLAT_PART_BUILD=$(ECO12_BUILD)/fsi_part FLAT_TOP_BUILD=$(ECO12_BUILD)/fsi_top \
+		FLAT_DIR=$(ECO12_BUILD)/flat CLOCK_SINKS='$(ECO12_SINKS)'
+
+eco12-idle-power: part-eco12 top-eco12 $(ECO12_SRC_STAMP)
+	$(MAKE) POWER_OUT=$(ECO12_BUILD)/power eco12-idle-power-runs
+
+eco12-idle-power-runs:
+	$(call power_run,fsi_part_eco12,workload)
+	$(call power_run,fsi_part_eco12,idle)
+	python3 scripts/idle_power.py $(POWER_OUT)/fsi_part_eco12_workload/report.json $(POWER_OUT)/fsi_part_eco12_idle/report.json
+	$(call power_run,fsi_top_eco12,workload)
+	$(call power_run,fsi_top_eco12,idle)
+	python3 scripts/idle_power.py $(POWER_OUT)/fsi_top_eco12_workload/report.json $(POWER_OUT)/fsi_top_eco12_idle/report.json \
+		--block $(POWER_OUT)/fsi_part_eco12_workload/report.json $(POWER_OUT)/fsi_part_eco12_idle/report.json
+
+# The errata runs must pass on 1.2 (tests/errata/errata.mk).
+eco12-errata: $(ECO12_SRC_STAMP)
+	$(MAKE) adc-sleep abort-restart ERRATA_RELEASE=1.2
+
+ECO12_CHECKS = eco12-diff eco12-xcheck eco12-trigger-latency eco12-windows eco12-scan-shift equiv-part-eco12 \
+	equiv-top-eco12 eco12-flat-timing eco12-idle-power eco12-errata
+
+eco12-checks: $(ECO12_CHECKS)
+
+.PHONY: eco12-xcheck eco12-trigger-latency eco12-windows eco12-scan-shift eco12-flat-timing eco12-idle-power \
+	eco12-idle-power-runs eco12-errata eco12-checks
+
+# HAND-OFF OF RELEASE 1.2
+# The same views as the earlier hand-offs, from the 1.2 layouts. The top's parasitics are
+# extracted again, although its layout is release 1.1's, because its netlist names the 1.2 views.
+ECO12_HANDOFF = build/handoff-1.2
+ECO12_PART_VIEWS_HANDOFF = $(ECO12_BUILD)/fsi_part/fsi_part.lef \
+	$(foreach corner,slow typ fast,$(ECO12_BUILD)/fsi_part/fsi_part_$(corner).lib $(ECO12_BUILD)/fsi_part/fsi_part_$(corner).spef) \
+	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
+ECO12_TOP_VIEWS_HANDOFF = $(foreach corner,slow typ fast,$(ECO12_BUILD)/fsi_top/fsi_top_$(corner).spef) \
+	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc constraints/fsi_chip.func.sdc
+
+handoff-1.2: part-eco12 top-eco12
+	rm -rf $(ECO12_HANDOFF)
+	mkdir -p $(ECO12_HANDOFF)/fsi_part $(ECO12_HANDOFF)/fsi_top
+	cp $(ECO12_BUILD)/fsi_part/final.gds $(ECO12_HANDOFF)/fsi_part/fsi_part.gds
+	cp $(ECO12_BUILD)/fsi_part/final.v $(ECO12_HANDOFF)/fsi_part/fsi_part.v
+	cp $(ECO12_PART_VIEWS_HANDOFF) $(ECO12_HANDOFF)/fsi_part/
+	cp $(ECO12_BUILD)/fsi_top/final_filled.gds $(ECO12_HANDOFF)/fsi_top/fsi_top.gds
+	cp $(ECO12_BUILD)/fsi_top/final.v $(ECO12_HANDOFF)/fsi_top/fsi_top.v
+	cp $(ECO12_TOP_VIEWS_HANDOFF) $(ECO12_HANDOFF)/fsi_top/
+	cd $(ECO12_HANDOFF) && sha256sum fsi_part/* fsi_top/* > MANIFEST.sha256
+	@echo "release 1.2 hand-off views in $(ECO12_HANDOFF)"
+
+# SIGN-OFF OF RELEASE 1.2
+signoff-part-eco12: part-eco12 $(ECO12_SRC_STAMP) $(fsi_part_ECO12_SYNTH_STAMP)
+	$(SIGNOFF) run signoff/fsi_part_eco12.toml --out $(SIGNOFF_OUT)/fsi_part_eco12
+
+signoff-top-eco12: signoff-part-eco12 handoff-1.2 $(fsi_top_ECO12_SYNTH_STAMP)
+	$(SIGNOFF) run signoff/fsi_top_eco12.toml --out $(SIGNOFF_OUT)/fsi_top_eco12
+
+.PHONY: handoff-1.2 signoff-part-eco12 signoff-top-eco12

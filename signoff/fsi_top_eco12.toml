@@ -1,37 +1,19 @@
 include = ["signoff/fsi_top.limits.toml", "signoff/power_$power_run.toml"]
 design = "designs/fsi_top_eco12.json"
 
-# RELEASE 1.1 ECO
-# The top of release 1.0 with the counters that clear on a write, made on its routed database
-# (eco/fsi_top_eco.tcl) and timed with the partition's ECO views. synth is the patched RTL's own
-# synthesis, which equiv proves the ECO netlist against.
+# RELEASE 1.2
+# The top has no logic change in release 1.2. Its release 1.1 database is timed with the 1.2
+# partition views and written again (eco/fsi_top_eco12.tcl), and its GDS takes the 1.2 partition's.
+# synth is the 1.2 RTL's own synthesis, which equiv proves the netlist against.
 [files]
 synth = "build/eco12/fsi_top/synth.v"
 def = "build/eco12/fsi_top/final.def"
 gds = "build/eco12/fsi_top/final_filled.gds"
 
-[frozen]
-start = "build/fsi_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "netlist and logic change by the write decode and a gate in front of each counter register, and base_layers by the new cells; everything else stays as released"
-
-# ECO estimate: a shared decode of the write and address (about 10 cells), one decode and one
-# buffer for each of the four counters, and one gate for each of the 64 counter bits
-[[goal]]
-figure = "cells_added"
-max = 95
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The 170 nets that the edit touches (the 64 counter inputs, their new gate outputs, the decode's
-# and buffers' own nets and the inputs that the decode loads), and up to 60 neighbours whose wires
-# the detailed router moves aside in the same routing cells. A first bound of 200 left the
-# neighbours out, and the first ECO run rerouted 202 nets, 29 of them neighbours.
-[[goal]]
-figure = "nets_rerouted"
-max = 230
+# No [frozen] table and no ECO goals: the 1.2 top's DEF and netlist are release 1.1's byte for
+# byte, and the frozen check does not compare a layout with itself ("frozen.start is the final
+# layout itself"). make eco12-diff-fsi_top compares both files with release 1.1's instead, which
+# gives 0 cells added, moved or rerouted.
 
 # DRC
 # The kit's extra rules take over an hour on this 3.36 mm die; the top runs the main rules and the
@@ -64,13 +46,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The partition of release 1.1, whose abstract is the released one unchanged
+# The partition of release 1.2, whose abstract is the released one unchanged
 [[macro]]
 name = "fsi_part"
 lef = "build/eco12/fsi_part/fsi_part.lef"
 gds = "build/eco12/fsi_part/final.gds"
 lib = { slow = "build/eco12/fsi_part/fsi_part_slow.lib", typical = "build/eco12/fsi_part/fsi_part_typ.lib", fast = "build/eco12/fsi_part/fsi_part_fast.lib" }
-report = "build/signoff/fsi_part_eco/report.json"
+report = "build/signoff/fsi_part_eco12/report.json"
 
 [[corner]]
 name = "slow_1p08V_125C"
