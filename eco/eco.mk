@@ -239,11 +239,12 @@ signoff-top-eco: signoff-part-eco handoff-1.1 $(fsi_top_ECO_SYNTH_STAMP) | signo
 .PHONY: handoff-1.1 signoff-part-eco signoff-top-eco
 
 # PICTURE
-# The routed partition around the clear's decode, from the ECO's DEF
-doc/fsi_part_eco.png: $(fsi_part_ECO_STAMP) eco/eco_image.tcl
-	IMAGE_LEFS="$(ECO_LEFS_fsi_part)" IMAGE_DEF=$(abspath $(ECO_BUILD)/fsi_part/final.def) IMAGE=$(abspath $@) \
-		IMAGE_CELL=eco_sample_clear_cell IMAGE_SIZE=60 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init -no_splash eco/eco_image.tcl > $(ECO_BUILD)/fsi_part/image.log 2>&1
+# The ECO's cells over the released ones, without routing, and a zoom on the counter clears
+doc/fsi_part_eco.png: $(fsi_part_ECO_STAMP) scripts/eco_picture.py
+	IMAGE_LEFS="$(ECO_LEFS_fsi_part)" IMAGE_DEF=$(ECO_BUILD)/fsi_part/final.def IMAGE=$@ \
+		IMAGE_ECO11='^eco_' IMAGE_ZOOM_CELLS='^eco_sample_(count_d|clear_(cell|buf))' IMAGE_ZOOM_SIZE=140 \
+		IMAGE_ZOOM_TITLE="counter clears" IMAGE_ZOOM_LABELS='^eco_sample_clear_(write_miss_)?cell$$' \
+		IMAGE_TITLE="fsi_part, release 1.1 ($(ECO_BUILD)/fsi_part/final.def)" python3 scripts/eco_picture.py
 	convert $@ -colors 16 $@
 
 eco-image: doc/fsi_part_eco.png

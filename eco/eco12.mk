@@ -195,3 +195,28 @@ signoff-top-eco12: signoff-part-eco12 handoff-1.2 $(fsi_top_ECO12_SYNTH_STAMP)
 	$(SIGNOFF) run signoff/fsi_top_eco12.toml --out $(SIGNOFF_OUT)/fsi_top_eco12
 
 .PHONY: handoff-1.2 signoff-part-eco12 signoff-top-eco12
+
+# PICTURES
+# Release 1.1's ECO cells and release 1.2's in two colours over the released cells, without routing.
+# The partition's zoom is the new synchronizer beside u_arm_sync, the top's its own 1.1 edit.
+ECO12_IMAGE_FLOPS = ^(u_part_control\.(arm_q|sweep_odd)|u_adc_capture\.(u_sweep_odd_sync\.(stage1|q)|sweep_next))\$$
+ECO12_IMAGE_NAMED = ^(u_part_control\.(arm_q|sweep_odd)|u_adc_capture\.(u_(arm|sweep_odd)_sync\.(stage1|q)|sweep_next))\$$
+
+doc/fsi_part_eco12.png: $(fsi_part_ECO12_STAMP) scripts/eco_picture.py
+	IMAGE_LEFS="$(ECO12_LEFS_fsi_part)" IMAGE_DEF=$(ECO12_BUILD)/fsi_part/final.def IMAGE=$@ \
+		IMAGE_ECO11='^eco_' IMAGE_ECO12='$(ECO12_ADDED_fsi_part)' IMAGE_ZOOM_CELLS='$(ECO12_IMAGE_FLOPS)' \
+		IMAGE_ZOOM_SIZE=110 IMAGE_ZOOM_TITLE="new flops and synchronizer" IMAGE_ZOOM_LABELS='$(ECO12_IMAGE_NAMED)' \
+		IMAGE_TITLE="fsi_part, release 1.2 ($(ECO12_BUILD)/fsi_part/final.def)" python3 scripts/eco_picture.py
+	convert $@ -colors 16 $@
+
+doc/fsi_top_eco12.png: $(fsi_top_ECO12_STAMP) $(ECO12_BUILD)/fsi_part/fsi_part.lef scripts/eco_picture.py
+	IMAGE_LEFS="$(ECO12_LEFS_fsi_top)" IMAGE_DEF=$(ECO12_BUILD)/fsi_top/final.def IMAGE=$@ IMAGE_HEIGHT=1000 \
+		IMAGE_ECO11='^eco_' IMAGE_ZOOM_CELLS='^eco_' IMAGE_ZOOM_SIZE="200 360" IMAGE_ZOOM_TITLE="release 1.1 edit" \
+		IMAGE_BLOCK_LABELS='^u_part[0-3]$$' \
+		IMAGE_TITLE="fsi_top, release 1.2 ($(ECO12_BUILD)/fsi_top/final.def), no 1.2 cell of its own" \
+		python3 scripts/eco_picture.py
+	convert $@ -colors 16 $@
+
+eco12-image: doc/fsi_part_eco12.png doc/fsi_top_eco12.png
+
+.PHONY: eco12-image

@@ -155,8 +155,9 @@ pins the router's setup slack went from 0.920 to 0.568 ns and hold from
 0.208 to 0.262 ns. IR drop is given at the power of the partition
 testbench's workload for both releases (release-3).
 
-The routed partition around the clear's decode (``make eco-image``, 60 um
-square; the ``eco_`` cells sit between the counter registers):
+The routed partition with its 42 ``eco_`` cells marked in blue over the
+released cells, routing left out, and a 140 um zoom on the counter clears
+(``make eco-image``):
 
 .. image:: ../doc/fsi_part_eco.png
    :width: 400
