@@ -323,7 +323,9 @@ def sink_part(runs, results, arrivals, patterns, failures, records):
                 raise InputError(f"{run}: sink pattern {pattern} matches no register")
             for row in matched:
                 figure = figures[(row["clock"], row["level"])]
-                skew_limit, insertion_limit = limits_for(mode, row["clock"], row["level"])
+                skew_limit, _ = limits_for(mode, row["clock"], row["level"])
+                # Every register's insertion counts against its clock's limit, wherever it sits.
+                insertion_limit = INSERTION_LIMITS.get(clock_family(row["clock"])) if mode == LIMITED_MODE else None
                 offset = row["late"] - figure["mean"]
                 rows.append([mode, corner, row["clock"], f"``{row['pin']}``", number(row["early"]),
                              number(row["late"]), number(offset), number(figure["skew"]),

@@ -440,3 +440,11 @@ def test_late_sink_fails(runs):
     result, _ = summarize_sinks(runs, [r"u_part1/u_adc_capture\.rise_lane\[1\]"])
     assert result.returncode == 1
     assert "rise_lane[1]$_DFF_PP0_/CLK sink spread 0.800 ns over 0.500 ns" in result.stdout
+
+
+def test_core_sink_insertion_over_limit_fails(runs):
+    for run in RUNS:
+        edit(runs / f"{run}.arrivals.csv", "3.4000,3.2000,u_part2/u_fit.sum[1]", "6.1000,5.9000,u_part2/u_fit.sum[1]")
+    result, _ = summarize_sinks(runs, [r"u_part2/u_fit\.sum\[1\]"])
+    assert result.returncode == 1
+    assert "u_part2/u_fit.sum[1]$_DFF_PP0_/CLK sink insertion 6.100 ns over 6.000 ns" in result.stdout
