@@ -92,12 +92,13 @@ top-eco12: top-eco12-route $(ECO12_BUILD)/fsi_top/final_filled.gds
 
 # NETLIST DIFFERENCE
 # Against release 1.1: the new eco12_ cells and registers, the D pins of the flushed valid flags,
-# of the quiet count and of the three ADC registers that a new sweep now overrides, the loads of
+# of the quiet count and of the three ADC registers that a new sweep now overrides, the load of
+# pt_valid that now reads it through the sweep_start gate, the loads of
 # the start_frame enable, the start gate's A_N pin, and the scan inputs of the two released flops
 # that the new flops now feed, and released pins that the repair put behind new buffers. The top has
 # no edit, and its netlist and DEF must be release 1.1's.
 ECO12_ADDED_fsi_part = ^(eco12_|u_part_control\.(arm_q|sweep_odd)\$$|u_adc_capture\.(u_sweep_odd_sync\.(stage1|q)|sweep_next)\$$)
-ECO12_REWIRED_fsi_part = ^(u_(channel_serializer\.(remaining\[[01]\]|smp_valid)|hilbert_fir\.(in|diff|product|fir)_valid|hilbert_fir\.tree_valid\[1\]|cordic_vector\.(stage_valid\[[0-7]\]|cor_valid)|unwrap_decimate\.((step|phase|sum|pt)_valid|started\[[0-3]\])|part_control\.quiet_count\[[0-6]\])\$$[A-Z0-9_]+/D|u_adc_capture\.(first_pending|overflow|tag\[3\])\$$[A-Z0-9_]+/D|(_46916_/A1|rebuffer246[145]/A)|u_adc_capture\.u_arm_sync\.stage1\$$[A-Z0-9_]+/SCD|u_part_control\.arm\$$[A-Z0-9_]+/SCD|_46615_/A_N)$$
+ECO12_REWIRED_fsi_part = ^(u_(channel_serializer\.(remaining\[[01]\]|smp_valid)|hilbert_fir\.(in|diff|product|fir)_valid|hilbert_fir\.tree_valid\[1\]|cordic_vector\.(stage_valid\[[0-7]\]|cor_valid)|unwrap_decimate\.((step|phase|sum|pt)_valid|started\[[0-3]\])|part_control\.quiet_count\[[0-6]\])\$$[A-Z0-9_]+/D|u_adc_capture\.(first_pending|overflow|tag\[3\])\$$[A-Z0-9_]+/D|(_46916_/A1|rebuffer246[145]/A|rebuffer470/A)|u_adc_capture\.u_arm_sync\.stage1\$$[A-Z0-9_]+/SCD|u_part_control\.arm\$$[A-Z0-9_]+/SCD|_46615_/A_N)$$
 
 eco12-diff-fsi_part: $(ECO_BUILD)/fsi_part/final.v $(ECO12_BUILD)/fsi_part/final.v
 	python3 scripts/netlist_diff.py $(ECO_BUILD)/fsi_part/final.v $(ECO12_BUILD)/fsi_part/final.v --module fsi_part \

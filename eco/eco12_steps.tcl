@@ -7,11 +7,19 @@ set ::eco_locked_new {}
 # A scan flop named as synthesis names the register, so that equivalence pairs it with the RTL,
 # on the clock, reset and scan enable nets of a released flop of the same domain. Its scan input
 # is left open until the stitching.
-proc eco12_flop {register net_name neighbour inputs} {
+proc eco12_flop {register net_name neighbour inputs {clock ""}} {
     set master [$::eco_db findMaster sg13g2_sdfrbp_1]
     set inst [odb::dbInst_create $::eco_block $master $register]
     foreach pin {CLK RESET_B SCE} {
         [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+    }
+    if {$clock ne ""} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $clock
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[eco12_sinks $clock_net] > $::eco12_max_fanout} {
+        utl::error FLW 959 "ECO: [$clock_net getName] would drive [eco12_sinks $clock_net] sinks."
     }
     dict for {pin net} $inputs {
         [$inst findITerm $pin] connect $net
@@ -21,6 +29,46 @@ proc eco12_flop {register net_name neighbour inputs} {
     lappend ::eco_new_cells $inst
     lappend ::eco12_flops $inst
     return $inst
+}
+
+# Liberty's fanout limit, which binds the clock tree's leaves too
+set ::eco12_max_fanout 8
+
+proc eco12_sinks {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr sinks }
+    }
+    return $sinks
+}
+
+# The leaf of the neighbour's clock tree nearest to it that can take count more sinks. Leaves are
+# the nets clknet_leaf_N_ROOT of the tree builder, and a tree's leaves share ROOT.
+proc eco12_leaf {neighbour count} {
+    set own [[$neighbour findITerm CLK] getNet]
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$own getName] -> root]} {
+        utl::error FLW 960 "ECO: [$neighbour getName] is not clocked from a leaf ([$own getName])."
+    }
+    set origin [$neighbour getLocation]
+    set best ""
+    foreach net [$::eco_block getNets] {
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> net_root] || $net_root ne $root} continue
+        if {[eco12_sinks $net] + $count > $::eco12_max_fanout} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set place [[$iterm getInst] getLocation]
+            set distance [expr {abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 961 "ECO: no leaf of [$own getName]'s tree has room for $count sinks."
+    }
+    utl::report "ECO: [$best getName] takes $count new sinks, [expr {$best_distance / 1000.0}] um from [$neighbour getName]"
+    return $best
 }
 
 proc eco12_q {inst} {

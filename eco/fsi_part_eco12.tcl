@@ -57,11 +57,15 @@ set odd_next [eco_gate sg13g2_xor2_1 eco12_sweep_odd_d [list A [eco12_q $sweep_o
 # ADC SIDE
 # Two-stage synchronizer of sweep_odd and the parity that the next sweep carries. The start gate
 # then reads sweep_odd_sync ^ sweep_next where it read armed: arm_rise = arm_sync & (odd == next).
+# The arm synchronizer's leaf already drives eight sinks, so the new flops take the nearest ADC
+# leaves with room: both synchronizer stages on one, sweep_next on the next.
+set sync_leaf [eco12_leaf $arm_stage1 2]
 set odd_stage1 [eco12_flop {u_adc_capture.u_sweep_odd_sync.stage1$_DFF_PN0_} u_adc_capture.u_sweep_odd_sync.stage1 \
-    $arm_stage1 [list D [eco12_q $sweep_odd]]]
+    $arm_stage1 [list D [eco12_q $sweep_odd]] $sync_leaf]
 set odd_sync [eco12_flop {u_adc_capture.u_sweep_odd_sync.q$_DFF_PN0_} u_adc_capture.sweep_odd_sync \
-    $arm_stage1 [list D [eco12_q $odd_stage1]]]
-set sweep_next [eco12_flop {u_adc_capture.sweep_next$_DFFE_PN0P_} u_adc_capture.sweep_next $arm_stage1 {}]
+    $arm_stage1 [list D [eco12_q $odd_stage1]] $sync_leaf]
+set sweep_next [eco12_flop {u_adc_capture.sweep_next$_DFFE_PN0P_} u_adc_capture.sweep_next $arm_stage1 {} \
+    [eco12_leaf $arm_stage1 1]]
 set next_d [eco_gate sg13g2_xor2_1 eco12_sweep_next_d [list A [eco12_q $sweep_next] B $arm_rise]]
 [$sweep_next findITerm D] connect $next_d
 set other_sweep [eco_gate sg13g2_xor2_1 eco12_sweep_other [list A [eco12_q $odd_sync] B [eco12_q $sweep_next]]]
@@ -106,6 +110,23 @@ set flush [eco_gate sg13g2_buf_2 eco12_flush [list A $sweep_start]]
 foreach inst $flushed {
     set name [string map {. _ \[ _ \] {} \\ {}} [regsub {\$.*$} [$inst getName] {}]]
     eco_clear_register $inst $flush eco12_flush_$name
+}
+# A point on pt_valid in the sweep_start cycle is one of the aborted sweep: every functional load
+# of pt_valid reads it through a gate that sweep_start closes. The scan path keeps its wire.
+set point [eco_q u_unwrap_decimate.pt_valid]
+set point_loads {}
+foreach iterm [$point getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    lappend point_loads $iterm
+}
+if {[llength $point_loads] == 0} {
+    utl::error FLW 962 "ECO: pt_valid has no functional load."
+}
+set point_valid [eco_gate sg13g2_nor2b_1 eco12_point_valid [list A $flush B_N $point]]
+foreach iterm $point_loads {
+    utl::report "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads pt_valid through eco12_point_valid"
+    $iterm disconnect
+    $iterm connect $point_valid
 }
 eco_clear_tree $flush eco12_flush
 

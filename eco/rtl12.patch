@@ -1,6 +1,6 @@
 diff -ru a/rtl/part/adc_capture.sv b/rtl/part/adc_capture.sv
---- a/rtl/part/adc_capture.sv	2026-12-24 10:01:51.141075871 +0000
-+++ b/rtl/part/adc_capture.sv	2026-12-24 10:37:45.117335176 +0000
+--- a/rtl/part/adc_capture.sv
++++ b/rtl/part/adc_capture.sv
 @@ -7,6 +7,7 @@
    input  logic        adc_frame,
  
@@ -58,8 +58,8 @@ diff -ru a/rtl/part/adc_capture.sv b/rtl/part/adc_capture.sv
    // WORD ASSEMBLY
    // ---------------------------------------------------------------
 diff -ru a/rtl/part/channel_serializer.sv b/rtl/part/channel_serializer.sv
---- a/rtl/part/channel_serializer.sv	2026-12-24 10:01:51.141171494 +0000
-+++ b/rtl/part/channel_serializer.sv	2026-12-24 10:03:14.841226067 +0000
+--- a/rtl/part/channel_serializer.sv
++++ b/rtl/part/channel_serializer.sv
 @@ -3,6 +3,7 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -109,8 +109,8 @@ diff -ru a/rtl/part/channel_serializer.sv b/rtl/part/channel_serializer.sv
    end
  
 diff -ru a/rtl/part/cordic_vector.sv b/rtl/part/cordic_vector.sv
---- a/rtl/part/cordic_vector.sv	2026-12-24 10:01:51.141203622 +0000
-+++ b/rtl/part/cordic_vector.sv	2026-12-24 10:03:14.842199293 +0000
+--- a/rtl/part/cordic_vector.sv
++++ b/rtl/part/cordic_vector.sv
 @@ -3,6 +3,7 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -139,8 +139,8 @@ diff -ru a/rtl/part/cordic_vector.sv b/rtl/part/cordic_vector.sv
        cor_phase <= z_rounded[17:4];
        cor_mag <= x_rounded[21:6];
 diff -ru a/rtl/part/fsi_part.sv b/rtl/part/fsi_part.sv
---- a/rtl/part/fsi_part.sv	2026-12-24 10:01:51.141288368 +0000
-+++ b/rtl/part/fsi_part.sv	2026-12-24 10:04:16.798846423 +0000
+--- a/rtl/part/fsi_part.sv
++++ b/rtl/part/fsi_part.sv
 @@ -81,6 +81,7 @@
    // ---------------------------------------------------------------
  
@@ -182,8 +182,8 @@ diff -ru a/rtl/part/fsi_part.sv b/rtl/part/fsi_part.sv
      .fir_channel (fir_channel),
      .fir_x       (fir_x),
 diff -ru a/rtl/part/hilbert_fir.sv b/rtl/part/hilbert_fir.sv
---- a/rtl/part/hilbert_fir.sv	2026-12-24 10:01:51.141338324 +0000
-+++ b/rtl/part/hilbert_fir.sv	2026-12-24 10:03:14.841939493 +0000
+--- a/rtl/part/hilbert_fir.sv
++++ b/rtl/part/hilbert_fir.sv
 @@ -72,7 +72,7 @@
        in_data <= '0;
      end else begin
@@ -230,8 +230,8 @@ diff -ru a/rtl/part/hilbert_fir.sv b/rtl/part/hilbert_fir.sv
        fir_x <= {tree_centre[TREE_LATENCY], 4'b0000};
        fir_y <= accumulator[31:11];
 diff -ru a/rtl/part/part_control.sv b/rtl/part/part_control.sv
---- a/rtl/part/part_control.sv	2026-12-24 10:01:51.148871130 +0000
-+++ b/rtl/part/part_control.sv	2026-12-24 10:03:05.561185757 +0000
+--- a/rtl/part/part_control.sv
++++ b/rtl/part/part_control.sv
 @@ -9,6 +9,7 @@
  
    input  logic         adc_rst_n,        // ADC domain reset, asynchronous here
@@ -253,7 +253,26 @@ diff -ru a/rtl/part/part_control.sv b/rtl/part/part_control.sv
    localparam int QUIET_CYCLES = 64;
    localparam int STOP_CYCLES = 64;
  
-@@ -328,6 +331,8 @@
+@@ -235,13 +238,17 @@
+   logic        quiet_done;
+   logic        stop_expired;
+   logic        point_live;
++  logic        point_valid;
+   logic        last_word;
+   logic        last_point;
+ 
+   assign points_request = (swp_points_q == 8'd0 || swp_points_q > 8'd128) ? 8'd128 : swp_points_q;
+   assign quiet_done = quiet_count == 7'(QUIET_CYCLES);
+   assign stop_expired = state == CAPTURE && !accept && stop_count == 6'(STOP_CYCLES - 1);
+-  assign point_live = pt_valid && (state == CAPTURE || state == DRAIN);
++  // A point of an aborted sweep that arrives in the sweep_start cycle itself
++  // is too late for the flush and must not count in the new sweep.
++  assign point_valid = pt_valid && !sweep_start;
++  assign point_live = point_valid && (state == CAPTURE || state == DRAIN);
+   assign last_word = accept && words_left == 15'd1;
+   assign last_point = point_live && points_left == 10'd1;
+ 
+@@ -328,6 +335,8 @@
      // Reset leaves the pipeline empty, so the first sweep after it may arm at once.
      if (!core_rst_n) begin
        quiet_count <= 7'(QUIET_CYCLES);
@@ -262,11 +281,10 @@ diff -ru a/rtl/part/part_control.sv b/rtl/part/part_control.sv
      end else if (arm) begin
        quiet_count <= '0;
      end else if (!quiet_done) begin
-@@ -364,6 +369,22 @@
-       end
+@@ -365,6 +374,22 @@
      end
    end
-+
+ 
 +  // sweep_odd steps one cycle after each disarming, so that {sweep_odd, arm}
 +  // changes one bit at a time on its way to the ADC side
 +  logic arm_q;
@@ -282,12 +300,22 @@ diff -ru a/rtl/part/part_control.sv b/rtl/part/part_control.sv
 +      end
 +    end
 +  end
- 
++
    // START_FRAME is stable in the ADC domain before the first word can leave the FIFO
    always_ff @(posedge clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+@@ -409,7 +434,7 @@
+       dec_mag <= '0;
+     end else begin
+       dec_valid <= point_live;
+-      if (pt_valid) begin
++      if (point_valid) begin
+         dec_channel <= pt_channel;
+         dec_point <= pt_index;
+         dec_diff <= pt_diff;
 diff -ru a/rtl/part/unwrap_decimate.sv b/rtl/part/unwrap_decimate.sv
---- a/rtl/part/unwrap_decimate.sv	2026-12-24 10:01:51.141498854 +0000
-+++ b/rtl/part/unwrap_decimate.sv	2026-12-24 14:42:41.084862707 +0000
+--- a/rtl/part/unwrap_decimate.sv
++++ b/rtl/part/unwrap_decimate.sv
 @@ -17,8 +17,8 @@
  );
  

@@ -1,5 +1,5 @@
---- a/tb/part/fsi_part_tb.sv	2026-12-24 14:02:48.505471128 +0000
-+++ b/tb/part/fsi_part_tb.sv	2026-12-24 14:33:39.505637384 +0000
+--- a/tb/part/fsi_part_tb.sv
++++ b/tb/part/fsi_part_tb.sv
 @@ -201,6 +201,12 @@
    bit          adc_locked;               // clock at three core periods, edges tied to the grid
    int          adc_gap;                  // idle clock periods after each frame on core_clk
@@ -67,7 +67,7 @@
          adc_busy = 1'b0;
          adc_parked = 1'b1;
          @(adc_run or adc_on_core);
-@@ -714,6 +739,96 @@
+@@ -714,6 +739,162 @@
        fail($sformatf("%s: SAMPLE_COUNT grew by %0d with %0d frames sent and %0d points made", what, grown, sent, points));
    endtask
  
@@ -161,10 +161,76 @@
 +    check_status(32'h1, 1'b0, what);
 +  endtask
 +
++  // RESTARTS WHILE THE DATAPATH IS FULL
++  // A two-point sweep is aborted by a one-cycle swp_abort once frame
++  // QUICK_ABORT_FRAME is sent, and the next sweep starts QUICK_GAPS[i] cycles
++  // after swp_abort falls, with the ADC streaming on from the same words. At
++  // the short gaps the serializer and filter still hold samples of the aborted
++  // sweep when sweep_start comes, at 13 to 15 the last sample of its point 0
++  // is in the unwrap stages, and at 16 that point is on pt_valid in the
++  // sweep_start cycle itself. None of them may reach the new sweep.
++  localparam int QUICK_ABORT_FRAME = 140;
++  localparam int QUICK_GAPS [8] = '{0, 1, 2, 3, 13, 14, 15, 16};
++
++  task automatic quick_restart(input int gap, input int seed);
++    logic [31:0] start_frame;
++    int frames;
++    int stream;
++    int first_frame;
++    int earliest;
++    string what;
++
++    what = $sformatf("a restart %0d cycles after an abort", gap);
++    frames = 128 + taps - 1;
++    stream = QUICK_ABORT_FRAME + 40 + frames;
++    fill_words(stream, seed);
++    first_frame = frames_sent;
++    clear_points();
++    pulse_start(1'b0, 2);
++    core_wait(SEND_DELAY - 1);
++    queue_words(0, stream);
++    wait_frames(first_frame + QUICK_ABORT_FRAME);
++
++    swp_abort = 1'b1;
++    edge_settle();
++    swp_abort = 1'b0;
++    repeat (gap)
++      edge_settle();
++    swp_start = 1'b1;
++    swp_half = 1'b1;
++    swp_points = 8'd1;
++    edge_settle();
++    swp_start = 1'b0;
++    swp_half = 1'b0;
++    swp_points = 8'h54;
++    earliest = frames_sent;
++    bound_ns = $realtime - period_ns / 4.0 + real'(ARM_CYCLES) * period_ns + 4.0 * adc_half_ns;
++    bound_frame = -1;
++
++    // the point monitor takes this edge first
++    #0.1;
++    if (dec_total != 0)
++      fail($sformatf("%s: %0d points of the aborted sweep", what, dec_total));
++    clear_points();
++    wait_level(CAPTURE_DONE, 1'b0, 4, $sformatf("stat_capture_done low after %s", what));
++    wait_level(CAPTURE_DONE, 1'b1, 20 * frames, $sformatf("stat_capture_done after %s", what));
++    core_wait(2);
++    frame_queue.delete();
++
++    cfg_read(START_FRAME, start_frame);
++    if (start_frame < 32'(earliest) || start_frame > 32'(bound_frame))
++      fail($sformatf("%s: START_FRAME %0d, expected %0d to %0d", what, start_frame, earliest, bound_frame));
++    for (int n = 0; n < frames; n++)
++      sweep_words[n] = sweep_words[n + int'(start_frame) - first_frame];
++    model_sweep(1'b1, 1);
++    check_points(1, what);
++    check_status(32'h1, 1'b0, what);
++  endtask
++
    // REPLAY
    longint ref_values [128];
  
-@@ -1296,13 +1411,54 @@
+@@ -1296,13 +1477,62 @@
          fail($sformatf("stat_capture_done rose %0d cycles after swp_start with no frame sent", core_cycles - start_edge));
      end
      wait_level(CAPTURE_DONE, 1'b1, 60, "stat_capture_done with no frame sent");
@@ -174,8 +240,8 @@
      if (dec_total != 0)
        fail("points from a sweep with no frame");
 +    restart_sweep(1'b1, 38, 32'h25, count_before, 0, 0, "one point right after a sweep with no frame");
-     core_wait(100);
- 
++    core_wait(100);
++
 +    // the same with a stop after the first point, and the clock parked
 +    frames = 128 * 2 + taps - 1;
 +    fill_words(frames, 39);
@@ -190,9 +256,13 @@
 +    adc_restart();
 +    restart_sweep(1'b0, 40, 32'h25, count_before, 128 + taps - 1, frames_sent - first_frame,
 +                  "one point right after an ADC stop");
-+    core_wait(100);
-+
+     core_wait(100);
+ 
 +    // the clock parked two slots after each sweep and woken with its first frame
++    // Sweeps 1 and 2 end with two spare frames and park right at the end of
++    // the second, which is then still in the capture registers when the next
++    // sweep wakes the clock. It is taken in the edge that starts that sweep,
++    // and the start must win over it.
 +    frames = 128 + taps - 1;
 +    adc_wait_idle(10_000);
 +    adc_stop();
@@ -205,7 +275,11 @@
 +      pulse_start(1'(i % 2), 1);
 +      core_wait(SEND_DELAY);
 +      queue_words(0, frames);
-+      park_tail = 2;
++      if (i == 1 || i == 2) begin
++        queue_idle(2);
++        park_tail = 0;
++      end else
++        park_tail = 2;
 +      park_when_empty = 1'b1;
 +      adc_restart();
 +      wait (adc_parked == 1'b0);
@@ -222,7 +296,7 @@
      // slots of a wrong pattern inside a sweep are dropped and not counted
      frames = 128 + taps - 1;
      fill_words(frames, 11);
-@@ -1352,16 +1508,13 @@
+@@ -1352,16 +1582,13 @@
      adc_period(FAST_PERIOD_NS);
      queue_words(FAST_AFTER, frames - FAST_AFTER);
      wait_level(CAPTURE_DONE, 1'b1, 2000, "stat_capture_done after a FIFO overflow");
@@ -242,7 +316,7 @@
      // a short stop of the core clock loses nothing
      frames = 128 * 2 + taps - 1;
      fill_words(frames, 15);
-@@ -1467,6 +1620,22 @@
+@@ -1467,6 +1694,28 @@
  
      clean_sweep(1'b1, 1, 21, "one point after the aborts");
      replay(1'b1, 1, 0, 0, "replay after the aborts");
@@ -262,6 +336,12 @@
 +    streamed_sweep(1'b1, 2, 43, "two streamed points right after an abort");
 +    adc_stream = 1'b0;
 +    adc_wait_idle(10_000);
++
++    // restarts while the aborted sweep is still in the datapath
++    foreach (QUICK_GAPS[i])
++      quick_restart(QUICK_GAPS[i], 44 + i);
++    adc_wait_idle(10_000);
++    $display("abort: %0d restarts right after an abort match the model", $size(QUICK_GAPS));
    endtask
  
    // RUN: FIT

@@ -11,16 +11,17 @@ def = "build/eco12/fsi_part/final.def"
 gds = "build/eco12/fsi_part/final.gds"
 
 # clock_tree cannot hold: the five new flops are new sinks on a leaf of the core_clk tree and on
-# a leaf of the ADC clock tree, although no clock tree cell moves or changes size.
+# two leaves of the ADC clock tree, although no clock tree cell moves or changes size. The arm
+# synchronizer's own ADC leaf already drives eight sinks, Liberty's fanout limit.
 [frozen]
 start = "build/eco/fsi_part/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "netlist and logic change by five new flops, their gates, a flush gate in front of 25 valid and started flags, a load gate in front of the 7 quiet count bits and the new sweep's priority in four ADC registers; clock_tree by the new sinks on two leaves, and base_layers by the new cells"
+reason = "netlist and logic change by five new flops, their gates, a flush gate in front of 25 valid and started flags, a load gate in front of the 7 quiet count bits and the new sweep's priority in four ADC registers, and a gate in front of pt_valid's loads; clock_tree by the new sinks on one core_clk leaf and two ADC leaves, and base_layers by the new cells"
 
-# ECO estimate from the edit list (draft, set after the first ECO runs): 5 flops, 4 gates of the
-# sweep code, a buffer and 25 gates of the flush with 4 buffers for its fanout, a buffer and 7
-# gates of the quiet count, and 4 gates that give a new sweep priority over a take (51 cells),
-# and up to 10 buffers that the repair may add
+# ECO estimate from the edit list (set after the first ECO runs, and kept since): 5 flops, 4 gates
+# of the sweep code, a buffer and 25 gates of the flush with 4 buffers for its fanout, a buffer and
+# 7 gates of the quiet count, 4 gates that give a new sweep priority over a take and the gate in
+# front of pt_valid's loads (52 cells), and up to 9 buffers that the repair may add
 [[goal]]
 figure = "cells_added"
 max = 61
