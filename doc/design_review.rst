@@ -7,6 +7,12 @@ failing case, its severity, the fix now in the design and the test or run
 that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
 ``model`` names the reference model's unit tests.
 
+The E rows cover the two faults of releases 1.0 and 1.1 (Errata) and the
+cases of their fix in release 1.2, whose rule is given in the interface
+specification (ADC lanes, ADC crossing). Runs named ``part +test=NAME`` are
+runs of the partition testbench as release 1.2 patches it
+(``eco/tb_part12.patch``).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -155,3 +161,134 @@ that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
        waits for its solve, and replay waits for the previous solve.
        Refused triggers are counted.
      - ``+test=restart`` (back-to-back short sweeps), ``+test=trigger``
+   * - E1
+     - An ADC parks its clock two frame slots after a sweep's last frame and
+       wakes it with the next sweep's first frame. The ADC side starts a
+       sweep only on a rising edge of ``arm`` and never sees ``arm`` low, so
+       every second sweep takes no word and ends as an ADC stop
+       (``PART_STATUS`` 0x25).
+     - high
+     - Release 1.2: the Gray-coded sweep state ``{sweep_odd, arm}``, and a
+       sweep starts on an armed state whose ``sweep_odd`` equals the ADC
+       side's ``sweep_next``, so no edge is needed while disarmed. The clock
+       may stop four rising edges (two slots) after the last frame. Releases
+       1.0 and 1.1 keep the erratum and its three-slot workaround.
+     - ``make adc-sleep`` (``+tail=3`` and ``+tail=2`` pass on 1.2;
+       ``+tail=2`` fails on 1.0 and 1.1); the same run with ``+tail=1`` and
+       ``+tail=0`` loses the last one and two words on 1.2, which sets the
+       two-slot rule; ``part +test=adcstop`` (four sweeps, the clock parked
+       two slots after each); the chip testbench's restart and trigger runs
+       (release 1.2)
+   * - E2
+     - The partition keeps ``arm`` low for 64 core cycles between sweeps, and
+       the top accepts a trigger 13 to 17 cycles after ``arm`` fell. A
+       trigger at once after an ADC-stop abort arms 49 cycles after
+       ``swp_start``, one after a ``FORCE_GATE`` release 56 to 61. The sweep
+       loses 2 to 4 frames and ends as an ADC stop, or is taken late without
+       a flag.
+     - high
+     - Release 1.2: an accepted ``swp_start`` ends the quiet count, and
+       ``sweep_start`` clears the valid flags of the serializer, filter,
+       CORDIC and unwrap stages and the ``started`` flags. The partition
+       arms on the second edge after the one that takes ``swp_start``, once
+       its FIFO is empty (E4 to E7).
+     - ``make abort-restart`` (``+settle=80`` and ``+settle=10``);
+       ``part +test=adcstop``, ``+test=overflow``, ``+test=abort``; the chip
+       testbench's restart and trigger runs (release 1.2)
+   * - E3
+     - ``sweep_odd`` crosses beside ``arm``. If both changed on one core edge,
+       or arrived out of order, the ADC side could read a pair that the core
+       never held. The new ``sweep_odd`` read with the old sweep's ``arm``
+       high would start a sweep before the core has armed it.
+     - high
+     - ``sweep_odd`` flips on the edge after ``arm`` falls, and ``arm`` rises
+       no earlier than the second edge after ``swp_start`` is taken, so one
+       bit changes per core edge (E6 gives the one exception). The
+       synchronizer ``u_adc_capture.u_sweep_odd_sync`` has both stages
+       abutting in one row beside ``u_arm_sync``, and every core to
+       ``adc_clk`` path is held under 6.0 ns, less than a core period, so
+       the bits arrive in order. The ADC side compares ``sweep_odd`` with
+       ``sweep_next`` and needs no low time of ``arm``.
+     - sign-off's crossings check on ``signoff/fsi_part_eco12.toml``
+       (``arm`` and ``sweep_odd`` declared as synchronized, 10 of 10
+       items); ``make adc-sleep``; ``part +test=adcstop``
+   * - E4
+     - A sweep ends on the ADC-stop count and the host triggers at once. The
+       quiet count holds the next arming until 64 cycles after ``arm`` fell.
+     - high
+     - ``swp_start`` ends the quiet count. The FIFO is empty after a stop,
+       so the partition arms on the second edge after taking ``swp_start``.
+     - ``part +test=adcstop`` (one point 10 cycles after a sweep with no
+       frame, and after a stop in a sweep's second point with the clock
+       parked); ``make abort-restart``
+   * - E5
+     - A sweep aborts on a FIFO overflow and the next starts at once. The
+       FIFO still holds stale words with the overflow bit, and outputs of the
+       aborted sweep are still in the filter, CORDIC and unwrap stages.
+     - high
+     - The core discards the leftover words while disarmed and arms only
+       with the FIFO empty. ``sweep_start`` clears the pipeline's valid
+       flags, and the ADC side clears the overflow bit when the new sweep
+       starts.
+     - ``part +test=overflow`` (one point 10 cycles after the capture ends,
+       every point checked, the aborted sweep's sample count bounded)
+   * - E6
+     - ``FORCE_GATE`` stops a partition mid-capture with ``arm`` high, and the
+       next trigger follows its release at once. The quiet count held arming
+       56 to 61 cycles after ``swp_start``, and 3 or 4 frames were lost.
+     - high
+     - ``swp_abort``, which the top holds since the hit, disarms the
+       partition at its first edges, ``swp_start`` ends the quiet count, the
+       overflowed words are discarded and ``sweep_start`` flushes the
+       pipeline. If ``swp_start`` comes before ``swp_abort`` is taken,
+       ``sweep_odd`` and ``arm`` may change on one edge, but the ADC side can
+       read only the disarmed or the old armed state between the two sweeps.
+     - ``part +test=abort`` (a streamed sweep started at once after an abort
+       in the first point, its first frame within the arming bound); the
+       chip testbench's restart and trigger runs (release 1.2); no committed
+       run yet sends ``swp_start`` to a partition that is still armed
+   * - E7
+     - The host triggers at once after a soft reset. A crossing whose sides
+       kept different sweep states would leave the ADC side waiting for the
+       other ``sweep_odd`` and lose a sweep.
+     - medium
+     - The reset clears ``sweep_odd``, ``arm`` and ``sweep_next`` together
+       and leaves the quiet count run out. The partition gets no
+       ``swp_start`` until its ADC domain has left reset, and then arms on
+       the second edge after taking it.
+     - ``part +test=resets`` (a sweep started as soon as both domains are
+       ready, and resets with either clock stopped); the chip testbench's
+       restart and trigger runs (release 1.2)
+   * - E8
+     - In the released logic ``arm_rise`` needed ``armed`` low and never met a
+       take, so synthesis had left it out of the take branch of
+       ``first_pending``, ``overflow``, ``tag[3]`` and the ``start_frame``
+       enable. In release 1.2 a sweep can start while ``armed`` is high, and
+       the first ECO netlist let a take win there: 35 registers differed
+       from the 1.2 RTL.
+     - high
+     - The ECO gives ``arm_rise`` priority over a take in those registers.
+     - ``make equiv-part-eco12`` (equivalent, ``scan_en`` held at 0);
+       ``make equiv-part-eco12-bad`` (release 1.1's netlist, which must
+       fail); sign-off's ``equiv`` and ``rtl`` on
+       ``signoff/fsi_part_eco12.toml``
+   * - E9
+     - An output of the aborted sweep that leaves the CORDIC in the
+       ``sweep_start`` cycle is flushed but still sets its channel's
+       ``started`` flag, so the new sweep's first phase is unwrapped as a
+       step from the old sweep's phase.
+     - high
+     - ``sweep_start`` takes priority over ``cor_valid`` for the ``started``
+       flags.
+     - ``part +test=abort`` and ``+test=overflow``, which failed on the first
+       1.2 RTL; all 12 partition runs pass with the fix
+   * - E10
+     - A sweep is aborted late in a point and the next starts 16 cycles
+       after ``swp_abort`` falls. The aborted sweep's point is on
+       ``pt_valid`` in the ``sweep_start`` cycle itself, after the flush has
+       passed it, and it counts as a point of the new sweep.
+     - high
+     - ``pt_valid`` reaches the point count, ``dec_valid`` and the ``dec_``
+       registers through a gate that ``sweep_start`` closes.
+     - ``part +test=abort`` (restarts 0 to 16 cycles after the abort), which
+       fails on the 1.2 RTL without the gate; ``make equiv-part-eco12``

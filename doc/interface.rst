@@ -155,6 +155,18 @@ when the frame lane reads 1, 1, 0, 0 over its four bit times. A wrong frame
 pattern drops that frame and is not counted. The ADC stops its clock while
 it sleeps, and restarts it on a frame boundary.
 
+From release 1.2 on, the clock may stop once it has made four rising edges
+after the last frame of a sweep, that is two idle frame slots (80 ns). It
+may then stay stopped for any time and restart with the first frame of the
+next sweep. The partition writes a frame's word into its FIFO on the fourth
+rising edge after the frame, so a clock that stops earlier leaves the last
+words of the sweep inside the partition, and the sweep ends as an ADC stop.
+Releases 1.0 and 1.1 need three idle frame slots (120 ns) after the last
+frame, or a clock that runs again by the time ``swp_start`` reaches the
+partition, because their ADC side starts a sweep only on a rising edge of
+``arm`` and must see ``arm`` low in between (Errata, ADC clock stopped
+between sweeps).
+
 Each partition counts the frames that it takes in a 32-bit frame counter,
 which reset clears. While the partition is not armed (no sweep in capture),
 frames are counted and dropped.
@@ -171,9 +183,9 @@ on samples ``HALF + 128 k`` to ``HALF + 128 k + 127``. No sample of another
 sweep enters a point.
 
 The first frame of a sweep is the first frame that the partition takes after
-its arm signal reaches the ``adc_clk`` domain. Each partition reports that
-frame's counter value in ``START_FRAME``, so that a model can be aligned to
-the chip.
+its arming reaches the ``adc_clk`` domain (see `ADC crossing`_). Each
+partition reports that frame's counter value in ``START_FRAME``, so that a
+model can be aligned to the chip.
 
 Partition datapath
 ------------------
@@ -538,15 +550,112 @@ with Gray-coded pointers.
 
 The core side counts ``128 P + TAPS - 1`` words and then disarms. It
 discards every word before the first flag and every word while disarmed, so
-stale words never enter a sweep. A partition arms within 20 core cycles of
-the ``swp_start`` of an accepted trigger, also on its first sweep after any
-reset. Because the ADC-stop count runs from arming and a frame takes about
-19 core cycles from the pins to the core, an ADC must begin the sweep's
-first frame within 40 core cycles of the rising edge of ``sweep_trig``. A word with a tag gap or the overflow bit
-is not taken and aborts the partition's sweep. The arm signal stays low for
-at least 64 core cycles between two sweeps, which also drains the filter,
-CORDIC and unwrap pipeline after an abort, and the partition arms again
-only with its FIFO empty.
+stale words never enter a sweep. A word with a tag gap or the overflow bit is
+not taken and aborts the partition's sweep.
+
+From release 1.2 on, the core hands a sweep to the ``adc_clk`` domain as a
+two-bit Gray-coded sweep state ``{sweep_odd, arm}``. ``arm`` is high while a
+sweep is armed, and ``sweep_odd`` flips on the core edge after each
+disarming, so that over two sweeps the state steps as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``sweep_odd``
+     - ``arm``
+   * - reset
+     - 0
+     - 0
+   * - an even sweep arms
+     - 0
+     - 1
+   * - it disarms
+     - 0
+     - 0
+   * - the next edge
+     - 1
+     - 0
+   * - the odd sweep arms
+     - 1
+     - 1
+   * - it disarms
+     - 1
+     - 0
+   * - the next edge
+     - 0
+     - 0
+
+Each bit crosses through its own two-flop synchronizer (``u_arm_sync`` and
+``u_sweep_odd_sync`` in ``adc_capture``). The ADC side keeps ``sweep_next``,
+the ``sweep_odd`` value of the next sweep that it will start, and starts a
+sweep at the first ``adc_clk`` edge at which it reads ``arm`` high and
+``sweep_odd`` equal to ``sweep_next``. Starting a sweep clears the tag and the
+overflow bit, sets the first flag and flips ``sweep_next``. Frames are taken
+while the synchronized ``arm`` is high. A reset clears ``sweep_odd``, ``arm``
+and ``sweep_next`` together.
+
+Outside the one case below, one bit of the state changes on a core edge.
+``sweep_odd`` changes only on the edge after ``arm`` falls. ``arm`` rises no
+earlier than the second edge after the one that takes ``swp_start``, and the
+top sends ``swp_start`` only once the partition's capture has ended or
+``swp_abort`` has disarmed it, so ``arm`` has fallen by then. The fall of
+``arm``, the flip of ``sweep_odd`` and the next rise of ``arm`` therefore lie
+on three different edges. Every path from the core domain into the ``adc_clk``
+domain is held under 6.0 ns, less than a core period (6.7 ns), so the bits
+also arrive one at a time and in order. Every pair that the synchronizers can
+read is then a state that the core has held, and a pair read late only skips
+states.
+
+The ADC side tells a new sweep from the last one by ``sweep_odd`` and not by
+an edge of ``arm``. It need not see ``arm`` low between two sweeps, and it
+needs no clock edge while the sweep is disarmed. A clock that restarts after
+the next sweep has armed reads the new armed state at once and starts that
+sweep.
+
+A partition whose clock returns from ``FORCE_GATE`` just as the next trigger
+is accepted, before it has taken ``swp_abort``, still holds ``arm`` high when
+``swp_start`` arrives. ``arm`` then falls on the edge that acts on
+``swp_start``, and the flip and the next rise may share the edge after it. The
+ADC side can read the disarmed state or the old armed state in between, and
+neither starts a sweep. Only the new ``sweep_odd`` read with the old sweep's
+``arm`` high could start one early, and ``sweep_odd`` flips only after ``arm``
+has fallen.
+
+A partition arms within 20 core cycles of the ``swp_start`` of an accepted
+trigger, also on its first sweep after any reset. Because the ADC-stop count
+runs from arming and a frame takes about 19 core cycles from the pins to the
+core, an ADC must begin the sweep's first frame within 40 core cycles of the
+rising edge of ``sweep_trig``. The partition arms on the second edge after
+the one that takes ``swp_start``, or later once its FIFO is empty and no word
+is held. From release 1.2 on, the bound holds for every accepted trigger, also
+one accepted at once after an abort:
+
+- An accepted ``swp_start`` ends the quiet count that follows a capture (see
+  `Clocks and gating`_), so that count never delays arming.
+- The ``sweep_start`` pulse at arming clears the valid flags of the
+  serializer, filter, CORDIC and unwrap stages and the unwrap stage's
+  ``started`` flags, and a point that is on ``pt_valid`` in the
+  ``sweep_start`` cycle itself is not counted. No output of an aborted sweep
+  still in the pipeline reaches the new sweep or marks a channel as started.
+- After an ADC-stop abort the FIFO is already empty.
+- After an overflow abort the FIFO holds at most 8 stale words, which the
+  core discards one a cycle while disarmed.
+- A released ``FORCE_GATE`` gives the partition back its clock with a capture
+  still armed. ``swp_abort``, which the top holds high since the partition was
+  hit, disarms it at its first edges, and the core then discards the words
+  that overflowed the FIFO meanwhile, as after an overflow abort.
+- A soft reset empties the FIFO, clears the sweep state on both sides and
+  leaves the quiet count run out. The partition is not ready, and gets no
+  ``swp_start``, until its ``adc_clk`` domain has left reset.
+
+Releases 1.0 and 1.1 instead keep ``arm`` low for at least 64 core cycles
+between two sweeps and only then arm, and their ADC side starts a sweep on a
+rising edge of ``arm``. A trigger accepted within 64 core cycles after a
+capture ends or after ``FORCE_GATE`` is released arms late there, and its
+sweep loses its first frames or starts late. With those releases the host
+must wait 64 core cycles (430 ns) before it triggers (Errata, Late arming
+after an abort).
 
 Frames are numbered from 0 after reset, and every frame is counted, armed
 or not. ``START_FRAME`` is the number of the first armed frame. The core
@@ -614,7 +723,8 @@ the pad's edge is sampled. In ``test_mode`` or with ``scan_en`` every gate is
 open, and every gate is open while the top's ``core_clk`` domain is in reset,
 so that every gated flop sees its reset with a running clock. A partition
 keeps its clock request up until its 64-cycle quiet time after a capture has
-run out.
+run out. From release 1.2 on, an accepted ``swp_start`` ends the quiet time at
+once, and the new sweep keeps the request up.
 
 The result buffer, ``reg_bank``, ``sweep_ctrl`` and the clock hub run on the
 ungated branch.
