@@ -3,8 +3,8 @@ Errata
 
 Two faults of the released RTL were found after release 1.0 by runs of the
 testbenches that the sign-off benches do not make. Both are in releases 1.0
-and 1.1, both are flagged to the host when they strike, and neither was
-changed in the RTL.
+and 1.1, and both are flagged to the host when they strike. Release 1.2
+fixes both (``runs/eco12.rst``); releases 1.0 and 1.1 keep them.
 
 ADC clock stopped between sweeps
 --------------------------------
@@ -100,6 +100,19 @@ bit by bit, and the ADC side starts a sweep on any armed code that it has
 not seen yet. That costs one core flop, one synchronizer and one compare
 register.
 
+Fixed in release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 hands the sweep to the ADC side as the Gray-coded state
+``{sweep_odd, arm}`` proposed above, and the ADC side starts a sweep on a
+``sweep_odd`` that it has not started yet (interface specification, ADC
+crossing). The clock may now stop two idle slots after the last frame.
+``make adc-sleep`` passes on 1.2 with the clock parked two slots after each
+sweep's last frame, and fails on 1.0 and 1.1 (``ERRATA_RELEASE``). The
+partition bench's adcstop run and the chip bench's restart run (four sweeps
+with the ADC clocks parked two slots after the last frame, every word
+checked against the model) pass on 1.2 in its sign-off runs.
+
 Late arming after an abort
 --------------------------
 
@@ -143,20 +156,35 @@ fix is for the top to accept a trigger only when every enabled partition has
 kept ``arm`` low for its quiet time, or for the specification to bound the
 trigger spacing instead.
 
+Fixed in release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 an accepted ``swp_start`` ends the quiet count, and
+``sweep_start`` flushes the serializer, filter, CORDIC and unwrap stages, so
+every accepted trigger arms within 20 core cycles. ``make abort-restart``
+passes on 1.2 with the next sweep 10 cycles after the abort, and fails on
+1.0 and 1.1. The partition bench's adcstop, overflow and abort runs restart
+0 to 16 cycles after each kind of abort, and the chip bench's trigger run
+triggers at once after an ADC-stop abort, an overflow abort and a
+``FORCE_GATE`` release with every partition's ``START_FRAME`` inside the
+arming bound. On 1.1 that run reports 28 late armings.
+
 Related weaknesses
 ------------------
 
-- The capture pipeline writes a frame's word three ADC edges after the
-  frame. An ADC that stops its clock exactly at the end of the last frame
-  leaves the last words inside ``adc_capture``, and the sweep ends as an ADC
-  stop. The specification does not say how long the clock must run after
-  the last frame.
-- The chip testbench starts each sweep's first frame 41 to 47 core cycles
-  after the edge of ``sweep_trig`` (its ``SEND_DELAY``), just outside the
-  specification's bound of 40, and its comment still describes a quiet count
-  cut short by the clock gate, which an earlier fix removed. The same eight
-  runs with every first frame at or before 40 cycles also passed in a
-  scratch copy.
+- The capture pipeline writes a frame's word into the FIFO on the fourth
+  rising ADC edge after the frame. An ADC that stops its clock exactly at
+  the end of the last frame leaves the last words inside ``adc_capture``,
+  and the sweep ends as an ADC stop. From release 1.2 the specification
+  states the rule: two idle slots (four rising edges) after the last frame.
+- The chip testbench of releases 1.0 and 1.1 starts each sweep's first
+  frame 41 to 47 core cycles after the edge of ``sweep_trig`` (its
+  ``SEND_DELAY``), just outside the specification's bound of 40. The 1.2
+  bench sends its own sweeps 33.8 to 39.7 cycles after the edge, with one
+  run at exactly 40. The runs that replay the generated cases
+  (``tests/cases``, written with a send delay of 28) still start some first
+  frames up to 41.6 cycles after the edge, because those cases are shared
+  with the earlier releases' benches.
 
 Tests
 -----
@@ -166,8 +194,9 @@ Tests
 partition testbench under ``build/errata``. Each runs once with the
 workaround's timing, which passes, and once with the legal timing that the
 fault breaks, which fails, so both targets fail while the faults stand. They
-are listed misses, kept out of CI and out of the partition's sign-off bench,
-whose release figures they would otherwise change.
+were listed misses while the faults stood. ``ERRATA_RELEASE`` (default
+1.2) picks the RTL that they run on; on 1.2 both pass, and CI runs them
+there (``make eco12-errata``).
 
 .. code-block:: text
 

@@ -31,6 +31,22 @@ fsi_part_eco,setup_slack_ns,0.406
 fsi_part_eco,synth_cells,32046
 fsi_part_eco,timed_endpoints,28376
 fsi_part_eco,wire_length_um,1.40226e+06
+fsi_part_eco12,bench_idle_end_ns,24005
+fsi_part_eco12,bench_idle_start_ns,4007
+fsi_part_eco12,bench_samples_per_kcycle,667
+fsi_part_eco12,cell_area_um2,626356
+fsi_part_eco12,core_area_um2,1.26204e+06
+fsi_part_eco12,die_area_um2,1.27764e+06
+fsi_part_eco12,excepted_endpoints,9440
+fsi_part_eco12,exceptions,12
+fsi_part_eco12,hold_slack_ns,0.122105
+fsi_part_eco12,max_delays_ns,29
+fsi_part_eco12,period_ns,6.666
+fsi_part_eco12,power_mw,49.6762
+fsi_part_eco12,setup_slack_ns,0.405405
+fsi_part_eco12,synth_cells,32127
+fsi_part_eco12,timed_endpoints,28406
+fsi_part_eco12,wire_length_um,1.41182e+06
 fsi_top,bench_idle_end_ns,25862
 fsi_top,bench_idle_start_ns,5864
 fsi_top,bench_samples_per_kcycle,2666
@@ -63,3 +79,19 @@ fsi_top_eco,setup_slack_ns,0.502514
 fsi_top_eco,synth_cells,29710
 fsi_top_eco,timed_endpoints,23577
 fsi_top_eco,wire_length_um,2.65337e+06
+fsi_top_eco12,bench_idle_end_ns,25862
+fsi_top_eco12,bench_idle_start_ns,5864
+fsi_top_eco12,bench_samples_per_kcycle,2666
+fsi_top_eco12,cell_area_um2,611807
+fsi_top_eco12,core_area_um2,6.97546e+06
+fsi_top_eco12,die_area_um2,1.12896e+07
+fsi_top_eco12,excepted_endpoints,334
+fsi_top_eco12,exceptions,27
+fsi_top_eco12,hold_slack_ns,0.127718
+fsi_top_eco12,max_delays_ns,59.666
+fsi_top_eco12,period_ns,6.666
+fsi_top_eco12,power_mw,229.785
+fsi_top_eco12,setup_slack_ns,0.502514
+fsi_top_eco12,synth_cells,29710
+fsi_top_eco12,timed_endpoints,23577
+fsi_top_eco12,wire_length_um,2.65337e+06
