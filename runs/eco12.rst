@@ -111,6 +111,19 @@ functional load, the scan inputs of the two released flops that the new flops
 now feed, and 11 released pins that the repair put behind new buffers (reset,
 scan enable and ``arm`` leaves), each listed in ``netlist_diff.txt``.
 
+The routed 1.2 partition with release 1.1's ECO cells in blue and release
+1.2's in red over the released cells, routing left out, and a 110 um zoom on
+the new flops beside the arm synchronizer (``make eco12-image``):
+
+.. image:: ../doc/fsi_part_eco12.png
+   :width: 600
+
+The top has no 1.2 cell of its own. Its picture marks release 1.1's 86 top
+cells, with the four partitions outlined:
+
+.. image:: ../doc/fsi_top_eco12.png
+   :width: 600
+
 What the checks found
 ---------------------
 
