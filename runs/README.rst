@@ -433,3 +433,75 @@ cells plus macros.
      -
      -
      - ``errata.rst``
+   * - eco12-part-1
+     - partition
+     - the 1.2 ECO on release 1.1's routed partition and a whole sign-off
+       run of ``fsi_part_eco12.toml``: FAIL on electrical alone, the arm
+       synchronizer's ADC leaf at 11 sinks against 8
+     - +0.405
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 626,340 (cells)
+     - ``eco12.rst``
+   * - eco12-part-2
+     - partition
+     - the new ADC flops on ADC leaves with room and the ``pt_valid`` gate,
+       whole run with ``--record``: SIGNOFF PASS; 60 cells added, 0 moved,
+       130 nets rerouted
+     - +0.405
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 626,356 (cells)
+     - ``eco12.rst``
+   * - eco12-top-1
+     - top
+     - the top's 1.2 stage (release 1.1's layout with the 1.2 partition
+       views) and a whole run of ``fsi_top_eco12.toml`` with ``--record``:
+       SIGNOFF PASS, IR drop 1.97%
+     - +0.503
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 611,807 (cells)
+     - ``eco12.rst``
+   * - eco12-bars
+     - both levels
+     - ``--release`` on both 1.2 configurations: SIGNOFF PASS, 31 checks
+       each
+     - +0.405, +0.503
+     - 0
+     - +0.122, +0.128
+     - 0
+     - 0
+     -
+     - ``release.rst``
+   * - ci-5
+     - all releases
+     - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``f425da0``,
+       beside the first release-5 attempt: passed in 44 min 30 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
+   * - release-5
+     - release 1.2
+     - ``make signoff`` in a clean clone of ``6450172``: both 1.2
+       configurations SIGNOFF PASS, every own check passing and releases 1.0
+       and 1.1 identical to their hand-off, exit 0 in 57 min 51 s; release 1.2
+       declared (a first attempt on ``f425da0`` stopped at the identity
+       check)
+     - +0.405, +0.503
+     - 0
+     - +0.122, +0.128
+     - 0
+     - 0
+     -
+     - ``release.rst``

@@ -254,9 +254,10 @@ frame counter needs 2^28 frames. None is on a line that the 1.2 patch adds.
 Before and after
 ----------------
 
-Figures from the whole sign-off runs of the 1.2 configurations on the
-working build of this commit, and for 1.1 from release-4; flat figures
-from ``make eco12-flat-timing`` and ``make eco-flat-timing``.
+Figures for 1.2 from the whole sign-off runs eco12-part-2 and eco12-top-1
+(``runs/README.rst``) on the working build with the sources of ``f425da0``,
+which release-5 repeated (``runs/release.rst``), and for 1.1 from release-4.
+Flat figures from ``make eco12-flat-timing`` and ``make eco-flat-timing``.
 
 .. list-table::
    :header-rows: 1

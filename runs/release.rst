@@ -188,6 +188,65 @@ corner, and idle power 10.04% for the chip (4.58% for the partition alone).
    SIGNOFF PASS fsi_top_eco: 32 passed; not applicable: rebuilt, faults
    Exit status: 0
 
+Release-5: release 1.2 declared
+-------------------------------
+
+Release-5 ran ``make signoff`` in a fresh clone of ``6450172`` with an
+empty build folder, and ended with exit 0 after 57 min 51 s. The target now
+signs off release 1.2 at both levels, runs the own checks on it
+(``make eco12-checks``) while the top is signed off, and rebuilds releases
+1.0 and 1.1 to compare them with release-4's hand-off
+(``make release-identity``). Both 1.2 configurations gave SIGNOFF PASS,
+every own check passed, and both earlier releases rebuilt identical, so
+release 1.2 is declared on ``6450172``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ns)
+     - power (mW), IR drop
+   * - ``fsi_part_eco12``
+     - SIGNOFF PASS, 31 passed (frozen and goals among them)
+     - +0.405, +0.122
+     - 49.68, 0.12%
+   * - ``fsi_top_eco12``
+     - SIGNOFF PASS, 31 passed (levels against the 1.2 partition's run among them)
+     - +0.503, +0.128
+     - 229.78, 1.97%
+
+The partition's goals read 60 cells added, none moved, removed or resized,
+and 130 nets rerouted. The own checks on 1.2: ``NETLIST DIFF PASS`` at both
+levels (the top's netlist and DEF equal release 1.1's), ``XCHECK PASS``,
+trigger latency 3.01 to 3.99 core cycles, lowest Metal2 window 40.35%,
+``SCAN PASS`` on all ten chains of the chip (709 and 3,901 flops in each
+partition) and both of the partition, both netlists equivalent to the 1.2
+RTL, flat func setup +0.277 ns at the slow corner and hold +0.059 ns at the fast corner, the clock report with the new sinks within 0.069 ns of
+their trees, idle power 10.04% for the chip (4.59% for the partition alone), and ``make adc-sleep`` and
+``make abort-restart`` passing on 1.2. ``make release-identity`` gave::
+
+   HANDOFF CHECK PASS build/handoff-1.0: 19 files as in runs/handoff/handoff-1.0.sha256
+   HANDOFF CHECK PASS build/handoff-1.1: 19 files as in runs/handoff/handoff-1.1.sha256
+
+A first attempt on ``f425da0`` stopped at the identity check: the rebuilt
+release 1.1 views differed from release-4's in the order of the two timing
+groups (one from ``adc_clk``, one from ``core_clk``) of each ADC input, in
+249 lines of each view, with no value changed. The view writer does not keep
+that order from run to run, so the check now compares Liberty with each
+group's timing groups sorted, and still fails on a changed value. A second attempt on ``6450172`` ran in a clone
+without the locked limits beside it, so that sign-off's lock check read "not
+applicable"; it was stopped during the top's run, and release-5 ran in a
+clone beside them, where lock passed at both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS fsi_part_eco12: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fsi_top_eco12: 31 passed; not applicable: frozen, rebuilt, faults
+   HANDOFF CHECK PASS build/handoff-1.0: 19 files as in runs/handoff/handoff-1.0.sha256
+   HANDOFF CHECK PASS build/handoff-1.1: 19 files as in runs/handoff/handoff-1.1.sha256
+   Exit status: 0
+
 Release bars
 ------------
 
@@ -219,8 +278,19 @@ release run:
      - SIGNOFF PASS, 32 passed
      - 28 of 30 (93.3%), 18 of 20
      - 98.60%, 98.11%
+   * - ``fsi_part_eco12`` (working build of ``f425da0``)
+     - SIGNOFF PASS, 31 passed
+     - 26 of 30 (86.7%), 20 of 20
+     - 99.74%, 99.60%
+   * - ``fsi_top_eco12`` (working build of ``f425da0``)
+     - SIGNOFF PASS, 31 passed
+     - 28 of 30 (93.3%), 17 of 20
+     - 98.61%, 98.14%
 
-The bars are 85% and 70% of mutants and 90% of lines and branches. The
+The 1.2 runs ran on the working build of ``f425da0``, whose sources and
+layouts are those of release-5 (the later commits changed only the
+identity check and records). The bars are 85% and 70% of mutants and 90% of
+lines and branches. The
 partitions stand on their own testbench. The release top's levels check read
 the release partition's ``--release`` run, and the ECO top's read the ECO
 partition's whole run of release-4.
@@ -235,6 +305,10 @@ partition's whole run of release-4.
    SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
    $ signoff run signoff/fsi_top_eco.toml --release --out build/signoff/top-eco-release
    SIGNOFF PASS fsi_top_eco: 32 passed; not applicable: rebuilt, faults
+   $ signoff run signoff/fsi_part_eco12.toml --release --out build/lead12/part-release
+   SIGNOFF PASS fsi_part_eco12: 31 passed; not applicable: rebuilt, levels, faults
+   $ signoff run signoff/fsi_top_eco12.toml --release --out build/lead12/top-release
+   SIGNOFF PASS fsi_top_eco12: 31 passed; not applicable: frozen, rebuilt, faults
 
 Release 1.0's first runs with the bars, on the build of release-2, had the
 partition fail on its mutants alone (25 of 30 by the chip testbench, one
