@@ -39,7 +39,7 @@
   "bench": {
     "top": "fsi_part_tb",
     "files": [
-      "build/eco12/src/tb/part/fsi_part_tb.sv"
+      "tb/release12/part/fsi_part_tb.sv"
     ],
     "inc": [],
     "seconds": 40,

@@ -77,10 +77,10 @@
   "bench": {
     "top": "fsi_tb",
     "files": [
-      "build/eco12/src/tb/fsi_tb_pkg.sv",
-      "build/eco12/src/tb/adc_source.sv",
-      "build/eco12/src/tb/ring_host.sv",
-      "build/eco12/src/tb/fsi_tb.sv"
+      "tb/fsi_tb_pkg.sv",
+      "tb/adc_source.sv",
+      "tb/ring_host.sv",
+      "tb/release12/fsi_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -10,8 +10,8 @@ that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
 The E rows cover the two faults of releases 1.0 and 1.1 (Errata) and the
 cases of their fix in release 1.2, whose rule is given in the interface
 specification (ADC lanes, ADC crossing). Runs named ``part +test=NAME`` are
-runs of the partition testbench as release 1.2 patches it
-(``eco/tb_part12.patch``).
+runs of release 1.2's partition testbench
+(``tb/release12/part/fsi_part_tb.sv``).
 
 .. list-table::
    :header-rows: 1

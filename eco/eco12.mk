@@ -1,10 +1,12 @@
 # RELEASE 1.2 ECO
 # Both errata fixed on the routed release 1.1 databases: a sweep starts on the sweep_odd code, and
-# sweep_start flushes the datapath, so that every accepted trigger arms at once. The 1.2 sources
-# are release 1.1's with the 1.2 patches on top, in a copy under build/eco12/src.
+# sweep_start flushes the datapath, so that every accepted trigger arms at once. The 1.2 RTL is
+# release 1.1's with eco/rtl12.patch on top, in a copy under build/eco12/src. Release 1.2's
+# benches are committed files (tb/release12), which the 1.2 configurations read; the copy's tb/
+# holds release 1.1's benches and nothing reads it for 1.2.
 ECO12_BUILD = build/eco12
 ECO12_SRC = $(ECO12_BUILD)/src
-ECO12_PATCHES = eco/rtl12.patch $(wildcard eco/tb_part12.patch eco/tb_chip12.patch)
+ECO12_PATCHES = eco/rtl12.patch
 ECO12_SRC_STAMP := $(ECO12_BUILD)/.src-$(call content_hash,$(ECO_PATCHES) $(ECO12_PATCHES) $(ECO_SOURCES))
 
 $(ECO12_SRC_STAMP): $(ECO_PATCHES) $(ECO12_PATCHES)

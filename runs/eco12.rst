@@ -6,8 +6,12 @@ the routed databases of release 1.1, which stay as they are. The fix is in
 the partition. The top has no logic change and gets a 1.2 stage of its own,
 which times release 1.1's top with the 1.2 partition views and merges the
 1.2 partition GDS. ``eco/rtl12.patch`` and the test patches
-(``eco/tb_part12.patch``, ``eco/tb_chip12.patch``) are applied after release
-1.1's patches to a copy under ``build/eco12/src`` (``make eco12-src``).
+(``eco/tb_part12.patch``, ``eco/tb_chip12.patch``) were applied after release
+1.1's patches to a copy under ``build/eco12/src`` (``make eco12-src``). The
+test patches have since been retired: their output, byte for byte, is
+committed as ``tb/release12/part/fsi_part_tb.sv`` and
+``tb/release12/fsi_tb.sv``, which the 1.2 configurations read, and
+``make eco12-src`` applies only the RTL patches.
 
 The fix
 -------
