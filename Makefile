@@ -304,7 +304,7 @@ signoff-top: signoff-part handoff-1.0
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
 
 # make signoff signs off release 1.2 (eco/eco12.mk) at both levels, runs the own checks on it
-# while its top is signed off, and shows releases 1.0 and 1.1 rebuilt identical to their
+# while its top is signed off, and shows releases 1.0, 1.1 and 1.2 rebuilt identical to their
 # hand-off (release-identity). make signoff-1.1 signs off releases 1.0 and 1.1 again in full.
 signoff:
 	$(MAKE) -j3 signoff-top-eco12 signoff-checks-1.2 release-identity
@@ -325,9 +325,9 @@ signoff-checks: | signoff-top handoff-1.1
 .PHONY: handoff handoff-1.0 signoff signoff-checks-1.2 signoff-1.1 signoff-part signoff-top signoff-checks
 
 # RELEASE IDENTITY
-# Releases 1.0 and 1.1 rebuilt from today's sources must give the hand-off of release-4, with only
-# the GDS dates and the SPEF *DATE lines free to differ. The references come from the release-4
-# folders, by the command on their first line.
+# Releases 1.0, 1.1 and 1.2 rebuilt from today's sources must give their released hand-off, with
+# only the GDS dates and the SPEF *DATE lines free to differ. The references of 1.0 and 1.1 come
+# from the release-4 folders and that of 1.2 from release-5's, by the command on their first line.
 HANDOFF_REFERENCES = runs/handoff
 
 release-identity-1.0: handoff-1.0
@@ -336,9 +336,12 @@ release-identity-1.0: handoff-1.0
 release-identity-1.1: handoff-1.1
 	python3 scripts/handoff_check.py check $(ECO_HANDOFF) $(HANDOFF_REFERENCES)/handoff-1.1.sha256
 
-release-identity: release-identity-1.0 release-identity-1.1
+release-identity-1.2: handoff-1.2
+	python3 scripts/handoff_check.py check $(ECO12_HANDOFF) $(HANDOFF_REFERENCES)/handoff-1.2.sha256
 
-.PHONY: release-identity release-identity-1.0 release-identity-1.1
+release-identity: release-identity-1.0 release-identity-1.1 release-identity-1.2
+
+.PHONY: release-identity release-identity-1.0 release-identity-1.1 release-identity-1.2
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,
