@@ -223,3 +223,20 @@ doc/fsi_top_eco12.png: $(fsi_top_ECO12_STAMP) $(ECO12_BUILD)/fsi_part/fsi_part.l
 eco12-image: doc/fsi_part_eco12.png doc/fsi_top_eco12.png
 
 .PHONY: eco12-image
+
+# BENCHES AT THE GRADE'S PERIOD
+# Release 1.2's benches on its sources with the core clock at the faster grade's period, from
+# copies of the 1.2 configurations that differ only in that period. Only design and bench run.
+GRADE_PERIOD = 6.0
+GRADE_BENCH_OUT = build/grade/benches
+
+eco12-bench-grade: $(ECO12_SRC_STAMP)
+	rm -rf $(GRADE_BENCH_OUT)
+	for level in fsi_part_eco12 fsi_top_eco12; do \
+		python3 scripts/period_config.py signoff/$$level.toml $(GRADE_BENCH_OUT)/config --period $(GRADE_PERIOD) \
+			|| exit 1; \
+		$(SIGNOFF) run $(GRADE_BENCH_OUT)/config/$$level.toml --only design,bench --out $(GRADE_BENCH_OUT)/$$level \
+			|| exit 1; \
+	done
+
+.PHONY: eco12-bench-grade
