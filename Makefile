@@ -213,6 +213,7 @@ include scripts/power.mk
 include scripts/fill.mk
 include eco/eco.mk
 include eco/eco12.mk
+include tests/unit/unit.mk
 include tools/equiv.mk
 include tests/errata/errata.mk
 
