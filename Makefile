@@ -214,6 +214,8 @@ include scripts/fill.mk
 include eco/eco.mk
 include eco/eco12.mk
 include tests/unit/unit.mk
+include flow/grade/grade.mk
+include scripts/grade_power.mk
 include tools/equiv.mk
 include tests/errata/errata.mk
 
