@@ -6,6 +6,10 @@ testbenches that the sign-off benches do not make. Both are in releases 1.0
 and 1.1, and both are flagged to the host when they strike. Release 1.2
 fixes both (``runs/eco12.rst``); releases 1.0 and 1.1 keep them.
 
+Two faults of release 1.2's sweep-state crossing were found later by the
+crossing bench (``make sweep-crossing``). Their fix is left to the next
+release, and the run that shows them stays in and fails (`Release 1.2`_).
+
 ADC clock stopped between sweeps
 --------------------------------
 
@@ -169,6 +173,102 @@ triggers at once after an ADC-stop abort, an overflow abort and a
 ``FORCE_GATE`` release with every partition's ``START_FRAME`` inside the
 arming bound. On 1.1 that run reports 28 late armings.
 
+Release 1.2
+-----------
+
+The crossing bench (``tests/unit/sweep_crossing_tb.sv``) drives the 1.2
+partition through the top's own ``sweep_ctrl`` and clock hub. Each
+synchronizer's first flop takes the old or the new value at random when its
+input changes within 0.3 ns of the ``adc_clk`` edge, and each bit of
+``{sweep_odd, arm}`` reaches it after its own random delay of up to the
+6.0 ns bound. About 500 sweeps a seed mix starts, aborts, ``FORCE_GATE``
+holds (some released as the next trigger is accepted) and parked ADC clocks.
+``make sweep-crossing`` runs seeds 1 to 6 at 6.666 ns and fails on four of
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - still-armed starts (flip and rise on one edge)
+     - failures
+   * - 1
+     - 122 (7)
+     - none
+   * - 2
+     - 112 (10)
+     - lost 1, pair never held 1, pair out of order 1
+   * - 3
+     - 111 (10)
+     - none
+   * - 4
+     - 115 (9)
+     - lost 1
+   * - 5
+     - 120 (6)
+     - lost 1
+   * - 6
+     - 102 (8)
+     - lost 1
+
+No run starts a sweep early.
+
+Sweep lost after a short arming
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``FORCE_GATE`` write that stops a partition's clock between its taking
+``swp_start`` and its arming leaves the partition armed for only one or two
+core cycles once the clock returns:
+
+- If the partition has acted on ``swp_start``, its first edge after the
+  release arms it and samples ``swp_abort``, which the top holds high since
+  the partition was hit, and the next edge disarms it.
+- If ``swp_start`` is still pending in the partition and the release comes as
+  the next trigger is accepted, which clears ``swp_abort``, the stale start
+  arms the partition and the new ``swp_start`` disarms it two edges later.
+
+``sweep_odd`` flips after every disarming. When no ``adc_clk`` edge samples
+the short arming (an ADC period is 20 ns, or the clock is parked),
+``sweep_next`` on the ADC side stays behind, so the partition's next sweep
+arms on a ``sweep_odd`` that the ADC side takes for the one that it has
+already started. No word of that sweep is taken, and it ends on the 64-cycle
+ADC-stop count with ``PART_STATUS`` 0x25 and the partition's mask bits set,
+as if its ADC had stopped. The sweep after it is normal. The crossing bench
+traced seeds 2 and 4 to a one-cycle arming ended by ``swp_abort``, and seeds
+5 and 6 to a two-cycle arming ended by the next ``swp_start``.
+
+Mixed sweep state after a still-armed start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the still-armed start of the interface specification (ADC crossing),
+``arm`` falls on the edge that acts on ``swp_start``, and the flip of
+``sweep_odd`` and the next rise of ``arm`` share the edge after it. A read
+that takes one new bit and one old one then gives ``{new sweep_odd, 0}``,
+which the core never held, or the old armed state again after the disarmed
+one. Neither starts a sweep, so the host sees nothing, but the
+specification's rule that every pair read is a state the core held does not
+hold there. Seed 2 read both.
+
+Workaround and fix
+~~~~~~~~~~~~~~~~~~
+
+The host writes ``CONTROL`` with a changed ``FORCE_GATE`` only once 40 core
+cycles have passed since its last rising edge of ``sweep_trig``, and raises
+``sweep_trig`` again only after that write has completed. The gate then never
+closes between ``swp_start`` and arming, and no trigger is accepted before
+the partition has taken ``swp_abort``, so neither fault can arise.
+``make sweep-crossing-workaround`` runs the same six seeds under that rule,
+with ``FORCE_GATE`` writes exactly 40 cycles after a trigger and triggers
+one cycle after a release, and passes every seed with no short arming and no
+still-armed start. Six cycles instead of 40 lost 11 to 19 sweeps a seed in a
+scratch run, and ten passed.
+
+A fix for a later release must stop a disarming from flipping ``sweep_odd``
+unless the ADC side can have started the sweep, for example by holding
+``arm`` for a minimum time or by letting ``sweep_odd`` follow an
+acknowledgement from the ADC side, and must keep the flip off the edge of the
+next rise in the still-armed start.
+
 Related weaknesses
 ------------------
 
@@ -197,6 +297,12 @@ fault breaks, which fails, so both targets fail while the faults stand. They
 were listed misses while the faults stood. ``ERRATA_RELEASE`` (default
 1.2) picks the RTL that they run on; on 1.2 both pass, and CI runs them
 there (``make eco12-errata``).
+
+``make sweep-crossing`` fails on release 1.2 while its two faults stand, and
+is a listed miss in the README. CI runs ``make sweep-crossing-workaround``,
+which must pass, and ``make sweep-crossing-bad``, which passes only when the
+bench catches a crossing that flips ``sweep_odd`` on the edge at which
+``arm`` falls (12 early starts on seed 1).
 
 .. code-block:: text
 
