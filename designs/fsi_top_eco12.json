@@ -84,7 +84,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/release12/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -3,7 +3,7 @@ import argparse
 import math
 import os
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -74,26 +74,82 @@ def partition_register(partition, address):
 # All times are core cycles. A ring access is a request and its fetches at
 # 20 MHz, about 36 ring cycles, and a write takes effect once its data nibbles
 # are in. A partition access may also wait for its clock.
-FRAME = 6
 EXTRA_FRAMES = 4
-CORE_PERIOD_PS = 6666
 ADC_PERIOD_PS = 20000
-TOP_ACCESS = (240, 420, 285)
-WRITE_EFFECT = (60, 220)
-PARTITION_ACCESS = (240, 560, 300)
 TRIGGER_CYCLES = 12
-# The first word must reach the core within 64 cycles of arming (about 8 cycles after the trigger
-# edge), and a frame takes about 19 cycles to get there, so the sends start early enough for that.
-SEND_DELAY = 28
 ACCEPT_DELAY = (6, 10)
 ARM_DELAY = (2, 20)
-CAPTURE_LATENCY = (0, 100)
 HIT_LATENCY = (0, 30)
-STOP_DETECT = (64, 84)
 SHORT_GAP_MAX = 54
 LONG_GAP_MIN = 100
 SOFT_RELEASE = 100
 TRIGGER_GAP = 100
+
+
+@dataclass(frozen=True)
+class Timing:
+    """What a set of cases assumes at one core period, in core cycles."""
+    period_ps: int
+    slot: float                  # one frame of an ADC at 20 ns
+    send_delay: int
+    top_access: tuple            # lo, hi, nominal
+    partition_access: tuple
+    write_effect: tuple          # lo, hi
+    capture_latency: tuple
+    stop_detect: tuple
+    overflow_period_ps: int      # ADC clock of the lines run's overflowing sweep
+    wait_floors: tuple = ()      # (command index, cycles) that another period needs
+
+    def frames(self, count):
+        return math.floor(count * self.slot), math.ceil(count * self.slot), round(count * self.slot)
+
+    def less_frames(self, count):
+        lo, hi, nominal = self.frames(count)
+        return -hi, -lo, -nominal
+
+    def boundary(self):
+        """From a command to the ADC's next frame boundary."""
+        return 0, math.ceil(self.slot), math.floor(self.slot) // 2
+
+    def fast_frame(self, period_ps):
+        return 2 * period_ps / self.period_ps
+
+
+# Releases 1.0 and 1.1 replay tests/cases at a 6.666 ns core clock. The first
+# word must reach the core within 64 cycles of arming (about 8 cycles after the
+# trigger edge), and a frame takes about 19 cycles to get there, so the sends
+# start early enough for that.
+SHARED = Timing(period_ps=6666, slot=6, send_delay=28, top_access=(240, 420, 285),
+                partition_access=(240, 560, 300), write_effect=(60, 220),
+                capture_latency=(0, 100), stop_detect=(64, 84), overflow_period_ps=12000)
+
+RELEASE12_FOLDER = os.path.join("tests", "release12", "cases")
+RELEASE12_PERIODS_PS = (6000, 6666)
+
+
+def release12(period_ps):
+    """Timing of release 1.2's cases at one core period.
+
+    Release 1.2's cases must hold at any core period from 6.0 to 6.666 ns.
+    They are built at both ends and must come out the same. What the ring,
+    the ADCs and the pins take is fixed in ns and what the chip's logic takes
+    is fixed in cycles, so every figure here moves steadily between the ends.
+
+    A send 25 cycles after the TRIGGER command starts its first frame at most
+    32.75 cycles and one 40 ns slot after the edge of sweep_trig, which is
+    within the 40 cycles that the interface allows at any period down to
+    5.5 ns. At 10 ns an ADC sends a frame every 3.0 to 3.33 cycles, against
+    the four in which a partition drains a word.
+    """
+    def cycles(lo_ns, hi_ns, *nominal_ns):
+        return (math.floor(lo_ns * 1000 / period_ps), math.ceil(hi_ns * 1000 / period_ps),
+                *(round(nominal * 1000 / period_ps) for nominal in nominal_ns))
+
+    return Timing(period_ps=period_ps, slot=2 * ADC_PERIOD_PS / period_ps, send_delay=25,
+                  top_access=cycles(1600, 2800, 1900), partition_access=cycles(1600, 3733, 2000),
+                  write_effect=cycles(400, 1467), capture_latency=(0, 100 + cycles(0, 67)[1]),
+                  stop_detect=(64, 64 + cycles(0, 134)[1]), overflow_period_ps=10000)
+
 
 # A partition drains one FIFO word every four cycles. An ADC that sends
 # faster must fill the 8-word FIFO well before its send ends, so that the
@@ -364,7 +420,8 @@ class SweepRun:
 
 
 class Adc:
-    def __init__(self):
+    def __init__(self, timing):
+        self.timing = timing
         self.frames = []
         self.end = None              # when the queued frames are all sent
         self.stopped = None          # when the clock stopped
@@ -380,25 +437,26 @@ class Adc:
         return self.period_ps != ADC_PERIOD_PS
 
     def frame_cycles(self):
-        return 2 * self.period_ps / CORE_PERIOD_PS
+        return self.timing.fast_frame(self.period_ps)
 
     def send_cycles(self, count):
         """Bounds of the time that count frames take."""
         if not self.fast:
-            return FRAME * count, FRAME * count
+            return self.timing.frames(count)[:2]
         exact = count * self.frame_cycles()
         return math.floor(exact), math.ceil(exact) + 1
 
 
 class Case:
-    def __init__(self, name, seed, taps=model.DEFAULT_TAPS):
+    def __init__(self, name, seed, taps=model.DEFAULT_TAPS, timing=SHARED):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.taps = taps
+        self.timing = timing
         self.clock = Clock()
         self.commands = []
         self.expect = []
-        self.adcs = [Adc() for _ in range(model.PARTITIONS)]
+        self.adcs = [Adc(timing) for _ in range(model.PARTITIONS)]
         self.registers = Registers(coefficients=[model.reset_coefficients(taps)
                                                  for _ in range(model.PARTITIONS)])
         self.sweeps = []
@@ -411,6 +469,7 @@ class Case:
         self.log = []
         self.events = []
         self.instrument = None
+        self.derived = {}
 
     # COMMAND TIME
 
@@ -424,7 +483,7 @@ class Case:
         return self.clock.now()
 
     def access_cost(self, address):
-        return PARTITION_ACCESS if address >= 0x1000 else TOP_ACCESS
+        return self.timing.partition_access if address >= 0x1000 else self.timing.top_access
 
     # PLAIN COMMANDS
 
@@ -482,8 +541,8 @@ class Case:
         for partition in gate:
             value |= 1 << (8 + partition)
         before = self.registers.control
-        lo, hi, nominal = TOP_ACCESS
-        effect = self.now().shift(*WRITE_EFFECT)
+        lo, hi, nominal = self.timing.top_access
+        effect = self.now().shift(*self.timing.write_effect)
         self.emit(WRITE, b=CONTROL, c=value, lo=lo, hi=hi, nominal=nominal)
         self.registers.control = value
         for partition in range(model.PARTITIONS):
@@ -555,7 +614,7 @@ class Case:
         if first is None:
             return None
         needed = model.sweep_frames(sweep.points, self.taps)
-        return first.shift(FRAME * needed, FRAME * needed, FRAME * needed)
+        return first.shift(*self.timing.frames(needed))
 
     # ADCS
 
@@ -566,7 +625,7 @@ class Case:
             raise CaseError(f"{self.name}: ADC {partition} sends too soon after a soft reset")
         if any(i.partition == partition and i.kind == "soft" for i in self.active()):
             raise CaseError(f"{self.name}: ADC {partition} sends during a soft reset")
-        start = self.now().shift(0, FRAME, FRAME // 2)
+        start = self.now().shift(*self.timing.boundary())
         if adc.end is not None and adc.idle is None:
             start = self.clock.maximum(start, adc.end)
         if adc.end is not None:
@@ -591,7 +650,7 @@ class Case:
         if lo >= LONG_GAP_MIN:
             sweep.hits.add(partition)
             sweep.stops.add(partition)
-            detect = last.shift(*STOP_DETECT)
+            detect = last.shift(*self.timing.stop_detect)
             sweep.finish[partition] = detect.shift(*HIT_LATENCY)
             return
         raise CaseError(f"{self.name}: pause of {lo}..{hi} cycles on ADC {partition}")
@@ -600,12 +659,12 @@ class Case:
         adc = self.adcs[partition]
         if adc.fast:
             raise CaseError(f"{self.name}: ADC {partition} stopped at a clock period of its own")
-        moment = self.now().shift(0, FRAME, FRAME // 2)
-        if adc.end is None or not self.clock.before(moment, adc.end, FRAME):
+        moment = self.now().shift(*self.timing.boundary())
+        if adc.end is None or not self.clock.before(moment, adc.end, self.timing.boundary()[1]):
             raise CaseError(f"{self.name}: ADC {partition} stopped with nothing queued")
         sweep = self.current
         if sweep is not None and sweep.first_frame[partition] is not None:
-            tail = adc.end.shift(-FRAME * (sweep.extra + 1))
+            tail = adc.end.shift(*self.timing.less_frames(sweep.extra + 1))
             if not self.clock.before(moment, tail):
                 raise CaseError(f"{self.name}: ADC {partition} stopped too late in the sweep")
         adc.stopped = moment
@@ -613,7 +672,7 @@ class Case:
 
     def adc_start(self, partition):
         adc = self.adcs[partition]
-        resume = self.now().shift(0, FRAME, FRAME // 2)
+        resume = self.now().shift(*self.timing.boundary())
         self.note_gap(partition, adc.stopped, resume)
         lo, hi = self.clock.gap(adc.stopped, resume)
         adc.end = adc.end.shift(lo, hi, (lo + hi) // 2)
@@ -712,7 +771,7 @@ class Case:
         sweep.quiet = quiet
         sweep.extra = extra
         self.current = sweep
-        self.wait(SEND_DELAY)
+        self.wait(self.timing.send_delay)
         if quiet:
             self.close_sweep(sweep)
             self.current = None
@@ -761,9 +820,10 @@ class Case:
             if sweep.quiet:
                 sweep.hits.add(partition)
                 sweep.stops.add(partition)
+                stop_detect = self.timing.stop_detect
                 sweep.finish[partition] = sweep.accept.shift(
-                    ARM_DELAY[0] + STOP_DETECT[0] + HIT_LATENCY[0],
-                    ARM_DELAY[1] + STOP_DETECT[1] + HIT_LATENCY[1])
+                    ARM_DELAY[0] + stop_detect[0] + HIT_LATENCY[0],
+                    ARM_DELAY[1] + stop_detect[1] + HIT_LATENCY[1])
                 adc.start_frame = None
                 continue
             reset_inside = adc.reset_base > sweep.start_index[partition]
@@ -773,8 +833,8 @@ class Case:
                 if not reset_inside:
                     adc.sample_count = None
                 continue
-            tail = adc.end.shift(-FRAME * sweep.extra)
-            sweep.finish[partition] = tail.shift(*CAPTURE_LATENCY)
+            tail = adc.end.shift(*self.timing.less_frames(sweep.extra))
+            sweep.finish[partition] = tail.shift(*self.timing.capture_latency)
             if adc.sample_count is not None:
                 adc.sample_count += 4 * needed
         sweep.capture_end = self.clock.maximum(*sweep.finish)
@@ -869,24 +929,39 @@ class Case:
         if not firsts:
             return sweep.accept
         needed = model.sweep_frames(sweep.points, self.taps)
-        return self.clock.minimum(*firsts).shift(FRAME * needed)
+        return self.clock.minimum(*firsts).shift(self.timing.frames(needed)[0])
+
+    def derived_cycles(self, cycles):
+        """A count that the next command takes from the bounds, at least what other periods need."""
+        index = len(self.commands)
+        cycles = max(cycles, dict(self.timing.wait_floors).get(index, 0))
+        self.derived[index] = cycles
+        return cycles
+
+    def wait_captured(self):
+        """Wait until the last sweep's capture has certainly ended."""
+        lo, hi, nominal = self.clock.difference(self.now(), self.sweeps[-1].capture_end)
+        hi = self.derived_cycles(max(hi, 0))
+        if hi > 0:
+            self.wait(hi)
 
     def wait_solved(self):
         """Wait until the last sweep is certainly solved."""
         sweep = self.sweeps[-1]
         lo, hi, nominal = self.clock.difference(self.now(), sweep.solve_end)
+        hi = self.derived_cycles(max(hi, 0))
         if hi > 0:
             self.wait(hi)
 
     def check_last_mask(self):
         moment_lo = self.now()
-        moment_hi = moment_lo.shift(TOP_ACCESS[1])
+        moment_hi = moment_lo.shift(self.timing.top_access[1])
         sweep = self.last_solved(moment_lo, moment_hi)
         self.read(LAST_MASK, sweep.result.last_mask)
 
     def check_ref_length(self):
         moment_lo = self.now()
-        moment_hi = moment_lo.shift(TOP_ACCESS[1])
+        moment_hi = moment_lo.shift(self.timing.top_access[1])
         sweep = self.last_solved(moment_lo, moment_hi)
         self.read(REF_LENGTH, sweep.result.ref_length)
 
@@ -904,7 +979,7 @@ class Case:
             value = adc.start_frame
         if value is None:
             raise CaseError(f"{self.name}: START_FRAME of {partition} not determinate")
-        lo, hi, nominal = PARTITION_ACCESS
+        lo, hi, nominal = self.timing.partition_access
         self.emit(START_FRAME, a=partition, c=value, lo=lo, hi=hi, nominal=nominal)
 
     def check_part_status(self, partition):
@@ -941,8 +1016,8 @@ class Case:
                 words[1 + channel] = 0
         self.expect.extend(words)
         now = self.now()
-        timeout = max(self.clock.difference(now, ready)[1], 0) + 10000
-        lo, hi, nominal = TOP_ACCESS
+        timeout = self.derived_cycles(max(self.clock.difference(now, ready)[1], 0) + 10000)
+        lo, hi, nominal = self.timing.top_access
         count = model.RECORD_WORDS
         self.emit(RESULTS, c=timeout, lo=count * lo, hi=count * hi, nominal=count * nominal,
                   base=self.clock.maximum(now, ready))
@@ -952,7 +1027,7 @@ class Case:
         if sweep is None or not self.clock.before(max(sweep.first_frame, key=lambda t: t.hi),
                                                   self.now()):
             raise CaseError(f"{self.name}: sample counts measured outside a capture")
-        lo, hi, nominal = PARTITION_ACCESS
+        lo, hi, nominal = self.timing.partition_access
         self.emit(op, lo=4 * lo, hi=4 * hi, nominal=4 * nominal)
         for partition in range(model.PARTITIONS):
             if not self.clock.before(self.now(), self.expected_finish(sweep, partition)):
@@ -968,15 +1043,18 @@ class Case:
     def cycles(self):
         return self.clock.absolute(self.now())
 
+    def files(self):
+        files = {"cmd.hex": "".join(f"{word:016x}\n" for word in self.commands)}
+        for partition, adc in enumerate(self.adcs):
+            files[f"adc{partition}.hex"] = "".join(f"{word:012x}\n" for word in adc.frames)
+        files["expect.hex"] = "".join(f"{word:08x}\n" for word in self.expect)
+        return files
+
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
-        with open(os.path.join(folder, "cmd.hex"), "w") as out:
-            out.writelines(f"{word:016x}\n" for word in self.commands)
-        for partition, adc in enumerate(self.adcs):
-            with open(os.path.join(folder, f"adc{partition}.hex"), "w") as out:
-                out.writelines(f"{word:012x}\n" for word in adc.frames)
-        with open(os.path.join(folder, "expect.hex"), "w") as out:
-            out.writelines(f"{word:08x}\n" for word in self.expect)
+        for name, text in self.files().items():
+            with open(os.path.join(folder, name), "w") as out:
+                out.write(text)
 
 
 def setup(case, points, channel_select, threshold, line_freq):
@@ -1008,8 +1086,8 @@ def windowed_coefficients(taps):
 
 # CASES
 
-def workload(seed):
-    case = Case("workload", seed)
+def workload(seed, timing=SHARED):
+    case = Case("workload", seed, timing=timing)
     rng = case.rng
     lines = [GasLine(195_580_210.0), GasLine(195_739_890.0)]
     lengths = [0.25] + [0.0] + list(np.round(rng.uniform(0.08, 0.55, 14), 4))
@@ -1072,8 +1150,13 @@ def restart_spans(case, freqs, points, count):
     return spans
 
 
-def restart(seed):
-    case = Case("restart", seed)
+def restart(seed, timing=SHARED, release="1.1"):
+    """The restart run. Release 1.2's restarts each ADC before it gates the
+    partition, gates partition 2 sooner and for less time, and reads the
+    custom coefficient while the second sweep solves, so that it stays under
+    50,000 cycles at a 6.0 ns core clock too."""
+    case = Case("restart", seed, timing=timing)
+    compact = release == "1.2"
     rng = case.rng
     lines = [GasLine(195_580_210.0, 0.7, 3200.0), GasLine(195_605_810.0, 0.7, 3200.0)]
     lengths = list(np.round(rng.uniform(0.10, 0.60, 16), 4))
@@ -1096,31 +1179,42 @@ def restart(seed):
     case.wait(600)
     case.adc_stop(0)
     case.adc_stop(1)
+    if compact:
+        case.wait(150)
+        case.adc_start(0)
+        case.adc_start(1)
     case.set_control(gate=[0, 1])
     case.wait(150)
     case.set_control()
-    case.adc_start(0)
-    case.adc_start(1)
+    if not compact:
+        case.adc_start(0)
+        case.adc_start(1)
     case.end_sweep()
 
     # ADC 2 stop and gate 3, LAST_MASK of this sweep
     sweep(model.DOWN)
     case.wait(600)
     case.adc_stop(2)
+    if compact:
+        case.wait(200)
+        case.adc_start(2)
     case.set_control(gate=[3])
     case.wait(200)
     case.set_control()
-    case.adc_start(2)
+    if not compact:
+        case.adc_start(2)
     case.end_sweep()
+    if compact:
+        case.read(partition_register(2, COEF), custom)
     case.wait_solved()
     case.check_last_mask()
 
     # Gate 2, then ADC 3 stop. The record pairs masks 0x0F00 and 0xF000, so it
     # shows the flags of both sweeps.
     sweep(model.UP)
-    case.wait(700)
+    case.wait(300 if compact else 700)
     case.set_control(gate=[2])
-    case.wait(200)
+    case.wait(100 if compact else 200)
     case.set_control()
     case.results()
     case.end_sweep()
@@ -1145,7 +1239,8 @@ def restart(seed):
         case.check_start_frame(partition)
     case.adc_wait(ALL_ADCS)
     case.wait(20)
-    case.read(partition_register(2, COEF), custom)
+    if not compact:
+        case.read(partition_register(2, COEF), custom)
     case.set_control(soft=range(model.PARTITIONS))
     case.wait(50)
     case.set_control()
@@ -1181,8 +1276,8 @@ def restart(seed):
     return case
 
 
-def idle(seed):
-    case = Case("idle", seed)
+def idle(seed, timing=SHARED):
+    case = Case("idle", seed, timing=timing)
     rng = case.rng
     frames = 1024
     for partition in range(model.PARTITIONS):
@@ -1212,8 +1307,8 @@ def idle(seed):
     return case
 
 
-def lines(seed):
-    case = Case("lines", seed)
+def lines(seed, timing=SHARED):
+    case = Case("lines", seed, timing=timing)
     rng = case.rng
     freqs = [195_561_000, 195_611_000, 195_661_000, 195_723_500]
     per_point = 25_000.0
@@ -1272,7 +1367,7 @@ def lines(seed):
     case.write(LENGTH_SCALE, 1_500_000)
     case.instrument.lines[2] = GasLine(freqs[2], 0.8, 6000.0)
     for partition in (0, 1):
-        case.adc_period(partition, 12000)
+        case.adc_period(partition, case.timing.overflow_period_ps)
     start, stop = span_for_lines(freqs[0], freqs[3], 0.35, 6.85, points)
     case.begin_sweep(model.UP, start, stop)
     case.end_sweep()
@@ -1298,8 +1393,8 @@ def lines(seed):
     return case
 
 
-def fringe(seed, long_points):
-    case = Case("fringe", seed)
+def fringe(seed, long_points, timing=SHARED):
+    case = Case("fringe", seed, timing=timing)
     rng = case.rng
     mhz_per_sample = 105.4
     per_point = mhz_per_sample * model.POINT_OUTPUTS
@@ -1336,8 +1431,8 @@ def fringe(seed, long_points):
     return case
 
 
-def margins(seed):
-    case = Case("margins", seed)
+def margins(seed, timing=SHARED):
+    case = Case("margins", seed, timing=timing)
     rng = case.rng
     freqs = [195_575_000, 195_695_000]
     points = 7
@@ -1380,14 +1475,16 @@ def margins(seed):
     # Every ADC sends exactly the 128 P + TAPS - 1 frames of a sweep, so the
     # capture ends on the last frame with no frame behind it.
     case.begin_sweep(model.UP, extra=0, samples=samples)
-    case.end_sweep(gap=CAPTURE_LATENCY[1] + FRAME)
+    case.end_sweep(gap=0)
+    case.wait_captured()
     for partition in range(model.PARTITIONS):
         case.check_part_status(partition)
 
     case.instrument.lines = lines
     start, stop = span_for_lines(freqs[1], freqs[0], first_position, last_position, points)
     case.begin_sweep(model.DOWN, start, stop, extra=0)
-    case.end_sweep(gap=CAPTURE_LATENCY[1] + FRAME)
+    case.end_sweep(gap=0)
+    case.wait_captured()
     case.results()
     case.check_last_mask()
     case.check_ref_length()
@@ -1400,33 +1497,70 @@ def margins(seed):
     return case
 
 
-def build(name, fringe_points=56):
+def build(name, fringe_points=56, timing=SHARED, release="1.1"):
     builders = {
-        "workload": lambda: workload(1),
-        "restart": lambda: restart(2),
-        "idle": lambda: idle(3),
-        "lines": lambda: lines(4),
-        "fringe": lambda: fringe(5, fringe_points),
-        "margins": lambda: margins(6),
+        "workload": lambda: workload(1, timing),
+        "restart": lambda: restart(2, timing, release),
+        "idle": lambda: idle(3, timing),
+        "lines": lambda: lines(4, timing),
+        "fringe": lambda: fringe(5, fringe_points, timing),
+        "margins": lambda: margins(6, timing),
     }
     return builders[name]()
 
 
+def build_release12(name, fringe_points=56):
+    """Release 1.2's case, one and the same at both ends of the core period range.
+
+    Waits and time-outs taken from the bounds are raised to the longest that
+    either period needs, until both give the same files. Returns the case at
+    each period.
+    """
+    floors = {}
+    for _ in range(4):
+        cases = {period: build(name, fringe_points,
+                               replace(release12(period), wait_floors=tuple(floors.items())), "1.2")
+                 for period in RELEASE12_PERIODS_PS}
+        files = [case.files() for case in cases.values()]
+        if all(other == files[0] for other in files[1:]):
+            return cases
+        raised = dict(floors)
+        for case in cases.values():
+            for index, cycles in case.derived.items():
+                raised[index] = max(raised.get(index, 0), cycles)
+        if raised == floors:
+            break
+        floors = raised
+    raise CaseError(f"{name}: the commands or outcomes depend on the core period")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                      "..", "tests", "cases"))
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    parser.add_argument("--release", choices=["1.1", "1.2"], default="1.1",
+                        help="1.1 writes tests/cases, which releases 1.0 and 1.1 replay; "
+                             "1.2 writes release 1.2's own cases")
+    parser.add_argument("--out")
     parser.add_argument("--fringe-points", type=int, default=56)
     parser.add_argument("cases", nargs="*",
                         default=["workload", "restart", "idle", "lines", "fringe", "margins"])
     args = parser.parse_args()
+    if args.release == "1.2":
+        out = args.out or os.path.join(root, RELEASE12_FOLDER)
+    else:
+        out = args.out or os.path.join(root, "tests", "cases")
     for name in args.cases:
-        case = build(name, args.fringe_points)
-        case.write_files(os.path.join(args.out, name))
-        lo, hi, nominal = case.cycles()
+        if args.release == "1.2":
+            cases = build_release12(name, args.fringe_points)
+        else:
+            cases = {SHARED.period_ps: build(name, args.fringe_points)}
+        case = next(iter(cases.values()))
+        case.write_files(os.path.join(out, name))
         print(f"{name}: {len(case.commands)} commands, {len(case.sweeps)} sweeps, "
-              f"{case.refused} refused, {len(case.expect) // model.RECORD_WORDS} records, "
-              f"{nominal} cycles ({lo} to {hi})")
+              f"{case.refused} refused, {len(case.expect) // model.RECORD_WORDS} records")
+        for period, each in cases.items():
+            lo, hi, nominal = each.cycles()
+            print(f"  {nominal} cycles ({lo} to {hi}) at {period / 1000:g} ns")
         for line in case.log:
             print("  " + line)
 

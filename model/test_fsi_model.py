@@ -637,6 +637,72 @@ def test_restart_run_stops_every_adc_and_gates_and_resets_every_partition_mid_sw
                    for sweep, following in zip(case.sweeps, case.sweeps[1:]))
 
 
+# RELEASE 1.2 CASES
+
+def test_release12_cases_are_current(tmp_path, monkeypatch, capsys):
+    generated = tmp_path / "cases"
+    monkeypatch.setattr(sys, "argv", ["gen_cases.py", "--release", "1.2", "--out", str(generated)])
+    gen_cases.main()
+    committed = os.path.join(HERE, "..", gen_cases.RELEASE12_FOLDER)
+    for run in ("workload", "restart", "idle", "lines", "fringe", "margins"):
+        for name in ("cmd.hex", "expect.hex", "adc0.hex", "adc1.hex", "adc2.hex", "adc3.hex"):
+            assert filecmp.cmp(generated / run / name, os.path.join(committed, run, name),
+                               shallow=False), f"release 1.2 {run}/{name} differs from the generator"
+
+
+def test_release12_cases_keep_the_shared_outcomes():
+    for run in ("workload", "restart", "idle", "lines", "fringe", "margins"):
+        shared = gen_cases.build(run)
+        release12 = gen_cases.build_release12(run)[6000]
+        assert release12.log == shared.log
+        assert release12.expect == shared.expect
+
+
+def test_release12_restart_run_stays_under_50000_cycles_at_both_periods():
+    for period, case in gen_cases.build_release12("restart").items():
+        assert case.cycles()[2] < 50_000, f"{case.cycles()[2]} cycles at {period} ps"
+
+
+def test_release12_first_frames_start_within_40_cycles():
+    # The TRIGGER command raises sweep_trig a quarter cycle after an edge and
+    # ends 8 cycles after the rise; a send starts at most one 40 ns slot later.
+    for period in gen_cases.RELEASE12_PERIODS_PS:
+        timing = gen_cases.release12(period)
+        latest_ps = (8 - 0.25 + timing.send_delay) * period + 2 * gen_cases.ADC_PERIOD_PS
+        assert latest_ps <= 40 * period
+
+
+def test_release12_lines_run_overflows_at_both_periods():
+    for period, case in gen_cases.build_release12("lines").items():
+        up = case.sweeps[-2]
+        assert up.overflows == {0, 1}, f"no certain overflow at {period} ps"
+
+
+def test_release12_timing_depends_on_the_period():
+    fast, slow = (gen_cases.release12(period) for period in gen_cases.RELEASE12_PERIODS_PS)
+    assert fast.top_access[1] > slow.top_access[1]
+    assert fast.slot > slow.slot
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.Case("slow", 0, timing=fast).adc_period(0, 12000)
+
+
+def test_release12_restart_run_stops_every_adc_and_gates_and_resets_every_partition_mid_sweep():
+    case = gen_cases.build_release12("restart")[6000]
+    clock = case.clock
+    ops = [(word >> 56, word >> 48 & 0xFF) for word in case.commands]
+    for partition in range(model.PARTITIONS):
+        assert (gen_cases.ADC_STOP, partition) in ops
+        assert (gen_cases.ADC_START, partition) in ops
+        assert ops.count((gen_cases.START_FRAME, partition)) == 2
+    kinds = {(interval.partition, interval.kind) for interval in case.intervals}
+    assert kinds == {(p, k) for p in range(model.PARTITIONS) for k in ("gate", "soft")}
+    for interval in case.intervals:
+        assert any(interval.partition in sweep.hits and not sweep.quiet
+                   and clock.before(sweep.accept, interval.start)
+                   and clock.before(interval.end, following.accept)
+                   for sweep, following in zip(case.sweeps, case.sweeps[1:]))
+
+
 def test_margins_run_puts_one_point_just_above_the_threshold():
     case = gen_cases.build("margins")
     up = case.sweeps[0]

@@ -104,22 +104,38 @@ module fsi_tb;
     end
   end
 
-  // The clear_edges run locks the ring clock to 7.5 core periods, with each
+  // The clear_edges run locks the ring clock to the core clock, with each
   // ring edge an eighth of a core period from the nearest core edge, so that
   // every crossing from the ring to the core takes the same number of cycles.
+  // Its half period is 7.5 half core periods at 6.666 ns, and grows by one
+  // half core period at a time until the ring clock is 50 ns or slower.
+  // Each ring edge is timed from the core edge before it, because half a
+  // core period need not be a whole number of picoseconds (6.333 ns), and
+  // edges timed from the start then drift against the core's.
   initial begin
     string name;
     real core_period;
-    real next_edge;
+    real position;                       // next ring edge in half core periods after time 1
+    real step;
+    int  core_edges;
     ring_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 6.666;
     if ($value$plusargs("test=%s", name) && name == "clear_edges") begin
-      next_edge = 1.0 + 5.625 * core_period;
+      step = 7.5;
+      while (step * core_period < 49.99)
+        step += 1.0;
+      position = 11.25;
+      core_edges = 0;
+      #1.0;
       forever begin
-        #(next_edge - $realtime);
+        while (core_edges < int'($floor(position))) begin
+          @(core_clk);
+          core_edges++;
+        end
+        #((position - $floor(position)) * core_period / 2.0);
         ring_clk = ~ring_clk;
-        next_edge += 3.75 * core_period;
+        position += step;
       end
     end else begin
       #12.0;
@@ -128,6 +144,8 @@ module fsi_tb;
   end
 
   // ADC MODELS
+  localparam real FRAME_NS = 40.0;       // two periods of a 20 ns ADC clock
+
   logic [3:0] soft_reset_bits;           // SOFT_RESET<3:0> as last written
   logic [3:0] adc_clear;
 
@@ -176,7 +194,6 @@ module fsi_tb;
 
   // FAILURE AND WATCHDOG
   string  test_name;
-  longint timeout_us;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -184,11 +201,30 @@ module fsi_tb;
     $finish;
   endtask
 
+  // Each run's watchdog in core cycles from the bench's start, about half as
+  // much again as the run takes at 6.0 ns. The restart run must end within
+  // 50,000 cycles at any core period.
+  function automatic longint run_cycle_limit(input string name);
+    case (name)
+      "restart": return 50_000;
+      "idle", "testmode": return 20_000;
+      "workload", "fringe": return 100_000;
+      "lines", "margins": return 120_000;
+      "ring": return 130_000;
+      "resets", "clear_edges": return 220_000;
+      "trigger", "clears": return 270_000;
+      default: return 300_000;
+    endcase
+  endfunction
+
   initial begin
-    if (!$value$plusargs("timeout_us=%d", timeout_us))
-      timeout_us = 5000;
-    #(real'(timeout_us) * 1000.0);
-    fail($sformatf("watchdog: run %s still going after %0d us", test_name, timeout_us));
+    string  name;
+    longint limit;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    limit = run_cycle_limit(name);
+    repeat (limit) @(posedge core_clk);
+    fail($sformatf("watchdog: run %s still going after %0d core cycles", name, limit));
   end
 
   // PIN HELPERS
@@ -432,6 +468,62 @@ module fsi_tb;
     endcase
   endfunction
 
+  // FIRST FRAMES
+  // An ADC with nothing to send when a sweep is triggered must begin the
+  // sweep's first frame within 40 core cycles of the edge of sweep_trig. Its
+  // frame starts where adc_frame rises, a quarter ADC period before the first
+  // rising edge of adc_clk.
+  localparam real FIRST_FRAME_CYCLES = 40.0;
+
+  bit  first_due [4];
+  bit  first_sent [4];                   // a send followed the trigger
+  int  first_frames;                     // first frames checked in the run
+  real first_latest;                     // largest latency in core cycles
+
+  function automatic bit adc_quiet(input int p);
+    case (p)
+      0: return u_adc0.queued == 0 && !u_adc0.in_frame && !u_adc0.streaming;
+      1: return u_adc1.queued == 0 && !u_adc1.in_frame && !u_adc1.streaming;
+      2: return u_adc2.queued == 0 && !u_adc2.in_frame && !u_adc2.streaming;
+      default: return u_adc3.queued == 0 && !u_adc3.in_frame && !u_adc3.streaming;
+    endcase
+  endfunction
+
+  // A send after the last trigger whose first frame never began fails here.
+  task automatic close_first_frames();
+    for (int p = 0; p < 4; p++) begin
+      if (first_due[p] && first_sent[p])
+        fail($sformatf("ADC %0d sent no frame after the trigger at %0.3f ns", p, trigger_time));
+      first_due[p] = 1'b0;
+      first_sent[p] = 1'b0;
+    end
+  endtask
+
+  task automatic expect_first_frames();
+    close_first_frames();
+    for (int p = 0; p < 4; p++)
+      first_due[p] = adc_quiet(p);
+  endtask
+
+  task automatic first_frame_begins(input int p);
+    real latency;
+    if (!first_due[p])
+      return;
+    first_due[p] = 1'b0;
+    latency = ($realtime - trigger_time) / period_ns;
+    first_frames++;
+    if (latency > first_latest)
+      first_latest = latency;
+    if (latency > FIRST_FRAME_CYCLES)
+      fail($sformatf("ADC %0d began the first frame of a sweep %0.2f core cycles after the trigger, more than %0.0f",
+                     p, latency, FIRST_FRAME_CYCLES));
+  endtask
+
+  always @(posedge adc_frame[0]) first_frame_begins(0);
+  always @(posedge adc_frame[1]) first_frame_begins(1);
+  always @(posedge adc_frame[2]) first_frame_begins(2);
+  always @(posedge adc_frame[3]) first_frame_begins(3);
+
   // RESULT RECORDS
   logic [31:0] record [17];
 
@@ -452,6 +544,7 @@ module fsi_tb;
   endtask
 
   // CASE RUNNER
+  localparam string CASE_FOLDER = "tests/release12/cases/";
   localparam int COMMAND_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 65536;
 
@@ -549,7 +642,7 @@ module fsi_tb;
     int pc;
     int records;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {CASE_FOLDER, name, "/"};
     load_case(folder);
     records = 0;
     pc = 0;
@@ -565,7 +658,10 @@ module fsi_tb;
       pc++;
 
       case (op)
-        8'h00: return;
+        8'h00: begin
+          close_first_frames();
+          return;
+        end
         8'h01: core_wait(c);
         8'h02: begin
           if (b == CONTROL)
@@ -580,9 +676,13 @@ module fsi_tb;
         end
         8'h04: begin
           $display("cycle %0d: trigger, %0s-sweep", core_cycles, a[0] ? "up" : "down");
+          expect_first_frames();
           trigger(a[0]);
         end
-        8'h05: adc_send(a, c);
+        8'h05: begin
+          first_sent[a[1:0]] = 1'b1;
+          adc_send(a, c);
+        end
         8'h06: begin
           adc_stop(a);
           $display("cycle %0d: ADC %0d stops", core_cycles, a);
@@ -695,16 +795,20 @@ module fsi_tb;
   endtask
 
   // The trigger task returns 8 core cycles after the rise of sweep_trig, and
-  // a send starts at the ADC's next frame boundary, up to 6 cycles later. A
-  // send 26 cycles after the task therefore starts its first frame 33.75 to
-  // 39.75 cycles after the edge, inside the 40 that the interface allows.
-  localparam int SEND_DELAY = 26;
+  // a send starts at the ADC's next frame boundary, up to 40 ns later. A send
+  // 25 cycles after the task therefore starts its first frame 32.75 cycles
+  // and at most 40 ns after the edge, inside the 40 cycles that the interface
+  // allows at any core period down to 5.5 ns.
+  localparam int SEND_DELAY = 25;
 
   task automatic send_sweep(input bit up);
+    expect_first_frames();
     trigger(up);
     core_wait(SEND_DELAY);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
+      first_sent[p] = 1'b1;
       adc_send(p, sweep_frames);
+    end
   endtask
 
   // The capture ends once the last point has left the pipeline, after the
@@ -1790,29 +1894,36 @@ module fsi_tb;
              counter_name(index), low, high);
   endtask
 
-  // A burst's words count six core cycles apart. The first offset at which a
-  // read sees one word less puts the next word on the read's edge.
+  // A burst's words count one frame apart, 6.0 to 6.67 core cycles. The first
+  // offset at which a read sees one word less puts the next word on the
+  // read's edge, and a step of one cycle moves exactly one word past it.
   task automatic find_word_edge(input int index, input int start, output int read_edge, output int word);
     int first_seen;
     int seen;
+    int high_seen;
     int low;
     int high;
-    read_probe(index, start, first_seen);
-    read_probe(index, start + 6, seen);
-    if (seen != first_seen - 1)
-      fail($sformatf("%s: reads saw %0d and %0d words with the burst six cycles later",
-                     counter_name(index), first_seen, seen));
     low = start;
-    high = start + 6;
+    high = start + int'($ceil(FRAME_NS / period_ns));
+    read_probe(index, low, first_seen);
+    read_probe(index, high, high_seen);
+    if (high_seen >= first_seen)
+      fail($sformatf("%s: reads saw %0d and %0d words with the burst a frame later",
+                     counter_name(index), first_seen, high_seen));
     while (high - low > 1) begin
       int middle;
       middle = (low + high) / 2;
       read_probe(index, middle, seen);
-      if (seen == first_seen)
+      if (seen == first_seen) begin
         low = middle;
-      else
+      end else begin
         high = middle;
+        high_seen = seen;
+      end
     end
+    if (high_seen != first_seen - 1)
+      fail($sformatf("%s: reads saw %0d and %0d words with the burst one cycle later",
+                     counter_name(index), first_seen, high_seen));
     read_edge = high;
     word = first_seen - 1;
     $display("clear_edges: a read of %s sees %0d words with the burst at offset %0d and %0d at %0d",
@@ -1922,13 +2033,13 @@ module fsi_tb;
     $display("clear_edges: clears of SAMPLE_COUNT of every partition checked");
   endtask
 
-  // DIRECTED RUN: RESTART, PARKED ADC CLOCKS
+  // DIRECTED RUN: MARGINS, PARKED ADC CLOCKS
   // Every ADC stops its clock two idle slots after a sweep's last frame and
   // restarts it with the next sweep's first frame, exactly 40 core cycles
-  // after the edge of sweep_trig. A frame takes two ADC periods.
+  // after the edge of sweep_trig. Each sweep sends exactly 128 P + TAPS - 1
+  // frames, as the margins case does.
   localparam int  PARK_SLOTS = 2;
   localparam int  WAKE_CYCLES = 40;
-  localparam real FRAME_NS = 40.0;
 
   task automatic parked_sweep(input bit up, input int frames, input string what);
     int starts [4];
@@ -1985,7 +2096,7 @@ module fsi_tb;
     end
     for (int p = 0; p < 4; p++)
       adc_start(p);
-    $display("restart: four sweeps with the ADC clocks parked between them, first frames 40 cycles after the trigger");
+    $display("margins: four sweeps with the ADC clocks parked between them, first frames 40 cycles after the trigger");
   endtask
 
   // DIRECTED RUN: TRIGGER, RESTARTS AFTER AN ABORT
@@ -2002,8 +2113,12 @@ module fsi_tb;
   localparam int RESTART_POINTS = 2;
   localparam int ABORT_WAKE = 30;        // first frame of the aborted sweep after the reference edge
   localparam int SILENT_AFTER = 30;      // frames before the ADCs fall silent
-  localparam int FAST_FRAMES = 20;
   localparam real FAST_QUARTER_NS = 1.0;  // an ADC period of 4 ns
+
+  // A 16 ns frame takes 2.4 to 2.67 core cycles against the 4 in which a
+  // partition drains a FIFO word, so 36 fast frames leave at least 12 words
+  // for the 8-word FIFO at any core period from 6.0 to 6.666 ns.
+  localparam int FAST_FRAMES = 36;
   localparam int GATE_AFTER = 200;
   localparam int ARM_CYCLES = 20;
 
@@ -2186,6 +2301,13 @@ module fsi_tb;
     $display("trigger: after %s a trigger at offset %0d is refused and one at %0d taken", what, low, high);
   endtask
 
+  // The ADCs of an aborted sweep fall silent SILENT_AFTER frames after they
+  // wake, a time in ns. The search for an ADC stop starts just after that, so
+  // that no trial streams again before the silence.
+  function automatic int silent_offset();
+    return ABORT_WAKE + int'($ceil(SILENT_AFTER * FRAME_NS / period_ns)) + 1;
+  endfunction
+
   task automatic run_abort_restarts();
     @(posedge ring_clk);
     #20.0;
@@ -2200,7 +2322,7 @@ module fsi_tb;
       adc_halt(p);
     late_armings = 0;
 
-    restart_search(ABORT_STOP, 220, 700, "an ADC stop");
+    restart_search(ABORT_STOP, silent_offset(), 700, "an ADC stop");
     restart_search(ABORT_OVERFLOW, 20, 400, "a FIFO overflow");
     restart_search(ABORT_GATE, 0, 400, "a FORCE_GATE release");
     if (late_armings != 0)
@@ -2222,6 +2344,10 @@ module fsi_tb;
     scan_en = 1'b0;
     scan_in = '0;
     soft_reset_bits = 4'h0;
+    first_due = '{default: 1'b0};
+    first_sent = '{default: 1'b0};
+    first_frames = 0;
+    first_latest = 0.0;
     pairs_done = 0;
     taps = 31;
     npairs = 8;
@@ -2238,8 +2364,8 @@ module fsi_tb;
     ring_edges(3);
 
     case (test_name)
-      "workload", "idle", "lines", "fringe", "margins": run_case(test_name);
-      "restart": begin
+      "workload", "restart", "idle", "lines", "fringe": run_case(test_name);
+      "margins": begin
         run_case(test_name);
         run_parked_clocks();
       end
@@ -2252,6 +2378,9 @@ module fsi_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
+    if (first_frames > 0)
+      $display("run %s: %0d first frames checked, the latest %0.2f core cycles after the trigger",
+               test_name, first_frames, first_latest);
     $display("run %s ended at %0.0f ns after %0d core cycles and %0d ring packets (%0d dropped)",
              test_name, $realtime, core_cycles, u_ring.packets_handled, u_ring.packets_dropped);
     $display("BENCH PASS");
