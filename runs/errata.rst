@@ -7,8 +7,10 @@ and 1.1, and both are flagged to the host when they strike. Release 1.2
 fixes both (``runs/eco12.rst``); releases 1.0 and 1.1 keep them.
 
 Two faults of release 1.2's sweep-state crossing were found later by the
-crossing bench (``make sweep-crossing``). Their fix is left to the next
-release, and the run that shows them stays in and fails (`Release 1.2`_).
+crossing bench (``make sweep-crossing``), and a fault of the clock hub's
+trigger check by the chip bench at a 6.25 ns core clock. Their fix is left to
+the next release, and the runs that show them stay in and fail
+(`Release 1.2`_).
 
 ADC clock stopped between sweeps
 --------------------------------
@@ -249,6 +251,27 @@ one. Neither starts a sweep, so the host sees nothing, but the
 specification's rule that every pair read is a state the core held does not
 hold there. Seed 2 read both.
 
+Trigger check on the edge of a FORCE_GATE release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock hub's ``trigger_opens`` assertion fails when a trigger reaches the
+hub on the core edge at which a ``CONTROL`` write releases ``FORCE_GATE``.
+That edge loads ``part_enable`` from the old, still forced value, and the
+assertion checks it one edge later against the new ``force_gate``. The
+hardware stays consistent, since ``sweep_ctrl`` takes the same old value and
+counts the partition as hit, so the sweep is flagged as for any gated
+partition. The fault is the check's, but every bench of the chip fails where
+a trigger lands on that edge, and it is in releases 1.0 to 1.2.
+
+The chip bench's trigger run searches the release offsets and passes at 6.0,
+6.333 and 6.666 ns only because its search does not land on that edge; at
+6.25 ns it does (offset 112) and the run fails. ``make force-gate-trigger``
+triggers at every offset from 100 to 120 cycles around a release on the 1.2
+RTL at 6.666 ns and fails: the assertion fails twice each for partitions 2
+and 3, the two that the trial forces. Scratch runs found the edge at offset
+105 at 6.666 ns and 117 at 6.0 ns. The fix is to compare the enable with the
+``force_gate`` that the trigger's edge saw.
+
 Workaround and fix
 ~~~~~~~~~~~~~~~~~~
 
@@ -256,7 +279,9 @@ The host writes ``CONTROL`` with a changed ``FORCE_GATE`` only once 40 core
 cycles have passed since its last rising edge of ``sweep_trig``, and raises
 ``sweep_trig`` again only after that write has completed. The gate then never
 closes between ``swp_start`` and arming, and no trigger is accepted before
-the partition has taken ``swp_abort``, so neither fault can arise.
+the partition has taken ``swp_abort``, so neither crossing fault can arise. No
+trigger reaches the hub on the release's edge either, which also keeps the
+clock hub's check quiet.
 ``make sweep-crossing-workaround`` runs the same six seeds under that rule,
 with ``FORCE_GATE`` writes exactly 40 cycles after a trigger and triggers
 one cycle after a release, and passes every seed with no short arming and no
@@ -297,6 +322,9 @@ fault breaks, which fails, so both targets fail while the faults stand. They
 were listed misses while the faults stood. ``ERRATA_RELEASE`` (default
 1.2) picks the RTL that they run on; on 1.2 both pass, and CI runs them
 there (``make eco12-errata``).
+
+``make force-gate-trigger`` fails on releases 1.0 to 1.2 while the clock
+hub's check stands, and is a listed miss in the README.
 
 ``make sweep-crossing`` fails on release 1.2 while its two faults stand, and
 is a listed miss in the README. CI runs ``make sweep-crossing-workaround``,

@@ -2322,6 +2322,15 @@ module fsi_tb;
       adc_halt(p);
     late_armings = 0;
 
+    // A trigger at every offset of the FORCE_GATE release, one of them on the
+    // release's own edge. The clock hub's trigger_opens assertion fails there
+    // (Errata), so only make force-gate-trigger asks for it.
+    if ($test$plusargs("gate_sweep"))
+      for (int offset = 100; offset <= 120; offset++) begin
+        bit accepted;
+        abort_trial(ABORT_GATE, offset, accepted);
+      end
+
     restart_search(ABORT_STOP, silent_offset(), 700, "an ADC stop");
     restart_search(ABORT_OVERFLOW, 20, 400, "a FIFO overflow");
     restart_search(ABORT_GATE, 0, 400, "a FORCE_GATE release");

@@ -46,3 +46,29 @@ abort-restart: $(ERRATA_SOURCES_$(ERRATA_RELEASE))
 	$(call errata_run,abort-restart,quickstart,+settle=80,+settle=10)
 
 .PHONY: adc-sleep abort-restart
+
+# TRIGGER ON A FORCE_GATE RELEASE
+# Release 1.2's chip bench with a trigger at every offset around a FORCE_GATE release, on the 1.2
+# RTL. The clock hub's trigger_opens assertion fails where the trigger lands on the release's own
+# edge (runs/errata.rst), so the target fails while that stands.
+FORCE_GATE_TRIGGER_DIR = build/errata/force-gate-trigger
+FORCE_GATE_TRIGGER_PERIOD = 6.666
+FORCE_GATE_TRIGGER_FILES = $(KIT_MODELS) $(sort $(wildcard $(ECO12_SRC)/rtl/common/*.sv)) \
+	$(sort $(wildcard $(ECO12_SRC)/rtl/part/*.sv)) $(sort $(wildcard $(ECO12_SRC)/rtl/top/*.sv)) \
+	tb/fsi_tb_pkg.sv tb/adc_source.sv tb/ring_host.sv tb/release12/fsi_tb.sv
+
+force-gate-trigger: $(ECO12_SRC_STAMP)
+	rm -rf $(FORCE_GATE_TRIGGER_DIR)
+	mkdir -p $(FORCE_GATE_TRIGGER_DIR)
+	@for file in $(abspath $(FORCE_GATE_TRIGGER_FILES)); do \
+		test -f $$file || { echo "force-gate-trigger: $$file is missing" >&2; exit 1; }; \
+		echo $$file; \
+	done > $(FORCE_GATE_TRIGGER_DIR)/files.f
+	cd $(FORCE_GATE_TRIGGER_DIR) && { $(call sim_files,files.f,fsi_tb,4,+test=trigger +gate_sweep \
+		+period_ns=$(FORCE_GATE_TRIGGER_PERIOD)) > sim.log 2>&1; echo $$? > status; }
+	grep -E -i '^(trigger:|BENCH)|assert|error' $(FORCE_GATE_TRIGGER_DIR)/sim.log | sort | uniq -c
+	test "$$(cat $(FORCE_GATE_TRIGGER_DIR)/status)" = 0
+	! grep -q -E -i 'assertion failed|^ERROR|BENCH FAIL' $(FORCE_GATE_TRIGGER_DIR)/sim.log
+	test "$$(tail -n 1 $(FORCE_GATE_TRIGGER_DIR)/sim.log)" = "BENCH PASS"
+
+.PHONY: force-gate-trigger
