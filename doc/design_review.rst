@@ -292,3 +292,60 @@ runs of release 1.2's partition testbench
        registers through a gate that ``sweep_start`` closes.
      - ``part +test=abort`` (restarts 0 to 16 cycles after the abort), which
        fails on the 1.2 RTL without the gate; ``make equiv-part-eco12``
+   * - E11
+     - A ``swp_start`` reaches a partition that is still armed, because its
+       clock returns from ``FORCE_GATE`` as the next trigger is accepted.
+       ``arm`` falls on the edge that acts on ``swp_start``, and the flip of
+       ``sweep_odd`` and the next rise of ``arm`` share the edge after it, so
+       a synchronizer read can mix an old and a new bit.
+     - medium
+     - None in release 1.2. A mixed read gives ``{new sweep_odd, 0}`` or the
+       old armed state again, and neither starts a sweep, but the rule that
+       every pair read is a state the core held fails there (Errata, Mixed
+       sweep state after a still-armed start). The host workaround of the
+       errata removes the case.
+     - ``make sweep-crossing`` (fails on 1.2, seed 2: a pair never held and
+       one out of order, no early start), ``make sweep-crossing-workaround``
+       (passes, no still-armed start)
+   * - E12
+     - ``FORCE_GATE`` stops a partition between its taking ``swp_start`` and
+       its arming. Once the clock returns, the partition is armed for one or
+       two core cycles, which the ADC side may not sample, while
+       ``sweep_odd`` still flips at the disarming.
+     - high
+     - None in release 1.2: the partition's next sweep is lost as an ADC stop
+       (Errata, Sweep lost after a short arming). The host keeps
+       ``FORCE_GATE`` writes 40 core cycles clear of a trigger until the fix.
+     - ``make sweep-crossing`` (fails on 1.2: one lost sweep on each of seeds
+       2, 4, 5 and 6), ``make sweep-crossing-workaround`` (passes)
+   * - E13
+     - The core runs at 6.0 ns, and the bound on every path from the core
+       into the ``adc_clk`` domain stays at 6.0 ns, a whole core period. Two
+       bits launched on consecutive core edges can then reach their
+       synchronizers in one capture window.
+     - high, for a faster grade
+     - The specification states the bound as 0.9 of the core period, less the
+       capture window, and a faster grade must set its own (ADC crossing).
+     - ``make sweep-crossing-grade`` (6.0 ns core, 5.4 ns bound: passes on six
+       seeds); the same with a 6.0 ns bound gave early starts on five of six
+       seeds, and with 5.7 ns on four
+   * - E14
+     - A point of an aborted capture still in the datapath leaves after the
+       abort and changes the ``dec_`` outputs without ``dec_valid``.
+     - low
+     - The interface specification (Partition ports) states what the
+       outputs hold between valid cycles, with this one exception and its
+       window, and the top reads them only with ``dec_valid``.
+     - The partition bench's monitor checks the ``dec_`` outputs in every
+       cycle of every run against that rule; ``part +test=abort`` restarts
+       13 to 20 cycles after an abort so that one to four such points leave
+   * - E15
+     - A ``swp_start`` reaches a partition whose capture is still running,
+       while the serializer still issues a word's samples.
+     - medium
+     - The new sweep replaces the capture, and ``sweep_start`` also clears
+       the serializer's count of samples still to issue (interface
+       specification, Partition ports).
+     - ``part +test=abort``: a new one-point sweep at each phase of the word
+       rate during a running two-point capture, every point checked against
+       the model with ``START_FRAME`` inside the arming bound

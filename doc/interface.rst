@@ -537,6 +537,28 @@ with ``cfg_rdata``, the top drops ``cfg_req``, the partition drops
 ``cfg_ack``. A partition in reset holds ``cfg_ack`` at 0, so a request that
 meets a reset waits and is performed in the first cycle after the reset.
 
+Between two ``dec_valid`` cycles the ``dec_`` outputs hold the last point.
+The one exception is a capture that ends in an abort, or that a new
+``swp_start`` replaces. A point of it that is still in the datapath may leave
+before the next sweep arms, and it then changes the outputs without
+``dec_valid``. Such a point is the next point of its channel in the ended
+capture, and each channel gives one at most. The window for them opens when
+``stat_flag`` rises or a ``swp_start`` meets a running capture, and closes 20
+core cycles after the next ``swp_start``, the latest cycle at which that
+sweep arms. The top reads the outputs only with ``dec_valid``.
+
+A ``swp_start`` that reaches a partition whose capture is still running
+replaces that capture. The partition disarms on the edge that acts on
+``swp_start`` and arms the new sweep within 20 core cycles, as for any
+accepted trigger, and ``sweep_start`` flushes the datapath, the serializer's
+count of samples still to issue among it. No point of the replaced capture
+leaves with ``dec_valid``, and ``stat_capture_done`` and ``stat_flag`` stay
+low until the new sweep ends. The new sweep takes its first frame from the
+running stream and follows the usual rules (``START_FRAME``, ``PART_STATUS``).
+``SAMPLE_COUNT`` also counts the words that the replaced capture took. The
+top does not send such a ``swp_start`` (see `Sweeps`_), but a partition that
+returns from ``FORCE_GATE`` still armed can meet one (see `ADC crossing`_).
+
 ADC crossing
 ~~~~~~~~~~~~
 
@@ -602,10 +624,16 @@ top sends ``swp_start`` only once the partition's capture has ended or
 ``swp_abort`` has disarmed it, so ``arm`` has fallen by then. The fall of
 ``arm``, the flip of ``sweep_odd`` and the next rise of ``arm`` therefore lie
 on three different edges. Every path from the core domain into the ``adc_clk``
-domain is held under 6.0 ns, less than a core period (6.7 ns), so the bits
+domain is held under 0.9 of the core period (6.0 ns at 6.666 ns), so the bits
 also arrive one at a time and in order. Every pair that the synchronizers can
 read is then a state that the core has held, and a pair read late only skips
-states.
+states. The argument needs the bound plus the capture window of a
+synchronizer's first flop, and the skew between the first flops of ``arm``
+and ``sweep_odd``, to stay under one core period. A faster core clock must
+scale the bound with its period and check that margin again: at 6.0 ns a
+6.0 ns bound lets two bits launched on consecutive edges land in one capture
+window and start a sweep early, and 5.4 ns does not (``make
+sweep-crossing-grade``).
 
 The ADC side tells a new sweep from the last one by ``sweep_odd`` and not by
 an edge of ``arm``. It need not see ``arm`` low between two sweeps, and it
@@ -620,7 +648,12 @@ is accepted, before it has taken ``swp_abort``, still holds ``arm`` high when
 ADC side can read the disarmed state or the old armed state in between, and
 neither starts a sweep. Only the new ``sweep_odd`` read with the old sweep's
 ``arm`` high could start one early, and ``sweep_odd`` flips only after ``arm``
-has fallen.
+has fallen. With ``s`` the old sweep's ``sweep_odd``, the ADC side reads
+``{s, 1}``, ``{s, 0}`` and ``{!s, 1}`` in the core's order, and at one
+``adc_clk`` edge at most it can read ``{!s, 0}``, which the core never holds
+there, or ``{s, 1}`` again after ``{s, 0}``. Only ``{!s, 1}`` starts a sweep.
+Release 1.2 can also lose a sweep around a ``FORCE_GATE`` write (Errata, section
+Release 1.2), and the host keeps such writes 40 core cycles clear of a trigger.
 
 A partition arms within 20 core cycles of the ``swp_start`` of an accepted
 trigger, also on its first sweep after any reset. Because the ADC-stop count
