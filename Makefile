@@ -393,9 +393,16 @@ ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
 	$(MAKE) top-windows eco12-errata
 
+# Release 1.2's benches at the faster grade's core period, and the sweep-state crossing bench:
+# with the host workaround of release 1.2's errata, at the grade's period with its bound, and on a
+# broken crossing, which it must catch. make sweep-crossing, which fails on 1.2, is left out.
+ci-grade:
+	$(MAKE) eco12-bench-grade
+	$(MAKE) sweep-crossing-workaround sweep-crossing-grade sweep-crossing-bad
+
 # The function checks and the flow run side by side, and then the checks on the routed levels.
 ci:
-	$(MAKE) -j2 ci-model ci-function xcheck trigger-latency ci-flow
+	$(MAKE) -j2 ci-model ci-flow ci-function ci-grade xcheck trigger-latency
 	$(MAKE) -j2 ci-layout ci-early ci-netlist ci-checks
 
-.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-netlist ci-checks
+.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early ci-netlist ci-checks ci-grade
