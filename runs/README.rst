@@ -505,3 +505,73 @@ cells plus macros.
      - 0
      -
      - ``release.rst``
+   * - bench12-0
+     - release 1.2
+     - the 1.2 benches unchanged at a 6.0 ns core (``--only design,bench``):
+       partition 15 of 16, chip 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench12.rst``
+   * - bench12
+     - release 1.2
+     - the changed benches at 6.0, 6.333 and 6.666 ns: partition 16 of 16,
+       chip 20 of 20 at each period run; restart 48,114 and 43,922 core
+       cycles at 6.0 and 6.666 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench12.rst``
+   * - crossing-1
+     - partition
+     - the sweep-state crossing bench on the 1.2 RTL, six seeds: fails on
+       four (lost sweeps, a pair never held), passes with the host
+       workaround and at 6.0 ns with a 5.4 ns bound, catches a broken
+       crossing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``errata.rst``
+   * - grade-1
+     - both levels
+     - the 6.0 ns trial through the clock tree and global route, early
+       sign-off PARTIAL with nothing failing
+     - -0.119, -0.214 (after the tree)
+     - -0.999, -3.114
+     - +0.007, +0.057
+     - 56 and 54 edges over their adjusted capacity, with free tracks
+     -
+     - 623,976, 598,739 (cells)
+     - ``grade_trial.rst``
+   * - grade-power-1
+     - release 1.2
+     - power and IR drop of the 1.2 layouts with the benches at 6.0 ns:
+       247.24 mW, top VDD 2.114% (fails 2.0%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade_trial.rst``
+   * - bench12-whole
+     - release 1.2
+     - whole sign-off of both 1.2 configurations with the benches of
+       ``tb/release12`` (working build of ``a14b87a``): SIGNOFF PASS, 30
+       checks each
+     - +0.405, +0.503
+     - 0
+     - +0.122, +0.128
+     - 0
+     - 0
+     -
+     - ``bench12.rst``

@@ -90,7 +90,7 @@ fsi_top_eco12,exceptions,27
 fsi_top_eco12,hold_slack_ns,0.127718
 fsi_top_eco12,max_delays_ns,59.666
 fsi_top_eco12,period_ns,6.666
-fsi_top_eco12,power_mw,229.785
+fsi_top_eco12,power_mw,229.783
 fsi_top_eco12,setup_slack_ns,0.502514
 fsi_top_eco12,synth_cells,29710
 fsi_top_eco12,timed_endpoints,23577
