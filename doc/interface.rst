@@ -537,27 +537,46 @@ with ``cfg_rdata``, the top drops ``cfg_req``, the partition drops
 ``cfg_ack``. A partition in reset holds ``cfg_ack`` at 0, so a request that
 meets a reset waits and is performed in the first cycle after the reset.
 
-Between two ``dec_valid`` cycles the ``dec_`` outputs hold the last point.
-The one exception is a capture that ends in an abort, or that a new
-``swp_start`` replaces. A point of it that is still in the datapath may leave
-before the next sweep arms, and it then changes the outputs without
-``dec_valid``. Such a point is the next point of its channel in the ended
-capture, and each channel gives one at most. The window for them opens when
-``stat_flag`` rises or a ``swp_start`` meets a running capture, and closes 20
-core cycles after the next ``swp_start``, the latest cycle at which that
-sweep arms. The top reads the outputs only with ``dec_valid``.
+The unwrap stage issues each point to the ``dec_`` outputs one cycle later.
+``dec_channel``, ``dec_point``, ``dec_diff`` and ``dec_mag`` take every point
+that it issues and hold it until the next one, and reset clears them to 0.
+``dec_valid`` is high in that cycle when the point belongs to the capture in
+progress, and only such a point is written to the sweep buffer. Between two
+``dec_valid`` cycles the ``dec_`` outputs therefore hold the last valid
+point, except after a capture that ends in an abort or that a new
+``swp_start`` replaces. A point of that capture still in the datapath can be
+issued before the next sweep arms, and it then changes the ``dec_`` outputs
+without ``dec_valid``. It is the next point of its channel in that capture,
+with its own ``D_k`` and ``M_k``, and at most one such point per channel
+follows a capture. Arming flushes the datapath, and a point issued in the
+arming cycle itself is dropped and leaves the outputs unchanged. The top
+reads the ``dec_`` outputs only in ``dec_valid`` cycles.
 
-A ``swp_start`` that reaches a partition whose capture is still running
-replaces that capture. The partition disarms on the edge that acts on
-``swp_start`` and arms the new sweep within 20 core cycles, as for any
-accepted trigger, and ``sweep_start`` flushes the datapath, the serializer's
-count of samples still to issue among it. No point of the replaced capture
-leaves with ``dec_valid``, and ``stat_capture_done`` and ``stat_flag`` stay
-low until the new sweep ends. The new sweep takes its first frame from the
-running stream and follows the usual rules (``START_FRAME``, ``PART_STATUS``).
-``SAMPLE_COUNT`` also counts the words that the replaced capture took. The
-top does not send such a ``swp_start`` (see `Sweeps`_), but a partition that
-returns from ``FORCE_GATE`` still armed can meet one (see `ADC crossing`_).
+The top does not send ``swp_start`` while a partition captures (see
+`Sweeps`_), but a partition whose clock returns from ``FORCE_GATE`` still
+armed can meet one (see `ADC crossing`_). A ``swp_start`` that finds the
+capture running, with ``swp_abort`` low and the ``adc_clk`` domain ready,
+replaces that capture:
+
+- On the edge that acts on ``swp_start`` the partition disarms, takes the
+  new ``swp_half`` and ``swp_points`` and takes no further word of the old
+  capture. The old capture is neither flagged nor reported done, so
+  ``stat_capture_done`` and ``stat_flag`` stay low until the new sweep ends.
+  Its points that left with ``dec_valid`` stay in its half of the sweep
+  buffer, and ``SAMPLE_COUNT`` keeps the words that it took.
+- Words of the old capture still in the FIFO or on their way are discarded
+  while the partition is disarmed. The new sweep arms once the FIFO is empty
+  and no word is held, at the earliest on the second edge after the one that
+  takes ``swp_start``, and within 20 core cycles as for any accepted trigger.
+- Arming flushes the datapath as for every sweep. The serializer also drops
+  the rest of the word that it is issuing, so that no sample of the old
+  capture enters the new sweep when a word was taken on the edge that acts on
+  ``swp_start`` and the sweep arms on the next edge.
+- The ADC side starts the new sweep on its ``sweep_odd`` code, also when it
+  has not seen ``arm`` low in between. The first word written after that
+  start carries the first flag, and earlier words of the old capture are
+  discarded. ``START_FRAME``, ``PART_STATUS`` and the points of the new sweep
+  follow the rules of every other sweep.
 
 ADC crossing
 ~~~~~~~~~~~~

@@ -808,4 +808,4 @@ Open
   from the routed partition.
 - The proposed port budget and the SRAMs' useful skew have not been run.
 - Release 1.2's benches at 6.0 ns (``make eco12-bench-grade``) were not run
-  for this trial.
+  for this trial. They pass since their changes (``runs/bench12.rst``).
