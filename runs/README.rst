@@ -575,3 +575,25 @@ cells plus macros.
      - 0
      -
      - ``bench12.rst``
+   * - bench12-bars
+     - release 1.2
+     - ``--release`` on both 1.2 configurations with the benches of
+       ``tb/release12``: SIGNOFF PASS, 31 checks each
+     - +0.405, +0.503
+     - 0
+     - +0.122, +0.128
+     - 0
+     - 0
+     -
+     - ``release.rst``
+   * - ci-6
+     - all releases
+     - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``7f4efd9``,
+       beside the bench12 sign-off runs: passed in 51 min 57 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -

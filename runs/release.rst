@@ -310,6 +310,34 @@ partition's whole run of release-4.
    $ signoff run signoff/fsi_top_eco12.toml --release --out build/lead12/top-release
    SIGNOFF PASS fsi_top_eco12: 31 passed; not applicable: frozen, rebuilt, faults
 
+With the benches of ``tb/release12`` (run bench12-bars, working build of
+``a14b87a``, release-5's layouts), both 1.2 configurations passed the bars
+again. The top's run read the partition's earlier whole run in
+``build/signoff/fsi_part_eco12``, on the same GDS and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - mutants, all and control
+     - coverage, lines and branches
+   * - ``fsi_part_eco12``
+     - SIGNOFF PASS, 31 passed
+     - 26 of 30 (86.7%), 20 of 20
+     - 99.74%, 99.60%
+   * - ``fsi_top_eco12``
+     - SIGNOFF PASS, 31 passed
+     - 28 of 30 (93.3%), 17 of 20
+     - 98.61%, 98.27%
+
+.. code-block:: text
+
+   $ signoff run signoff/fsi_part_eco12.toml --release --out build/lead20/part_release
+   SIGNOFF PASS fsi_part_eco12: 31 passed; not applicable: rebuilt, levels, faults
+   $ signoff run signoff/fsi_top_eco12.toml --release --out build/lead20/top_release
+   SIGNOFF PASS fsi_top_eco12: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.0's first runs with the bars, on the build of release-2, had the
 partition fail on its mutants alone (25 of 30 by the chip testbench, one
 short of the bar) and the top pass. The partition's own testbench closed
