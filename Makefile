@@ -211,13 +211,10 @@ include tests/scan/scan.mk
 include flow/chip/chip.mk
 include scripts/power.mk
 include scripts/fill.mk
-include eco/eco.mk
-include eco/eco12.mk
 include tests/unit/unit.mk
 include flow/grade/grade.mk
 include scripts/grade_power.mk
 include tools/equiv.mk
-include tests/errata/errata.mk
 
 # FOUR-STATE RESET CHECK
 # Only the testbench's PASS line passes the target, so that a run which stops early without an
@@ -271,18 +268,15 @@ trigger-latency:
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
 # constraints for both modes, and the partition's abstract and timing views, under the names
-# that the integration notes give. make handoff gives the current release, 1.2 (eco/eco12.mk), and
-# make handoff-1.1 (eco/eco.mk) and handoff-1.0 the views of the earlier releases.
-HANDOFF = build/handoff-1.0
+# that the integration notes give.
+HANDOFF = build/handoff-1.3
 PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
 	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
 TOP_VIEWS_HANDOFF = $(foreach corner,slow typ fast,build/fsi_top/fsi_top_$(corner).spef) \
 	constraints/fsi_top.func.sdc constraints/fsi_top.shift.sdc constraints/fsi_chip.func.sdc
 
-handoff: handoff-1.2
-
-handoff-1.0: part-views top-gds $(TOP_SIGNOFF_GDS)
+handoff: part-views top-gds $(TOP_SIGNOFF_GDS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/fsi_part $(HANDOFF)/fsi_top
 	cp build/fsi_part/final.gds $(HANDOFF)/fsi_part/fsi_part.gds
@@ -303,56 +297,29 @@ signoff-part: part-views
 	$(SIGNOFF) run signoff/fsi_part.toml --out $(SIGNOFF_OUT)/fsi_part
 
 # The top's levels check reads the partition's finished run.
-signoff-top: signoff-part handoff-1.0
+signoff-top: signoff-part handoff
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
-
-# make signoff signs off release 1.2 (eco/eco12.mk) at both levels, runs the own checks on it
-# while its top is signed off, and shows releases 1.0, 1.1 and 1.2 rebuilt identical to their
-# hand-off (release-identity). make signoff-1.1 signs off releases 1.0 and 1.1 again in full.
-signoff:
-	$(MAKE) -j3 signoff-top-eco12 signoff-checks-1.2 release-identity
-
-signoff-checks-1.2: | signoff-part-eco12 handoff-1.2
-	$(MAKE) -j3 eco12-checks
 
 RELEASE_CHECKS = xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top \
 	flat-timing clock-report idle-power
 
-signoff-1.1:
-	$(MAKE) -j3 signoff-top-eco signoff-checks
+# The own checks start once the partition is signed off and both levels are built, and run
+# beside the top's sign-off.
+signoff:
+	$(MAKE) -j3 signoff-top signoff-checks
 
-signoff-checks: | signoff-top handoff-1.1
+signoff-checks: | signoff-part handoff
 	$(MAKE) -j3 $(RELEASE_CHECKS)
-	$(MAKE) -j3 eco-checks
 
-.PHONY: handoff handoff-1.0 signoff signoff-checks-1.2 signoff-1.1 signoff-part signoff-top signoff-checks
-
-# RELEASE IDENTITY
-# Releases 1.0, 1.1 and 1.2 rebuilt from today's sources must give their released hand-off, with
-# only the GDS dates and the SPEF *DATE lines free to differ. The references of 1.0 and 1.1 come
-# from the release-4 folders and that of 1.2 from release-5's, by the command on their first line.
-HANDOFF_REFERENCES = runs/handoff
-
-release-identity-1.0: handoff-1.0
-	python3 scripts/handoff_check.py check $(HANDOFF) $(HANDOFF_REFERENCES)/handoff-1.0.sha256
-
-release-identity-1.1: handoff-1.1
-	python3 scripts/handoff_check.py check $(ECO_HANDOFF) $(HANDOFF_REFERENCES)/handoff-1.1.sha256
-
-release-identity-1.2: handoff-1.2
-	python3 scripts/handoff_check.py check $(ECO12_HANDOFF) $(HANDOFF_REFERENCES)/handoff-1.2.sha256
-
-release-identity: release-identity-1.0 release-identity-1.1 release-identity-1.2
-
-.PHONY: release-identity release-identity-1.0 release-identity-1.1 release-identity-1.2
+.PHONY: handoff signoff signoff-part signoff-top signoff-checks
 
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,
 # the four-state reset check, the full-size flow to GDS at both levels, sign-off's constraint,
 # macro, grid, routing and slack checks on the routed levels, the early sign-off on each placed
-# level, the scan shift, equivalence of the last netlists, and the scripts' own tests. A check
-# that cannot run fails the target, and a sign-off failure that signoff/pending does not list
-# fails it too.
+# level, the scan shift, equivalence of the last netlists, the scripts' own tests and the
+# benches at the faster grade's period. A check that cannot run fails the target, and a
+# sign-off failure that signoff/pending does not list fails it too.
 SIGNOFF = signoff
 CI_OUT = build/ci
 CI_LAYOUT_CHECKS = sdc,constrained,macros,grid,routing,slack
@@ -360,45 +327,33 @@ CI_LAYOUT_CHECKS = sdc,constrained,macros,grid,routing,slack
 ci-model:
 	python3 -m pytest -q model
 
-ci-function: $(ECO_SRC_STAMP) $(ECO12_SRC_STAMP)
+ci-function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/fsi_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_part_function
 	$(SIGNOFF) run signoff/fsi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fsi_top_function
-	$(SIGNOFF) run signoff/fsi_part_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_eco_function
-	$(SIGNOFF) run signoff/fsi_top_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_top_eco_function
-	$(SIGNOFF) run signoff/fsi_part_eco12.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_part_eco12_function
-	$(SIGNOFF) run signoff/fsi_top_eco12.toml --only lock,design,bench,coverage --out $(CI_OUT)/fsi_top_eco12_function
 
-# CI routes the ECOs' tops but does not fill them, and runs the ECOs' testbenches and coverage but
-# not their mutants, to stay well under an hour; make signoff runs all of them.
-ci-flow: part-views top-gds top-fill top-timing part-eco top-eco-route part-eco12 top-eco12-route
+ci-flow: part-views top-gds top-fill top-timing
 
 ci-layout: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_layout
 	$(SIGNOFF) run signoff/fsi_top.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_layout
-	$(SIGNOFF) run signoff/fsi_part_eco.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_eco_layout
-	$(SIGNOFF) run signoff/fsi_top_eco.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_eco_layout
-	$(SIGNOFF) run signoff/fsi_part_eco12.toml --only frozen,$(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_part_eco12_layout
-	$(SIGNOFF) run signoff/fsi_top_eco12.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/fsi_top_eco12_layout
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/fsi_part.toml --early build/fsi_part/placed.def
 	$(SIGNOFF) run signoff/fsi_top.toml --early build/fsi_top/placed.def
 
 ci-netlist: ci-flow
-	$(MAKE) scan-shift-part scan-shift-chip equiv-part equiv-top equiv-part-eco equiv-top-eco eco-diff
-	$(MAKE) eco12-scan-shift equiv-part-eco12 equiv-top-eco12 eco12-diff
+	$(MAKE) scan-shift-part scan-shift-chip equiv-part equiv-top
 
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
-	$(MAKE) top-windows eco12-errata
+	$(MAKE) top-windows
 
-# Release 1.2's benches at the faster grade's core period, and the sweep-state crossing bench:
-# with the host workaround of release 1.2's errata, at the grade's period with its bound, and on a
-# broken crossing, which it must catch. make sweep-crossing, which fails on 1.2, is left out.
+# Both benches at the faster grade's core period, and the sweep-state crossing bench: the full
+# stimulus, at the grade's period with its bound, and on a broken crossing, which it must catch.
 ci-grade:
-	$(MAKE) eco12-bench-grade
-	$(MAKE) sweep-crossing-workaround sweep-crossing-grade sweep-crossing-bad
+	$(MAKE) bench-grade
+	$(MAKE) sweep-crossing sweep-crossing-grade sweep-crossing-bad
 
 # The function checks and the flow run side by side, and then the checks on the routed levels.
 ci:

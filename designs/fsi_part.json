@@ -54,7 +54,8 @@
       "+test=overflow",
       "+test=abort",
       "+test=fit",
-      "+test=resets"
+      "+test=resets",
+      "+test=clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -97,7 +97,9 @@
       "+test=resets",
       "+test=trigger",
       "+test=margins",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=clears",
+      "+test=clear_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -115,15 +115,16 @@ class Timing:
         return 2 * period_ps / self.period_ps
 
 
-# Releases 1.0 and 1.1 replay tests/cases at a 6.666 ns core clock. The first
-# word must reach the core within 64 cycles of arming (about 8 cycles after the
-# trigger edge), and a frame takes about 19 cycles to get there, so the sends
-# start early enough for that.
+# The timing of the cases of releases 1.0 and 1.1, at a 6.666 ns core clock.
+# Release 1.2's cases must keep their outcomes. The first word must reach the
+# core within 64 cycles of arming (about 8 cycles after the trigger edge), and
+# a frame takes about 19 cycles to get there, so the sends start early enough
+# for that.
 SHARED = Timing(period_ps=6666, slot=6, send_delay=28, top_access=(240, 420, 285),
                 partition_access=(240, 560, 300), write_effect=(60, 220),
                 capture_latency=(0, 100), stop_detect=(64, 84), overflow_period_ps=12000)
 
-RELEASE12_FOLDER = os.path.join("tests", "release12", "cases")
+RELEASE12_FOLDER = os.path.join("tests", "cases")
 RELEASE12_PERIODS_PS = (6000, 6666)
 
 
@@ -1537,23 +1538,16 @@ def build_release12(name, fringe_points=56):
 def main():
     parser = argparse.ArgumentParser()
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-    parser.add_argument("--release", choices=["1.1", "1.2"], default="1.1",
-                        help="1.1 writes tests/cases, which releases 1.0 and 1.1 replay; "
-                             "1.2 writes release 1.2's own cases")
+    parser.add_argument("--release", choices=["1.2"], default="1.2",
+                        help="the release whose timing the cases follow")
     parser.add_argument("--out")
     parser.add_argument("--fringe-points", type=int, default=56)
     parser.add_argument("cases", nargs="*",
                         default=["workload", "restart", "idle", "lines", "fringe", "margins"])
     args = parser.parse_args()
-    if args.release == "1.2":
-        out = args.out or os.path.join(root, RELEASE12_FOLDER)
-    else:
-        out = args.out or os.path.join(root, "tests", "cases")
+    out = args.out or os.path.join(root, RELEASE12_FOLDER)
     for name in args.cases:
-        if args.release == "1.2":
-            cases = build_release12(name, args.fringe_points)
-        else:
-            cases = {SHARED.period_ps: build(name, args.fringe_points)}
+        cases = build_release12(name, args.fringe_points)
         case = next(iter(cases.values()))
         case.write_files(os.path.join(out, name))
         print(f"{name}: {len(case.commands)} commands, {len(case.sweeps)} sweeps, "

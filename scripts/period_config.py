@@ -34,7 +34,11 @@ def copy_sdc(path, out, clock, old_period, new_period):
 
 
 def point_report(text, macro, report):
-    """Point the report entry of one [[macro]] table at another run's report.json."""
+    """Point the report entry of one [[macro]] table at another run's report.json.
+
+    A table without a report entry, which sign-off then reads from build/signoff, gets one
+    after its name.
+    """
     tables = re.split(r"(?m)^(?=\[)", text)
     found = []
     for index, table in enumerate(tables):
@@ -43,7 +47,9 @@ def point_report(text, macro, report):
     if len(found) != 1:
         fail(f"{len(found)} [[macro]] tables are named {macro}, not one")
     table, count = re.subn(r'(?m)^report = "[^"]*"$', f'report = "{report}"', tables[found[0]])
-    if count != 1:
+    if count == 0:
+        table = re.sub(rf'(?m)^(name = "{re.escape(macro)}")$', rf'\1\nreport = "{report}"', table)
+    elif count > 1:
         fail(f"the [[macro]] table of {macro} has {count} report entries, not one")
     tables[found[0]] = table
     return "".join(tables)

@@ -1,5 +1,5 @@
 # GRADE TRIAL
-# Release 1.2's sources through synthesis, placement and the clock tree at the faster grade's core
+# Both levels' RTL through synthesis, placement and the clock tree at the faster grade's core
 # period, in build/grade. The committed constraints stay as released: scripts/period_sdc.py
 # writes the trial's copies under build/grade/constraints, and build/grade/flow holds the levels'
 # flow constraints, which source them by the same relative path as the committed ones do.
@@ -27,7 +27,7 @@ grade-sdc: $(GRADE_SDC_STAMP)
 # A trial level is named by its folder under build, so that the Makefile's stock_flow finds its
 # configuration in flow/grade/LEVEL and its work in build/grade/LEVEL.
 grade/fsi_part_TOP = fsi_part
-grade/fsi_part_RTL = $(fsi_part_eco12_RTL)
+grade/fsi_part_RTL = $(fsi_part_RTL)
 grade/fsi_part_MACROS = $(fsi_part_MACROS)
 grade/fsi_part_BLACKBOXES = $(fsi_part_BLACKBOXES)
 grade/fsi_part_LIBS = $(fsi_part_LIBS)
@@ -37,7 +37,7 @@ grade/fsi_part_CORNER_LIBS = $(call fsi_part_CORNER_LIBS,$(1))
 grade/fsi_part_NEEDS =
 
 grade/fsi_top_TOP = fsi_top
-grade/fsi_top_RTL = $(fsi_top_eco12_RTL)
+grade/fsi_top_RTL = $(fsi_top_RTL)
 grade/fsi_top_MACROS = $(fsi_top_MACROS)
 grade/fsi_top_BLACKBOXES = $(fsi_top_BLACKBOXES)
 grade/fsi_top_LIBS = $(fsi_top_LIBS)
@@ -77,7 +77,7 @@ $(1)_CTS_STAMP := $$(subst /.place-,/.cts-,$$($(1)_PLACE_STAMP))
 $(1)_GRT_STAMP := $$(subst /.place-,/.grt-,$$($(1)_PLACE_STAMP))
 
 $$($(1)_SYNTH_STAMP): private SYNTH_THREADS = $(GRADE_SYNTH_THREADS)
-$$($(1)_SYNTH_STAMP): $$(GRADE_SDC_STAMP) $$(ECO12_SRC_STAMP)
+$$($(1)_SYNTH_STAMP): $$(GRADE_SDC_STAMP)
 	mkdir -p build/$(1)
 	rm -f build/$(1)/.synth-*
 	$$(call synth_run,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_MACROS),$$($(1)_BLACKBOXES),$$($(1)_SDC),build/$(1)/synth.v,$$($(1)_LIBS))
@@ -143,29 +143,29 @@ $(grade/fsi_part_VIEWS_STAMP): $(grade/fsi_part_CTS_STAMP)
 $(eval $(call grade_rules,grade/fsi_top))
 
 # SIGN-OFF'S EARLY CHECKS
-# Sign-off's --early on each placed level, from copies of the 1.2 configurations and of the locked
+# Sign-off's --early on each placed level, from copies of the main configurations and of the locked
 # limits with the trial's period, constraints, netlists, port budget and partition views
 GRADE_CONFIGS = $(GRADE_BUILD)/config
 GRADE_PORT_MAX = $(shell sed -n 's/^set_input_delay {\*}\$$outside -max \([0-9.]*\) \$$core_inputs$$/\1/p' \
 	$(GRADE_BUILD)/constraints/fsi_part.func.sdc 2>/dev/null)
-grade_config = python3 scripts/period_config.py signoff/$(1)_eco12.toml $(GRADE_CONFIGS) --period $(GRADE_PERIOD) --limits \
+grade_config = python3 scripts/period_config.py signoff/$(1).toml $(GRADE_CONFIGS) --period $(GRADE_PERIOD) --limits \
 	$(foreach sdc,func shift,--path constraints/$(1).$(sdc).sdc=$(GRADE_BUILD)/constraints/$(1).$(sdc).sdc) \
-	--path build/eco12/$(1)/synth.v=$(GRADE_BUILD)/$(1)/synth.v
+	--path build/$(1)/synth.v=$(GRADE_BUILD)/$(1)/synth.v
 
 grade-early-part: $(grade/fsi_part_PLACE_STAMP)
 	test -n "$(GRADE_PORT_MAX)"
 	$(call grade_config,fsi_part) --port-max 4.0=$(GRADE_PORT_MAX)
-	$(SIGNOFF) run $(GRADE_CONFIGS)/fsi_part_eco12.toml --early $(GRADE_BUILD)/fsi_part/placed.def \
+	$(SIGNOFF) run $(GRADE_CONFIGS)/fsi_part.toml --early $(GRADE_BUILD)/fsi_part/placed.def \
 		--out $(GRADE_BUILD)/early_fsi_part
 
 grade-early-top: $(grade/fsi_top_PLACE_STAMP)
-	$(call grade_config,fsi_top) --path build/eco12/fsi_part/=$(GRADE_BUILD)/fsi_part/
-	$(SIGNOFF) run $(GRADE_CONFIGS)/fsi_top_eco12.toml --early $(GRADE_BUILD)/fsi_top/placed.def \
+	$(call grade_config,fsi_top) --path build/fsi_part/=$(GRADE_BUILD)/fsi_part/
+	$(SIGNOFF) run $(GRADE_CONFIGS)/fsi_top.toml --early $(GRADE_BUILD)/fsi_top/placed.def \
 		--out $(GRADE_BUILD)/early_fsi_top
 
 # PORT BUDGET
 # How the cycle splits at the partition's core ports, from the slack that each level measures at
-# them after the tree: the trial's, and release 1.0's at the released period from its own clock
+# them after the tree: the trial's, and the main layouts' at the released period from their clock
 # tree databases as they stand in build/fsi_part and build/fsi_top.
 GRADE_REFERENCE = $(GRADE_BUILD)/reference
 
@@ -188,6 +188,20 @@ grade-reference:
 
 grade-budget: $(GRADE_BUILD)/port_budget.txt
 
+# BENCHES AT THE GRADE'S PERIOD
+# Both benches with the core clock at the grade's period, from copies of the main configurations
+# that differ only in that period. Only design and bench run.
+GRADE_BENCH_OUT = $(GRADE_BUILD)/benches
+
+bench-grade:
+	rm -rf $(GRADE_BENCH_OUT)
+	for level in fsi_part fsi_top; do \
+		python3 scripts/period_config.py signoff/$$level.toml $(GRADE_BENCH_OUT)/config --period $(GRADE_PERIOD) \
+			|| exit 1; \
+		$(SIGNOFF) run $(GRADE_BENCH_OUT)/config/$$level.toml --only design,bench --out $(GRADE_BENCH_OUT)/$$level \
+			|| exit 1; \
+	done
+
 # TARGETS
 grade-part-synth: $(grade/fsi_part_SYNTH_STAMP)
 grade-part-place: $(grade/fsi_part_PLACE_STAMP)
@@ -201,5 +215,5 @@ grade-top-grt: $(grade/fsi_top_GRT_STAMP)
 grade-early: grade-early-part grade-early-top
 grade: grade-part-cts grade-top-cts grade-budget
 
-.PHONY: grade grade-budget grade-reference grade-early grade-early-part grade-early-top grade-part-synth grade-part-place grade-part-cts \
+.PHONY: bench-grade grade grade-budget grade-reference grade-early grade-early-part grade-early-top grade-part-synth grade-part-place grade-part-cts \
 	grade-part-grt grade-part-views grade-top-synth grade-top-place grade-top-cts grade-top-grt

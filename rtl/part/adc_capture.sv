@@ -7,6 +7,7 @@ module adc_capture (
   input  logic        adc_frame,
 
   input  logic        arm,               // core domain, asynchronous here
+  input  logic        sweep_odd,         // core domain, asynchronous here
 
   input  logic        fifo_full,
   output logic        fifo_write,
@@ -129,9 +130,16 @@ module adc_capture (
   // ARMING
   // ---------------------------------------------------------------
 
+  // arm and sweep_odd cross as a Gray-coded pair: arm changes at arming and
+  // disarming, sweep_odd one core cycle after each disarming, so one bit
+  // changes at a time. A sweep starts on any armed code whose sweep_odd is the
+  // one that the next sweep carries, so the ADC side needs no edge while the
+  // sweep is disarmed and may have its clock stopped then.
   logic arm_sync;
   logic armed;
-  logic arm_rise;
+  logic sweep_odd_sync;
+  logic sweep_next;                      // sweep_odd of the next sweep to start
+  logic arm_rise;                        // a new sweep starts
 
   sync_cell u_arm_sync (
     .clk   (adc_clk),
@@ -140,15 +148,26 @@ module adc_capture (
     .q     (arm_sync)
   );
 
+  sync_cell u_sweep_odd_sync (
+    .clk   (adc_clk),
+    .rst_n (rst_n),
+    .d     (sweep_odd),
+    .q     (sweep_odd_sync)
+  );
+
+  assign arm_rise = arm_sync && sweep_odd_sync == sweep_next;
+
   always_ff @(posedge adc_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      sweep_next <= 1'b0;
     end else begin
       armed <= arm_sync;
+      if (arm_rise) begin
+        sweep_next <= !sweep_next;
+      end
     end
   end
-
-  assign arm_rise = arm_sync && !armed;
 
   // ---------------------------------------------------------------
   // WORD ASSEMBLY

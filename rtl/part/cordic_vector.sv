@@ -3,6 +3,7 @@ module cordic_vector (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        flush,             // sweep_start: drop every output in flight
   input  logic        fir_valid,
   input  logic [1:0]  fir_channel,
   input  logic [15:0] fir_x,
@@ -93,6 +94,9 @@ module cordic_vector (
         stage_valid[s] <= stage_valid[s - 1];
         stage_channel[s] <= stage_channel[s - 1];
       end
+      if (flush) begin
+        stage_valid <= '0;
+      end
     end
   end
 
@@ -115,7 +119,7 @@ module cordic_vector (
       cor_phase <= '0;
       cor_mag <= '0;
     end else begin
-      cor_valid <= stage_valid[STAGES - 1];
+      cor_valid <= stage_valid[STAGES - 1] && !flush;
       cor_channel <= stage_channel[STAGES - 1];
       cor_phase <= z_rounded[17:4];
       cor_mag <= x_rounded[21:6];

@@ -81,6 +81,7 @@ module fsi_part #(
   // ---------------------------------------------------------------
 
   logic        arm;
+  logic        sweep_odd;
   logic        fifo_full;
   logic        fifo_write;
   logic [53:0] fifo_write_word;
@@ -95,6 +96,7 @@ module fsi_part #(
     .adc_lane    (adc_lane),
     .adc_frame   (adc_frame),
     .arm         (arm),
+    .sweep_odd   (sweep_odd),
     .fifo_full   (fifo_full),
     .fifo_write  (fifo_write),
     .fifo_word   (fifo_write_word),
@@ -149,6 +151,7 @@ module fsi_part #(
     .core_rst_n        (core_rst_n),
     .adc_rst_n         (adc_rst_n),
     .arm               (arm),
+    .sweep_odd         (sweep_odd),
     .start_frame       (start_frame),
     .fifo_empty        (fifo_empty),
     .fifo_word         (fifo_read_word),
@@ -220,6 +223,7 @@ module fsi_part #(
   channel_serializer u_channel_serializer (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .flush        (sweep_start),
     .word_load    (word_load),
     .word_samples (word_samples),
     .word_ready   (word_ready),
@@ -247,6 +251,7 @@ module fsi_part #(
   cordic_vector u_cordic_vector (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .flush       (sweep_start),
     .fir_valid   (fir_valid),
     .fir_channel (fir_channel),
     .fir_x       (fir_x),

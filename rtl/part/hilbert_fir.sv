@@ -72,7 +72,7 @@ module hilbert_fir #(
       in_data <= '0;
     end else begin
       in_start <= sweep_start;
-      in_valid <= smp_valid;
+      in_valid <= smp_valid && !sweep_start;
       in_channel <= smp_channel;
       in_data <= signed'(smp_data);
     end
@@ -155,7 +155,7 @@ module hilbert_fir #(
         pair_diff[i] <= 13'(window[HALF + 2 * i + 1]) - 13'(window[HALF - 2 * i - 1]);
       end
       centre <= window[HALF];
-      diff_valid <= in_valid && full;
+      diff_valid <= in_valid && full && !sweep_start;
       diff_channel <= in_channel;
     end
   end
@@ -191,7 +191,7 @@ module hilbert_fir #(
       product_channel <= '0;
     end else begin
       product_centre <= centre;
-      product_valid <= diff_valid;
+      product_valid <= diff_valid && !sweep_start;
       product_channel <= diff_channel;
     end
   end
@@ -248,7 +248,7 @@ module hilbert_fir #(
         tree_channel[s] <= '0;
       end else begin
         tree_centre[s] <= tree_centre[s - 1];
-        tree_valid[s] <= tree_valid[s - 1];
+        tree_valid[s] <= tree_valid[s - 1] && !sweep_start;
         tree_channel[s] <= tree_channel[s - 1];
       end
     end
@@ -272,7 +272,7 @@ module hilbert_fir #(
       fir_x <= '0;
       fir_y <= '0;
     end else begin
-      fir_valid <= tree_valid[TREE_LATENCY];
+      fir_valid <= tree_valid[TREE_LATENCY] && !sweep_start;
       fir_channel <= tree_channel[TREE_LATENCY];
       fir_x <= {tree_centre[TREE_LATENCY], 4'b0000};
       fir_y <= accumulator[31:11];

@@ -9,6 +9,7 @@ module part_control #(
 
   input  logic         adc_rst_n,        // ADC domain reset, asynchronous here
   output logic         arm,
+  output logic         sweep_odd,
   input  logic [31:0]  start_frame,
 
   input  logic         fifo_empty,
@@ -73,8 +74,10 @@ module part_control #(
 
   localparam int NPAIRS = (TAPS + 1) / 4;
 
-  // Arm stays low this long between sweeps. 64 cycles cover the 16 that the
-  // ADC side needs and the drain of the filter, CORDIC and unwrap pipeline.
+  // After a capture the clock request stays up this long, so that the filter,
+  // CORDIC and unwrap pipeline drains. An accepted swp_start ends the quiet
+  // time at once: sweep_start flushes that pipeline, and the ADC side starts
+  // a sweep on the sweep_odd code, so that it needs no low time of arm.
   localparam int QUIET_CYCLES = 64;
   localparam int STOP_CYCLES = 64;
 
@@ -235,13 +238,17 @@ module part_control #(
   logic        quiet_done;
   logic        stop_expired;
   logic        point_live;
+  logic        point_valid;
   logic        last_word;
   logic        last_point;
 
   assign points_request = (swp_points_q == 8'd0 || swp_points_q > 8'd128) ? 8'd128 : swp_points_q;
   assign quiet_done = quiet_count == 7'(QUIET_CYCLES);
   assign stop_expired = state == CAPTURE && !accept && stop_count == 6'(STOP_CYCLES - 1);
-  assign point_live = pt_valid && (state == CAPTURE || state == DRAIN);
+  // A point of an aborted sweep that arrives in the sweep_start cycle itself
+  // is too late for the flush and must not count in the new sweep.
+  assign point_valid = pt_valid && !sweep_start;
+  assign point_live = point_valid && (state == CAPTURE || state == DRAIN);
   assign last_word = accept && words_left == 15'd1;
   assign last_point = point_live && points_left == 10'd1;
 
@@ -328,6 +335,8 @@ module part_control #(
     // Reset leaves the pipeline empty, so the first sweep after it may arm at once.
     if (!core_rst_n) begin
       quiet_count <= 7'(QUIET_CYCLES);
+    end else if (swp_start_q) begin
+      quiet_count <= 7'(QUIET_CYCLES);
     end else if (arm) begin
       quiet_count <= '0;
     end else if (!quiet_done) begin
@@ -365,6 +374,22 @@ module part_control #(
     end
   end
 
+  // sweep_odd steps one cycle after each disarming, so that {sweep_odd, arm}
+  // changes one bit at a time on its way to the ADC side
+  logic arm_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      arm_q <= 1'b0;
+      sweep_odd <= 1'b0;
+    end else begin
+      arm_q <= arm;
+      if (arm_q && !arm) begin
+        sweep_odd <= !sweep_odd;
+      end
+    end
+  end
+
   // START_FRAME is stable in the ADC domain before the first word can leave the FIFO
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -376,6 +401,10 @@ module part_control #(
 
   // The count trails the accept by a cycle to keep the adder off the word checks
   logic word_taken;
+  logic sample_count_clear;
+
+  // A write clears the count at the edge that acknowledges it, and an increment at that edge is lost
+  assign sample_count_clear = cfg_req_q && !cfg_ack && cfg_we_q && cfg_addr_q == ADDR_SAMPLE_COUNT;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -383,7 +412,9 @@ module part_control #(
       sample_count <= '0;
     end else begin
       word_taken <= accept;
-      if (word_taken) begin
+      if (sample_count_clear) begin
+        sample_count <= '0;
+      end else if (word_taken) begin
         sample_count <= sample_count + 32'd4;
       end
     end
@@ -403,7 +434,7 @@ module part_control #(
       dec_mag <= '0;
     end else begin
       dec_valid <= point_live;
-      if (pt_valid) begin
+      if (point_valid) begin
         dec_channel <= pt_channel;
         dec_point <= pt_index;
         dec_diff <= pt_diff;

@@ -17,8 +17,8 @@ module unwrap_decimate (
 );
 
   // Each stage restarts its per-channel state from a first flag carried with
-  // the data, and sweep_start reaches only the step stage. Outputs of the
-  // previous sweep still in flight therefore finish undisturbed.
+  // the data. sweep_start clears the step stage's state and every valid flag,
+  // so that no output of the previous sweep still in flight reaches the new one.
 
   // ---------------------------------------------------------------
   // PHASE STEP
@@ -48,11 +48,12 @@ module unwrap_decimate (
       if (cor_valid) begin
         previous_phase[cor_channel] <= cor_phase;
       end
+      // sweep_start wins: an output flushed in that cycle must not mark its channel started
       for (int c = 0; c < 4; c++) begin
-        if (cor_valid && cor_channel == 2'(c)) begin
-          started[c] <= 1'b1;
-        end else if (sweep_start) begin
+        if (sweep_start) begin
           started[c] <= 1'b0;
+        end else if (cor_valid && cor_channel == 2'(c)) begin
+          started[c] <= 1'b1;
         end
       end
     end
@@ -67,7 +68,7 @@ module unwrap_decimate (
       step_delta <= '0;
       step_mag <= '0;
     end else begin
-      step_valid <= cor_valid;
+      step_valid <= cor_valid && !sweep_start;
       step_channel <= cor_channel;
       step_first <= first;
       step_delta <= first ? signed'({1'b0, cor_phase}) : 15'(signed'(step));
@@ -104,7 +105,7 @@ module unwrap_decimate (
       if (step_valid) begin
         unwrapped[step_channel] <= phase_next;
       end
-      phase_valid <= step_valid;
+      phase_valid <= step_valid && !sweep_start;
       phase_channel <= step_channel;
       phase_first <= step_first;
       phase_value <= phase_next;
@@ -160,7 +161,7 @@ module unwrap_decimate (
         position[phase_channel] <= position_now + 7'd1;
         point[phase_channel] <= point_now + 7'(position_now == 7'd127);
       end
-      sum_valid <= phase_valid && position_now == 7'd127;
+      sum_valid <= phase_valid && position_now == 7'd127 && !sweep_start;
       sum_channel <= phase_channel;
       sum_point <= point_now;
       sum_phase <= phase_sum_next;
@@ -191,7 +192,7 @@ module unwrap_decimate (
       if (sum_valid) begin
         previous_sum[sum_channel] <= sum_phase;
       end
-      pt_valid <= sum_valid;
+      pt_valid <= sum_valid && !sweep_start;
       pt_channel <= sum_channel;
       pt_index <= sum_point;
       pt_diff <= sum_phase - base;

@@ -226,6 +226,10 @@ module fsi_top (
   logic         result_rd_req;
   logic         result_rd_ack;
   logic [31:0]  result_rd_data;
+  logic         clear_triggers_refused;
+  logic         clear_sweeps;
+  logic         clear_unpaired;
+  logic         clear_records_dropped;
 
   reg_bank u_reg_bank (
     .clk              (core_clk_core),
@@ -266,6 +270,10 @@ module fsi_top (
     .records_dropped  (records_dropped),
     .last_status      (last_status),
     .last_ref_length  (last_ref_length),
+    .clear_triggers_refused (clear_triggers_refused),
+    .clear_sweeps     (clear_sweeps),
+    .clear_unpaired   (clear_unpaired),
+    .clear_records_dropped (clear_records_dropped),
     .result_rd_req    (result_rd_req),
     .result_rd_ack    (result_rd_ack),
     .result_rd_data   (result_rd_data)
@@ -370,6 +378,8 @@ module fsi_top (
     .process_running   (process_running),
     .sweeps            (sweeps),
     .triggers_refused  (triggers_refused),
+    .clear_sweeps      (clear_sweeps),
+    .clear_triggers_refused (clear_triggers_refused),
     .last_status       (last_status),
     .last_ref_length   (last_ref_length)
   );
@@ -392,7 +402,9 @@ module fsi_top (
     .result_held     (result_held),
     .result_words    (result_words),
     .unpaired        (unpaired),
-    .records_dropped (records_dropped)
+    .records_dropped (records_dropped),
+    .clear_unpaired  (clear_unpaired),
+    .clear_records_dropped (clear_records_dropped)
   );
 
   // REFERENCE CAPTURE

@@ -46,6 +46,10 @@ module reg_bank (
   input  logic [15:0]  records_dropped,
   input  logic [21:0]  last_status,
   input  logic [31:0]  last_ref_length,
+  output logic         clear_triggers_refused,
+  output logic         clear_sweeps,
+  output logic         clear_unpaired,
+  output logic         clear_records_dropped,
 
   // RESULT BUFFER
   output logic         result_rd_req,
@@ -129,6 +133,12 @@ module reg_bank (
   logic          write_top;
 
   assign write_top = (state == IDLE) && acc_req && acc_we && !to_partition;
+
+  // COUNTER CLEARS
+  assign clear_triggers_refused = write_top && (acc_addr == ADDR_TRIGGERS_REFUSED);
+  assign clear_sweeps = write_top && (acc_addr == ADDR_SWEEPS);
+  assign clear_unpaired = write_top && (acc_addr == ADDR_UNPAIRED);
+  assign clear_records_dropped = write_top && (acc_addr == ADDR_RECORDS_DROPPED);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,7 +22,9 @@ module result_writer (
   output logic        result_held,
   output logic [8:0]  result_words,
   output logic [15:0] unpaired,
-  output logic [15:0] records_dropped
+  output logic [15:0] records_dropped,
+  input  logic        clear_unpaired,
+  input  logic        clear_records_dropped
 );
 
   localparam logic [8:0] RECORD_WORDS = 9'd17;
@@ -120,6 +122,14 @@ module result_writer (
           held_dir <= stream_dir;
           held_mask <= mask_in;
         end
+      end
+
+      // A clear wins over an increment at the same edge
+      if (clear_unpaired) begin
+        unpaired <= 16'h0;
+      end
+      if (clear_records_dropped) begin
+        records_dropped <= 16'h0;
       end
     end
   end

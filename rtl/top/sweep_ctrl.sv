@@ -71,6 +71,8 @@ module sweep_ctrl (
   output logic        process_running,
   output logic [15:0] sweeps,
   output logic [15:0] triggers_refused,
+  input  logic        clear_sweeps,
+  input  logic        clear_triggers_refused,
   output logic [21:0] last_status,
   output logic [31:0] last_ref_length
 );
@@ -445,10 +447,14 @@ module sweep_ctrl (
       sweeps <= 16'h0;
       triggers_refused <= 16'h0;
     end else begin
-      if (accept) begin
+      if (clear_sweeps) begin
+        sweeps <= 16'h0;
+      end else if (accept) begin
         sweeps <= sweeps + 16'h1;
       end
-      if (trig_rise && sweep_enable && !accept) begin
+      if (clear_triggers_refused) begin
+        triggers_refused <= 16'h0;
+      end else if (trig_rise && sweep_enable && !accept) begin
         triggers_refused <= triggers_refused + 16'h1;
       end
     end

@@ -110,12 +110,22 @@ module fsi_part_tb;
 
   assign core_clk = grid & core_run;
 
+  longint grid_edges;
+  real    grid_edge_ns;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.666;
     grid = 1'b0;
+    grid_edges = 0;
+    grid_edge_ns = 0.0;
     #1.0;
     forever #(period_ns / 2.0) grid = ~grid;
+  end
+
+  always @(posedge grid) begin
+    grid_edges++;
+    grid_edge_ns = $realtime;
   end
 
   initial begin
@@ -191,6 +201,12 @@ module fsi_part_tb;
   // One slot is two clock periods, the four bit times of a frame. The clock
   // stops and restarts only between slots, low. Lanes change halfway between
   // two clock edges.
+  //
+  // A locked ADC starts a frame every word_cycles core cycles at a fixed
+  // offset from a grid edge, so that its words reach the core at a fixed
+  // phase. Within a frame its clock keeps the 20 ns period, and between frames
+  // it rests low until the next start. word_cycles is the fewest whole core
+  // cycles that hold a 40 ns frame, less 0.1% so that 6.666 ns takes six.
   logic [51:0] frame_queue [$];          // frame lane pattern and the 48 sample bits
   int          frames_sent;              // frames of the right pattern since the last reset
   bit          adc_busy;
@@ -198,8 +214,19 @@ module fsi_part_tb;
   bit          adc_parked;
   bit          adc_stream;               // repeat a filler frame while nothing is queued
   bit          adc_on_core;              // lanes timed on core_clk, for test mode
+  bit          adc_locked;               // frames on the core grid, see above
+  int          word_cycles;
+  real         locked_offset;            // from the grid edge to the start of a locked frame
+  longint      locked_edge;              // grid edge of the next locked frame
   int          adc_gap;                  // idle clock periods after each frame on core_clk
   real         adc_half_ns;
+  bit          park_when_empty;          // stop the clock once the queue and the tail are out
+  int          park_tail;                // idle slots still to send before parking
+  bit          mark_next;                // note the number of the next queued frame sent
+  int          marked_frame;
+  longint      marked_edge;              // grid edge at the start of the marked frame
+  real         bound_ns;                 // first frame that starts at or after this time
+  int          bound_frame;
 
   localparam logic [3:0]  FRAME_PATTERN = 4'b1100;
   localparam logic [47:0] FILLER = 48'hA5A_5A5_A5A_5A5;
@@ -257,27 +284,73 @@ module fsi_part_tb;
 
   task automatic pin_slot();
     logic [51:0] entry;
+    longint slot_edge;
+    real start;
+    real half_ns;
     real first;
-    real second;
     bit sending;
-    first = $floor(adc_half_ns * 500.0 + 0.5) / 1000.0;
-    second = adc_half_ns - first;
+    if (adc_locked) begin
+      wait (grid_edges >= locked_edge);
+      if (grid_edges != locked_edge)
+        fail($sformatf("ADC: the locked frame of grid edge %0d started late", locked_edge));
+      slot_edge = locked_edge;
+      start = grid_edge_ns + locked_offset;
+      locked_edge += word_cycles;
+    end else begin
+      slot_edge = grid_edges;
+      start = $realtime;
+    end
+    half_ns = adc_half_ns;
+    first = $floor(half_ns * 500.0 + 0.5) / 1000.0;
     sending = frame_queue.size() != 0 || adc_stream;
-    if (frame_queue.size() != 0)
+    if (frame_queue.size() != 0) begin
+      if (mark_next) begin
+        marked_frame = frames_sent;
+        marked_edge = slot_edge;
+        mark_next = 1'b0;
+      end
       entry = frame_queue.pop_front();
-    else
+    end else
       entry = {FRAME_PATTERN, FILLER};
     adc_busy = sending;
     for (int bit_time = 0; bit_time < 4; bit_time++) begin
-      #(first);
+      #(start + real'(bit_time) * half_ns + first - $realtime);
       adc_frame = sending & entry[51 - bit_time];
       adc_lane = sending ? lanes_for(entry[47:0], bit_time) : '0;
-      #(second);
+      #(start + real'(bit_time + 1) * half_ns - $realtime);
       adc_clk = bit_time % 2 == 0;
+      if (bit_time == 0 && sending && entry[51:48] == FRAME_PATTERN && bound_frame < 0 && $realtime >= bound_ns)
+        bound_frame = frames_sent;
     end
     if (sending && entry[51:48] == FRAME_PATTERN)
       frames_sent++;
   endtask
+
+  // The offset that keeps every clock edge of a locked frame furthest from a core edge
+  function automatic real locked_start();
+    real best;
+    real best_distance;
+    real distance;
+    real phase;
+    best = 0.0;
+    best_distance = -1.0;
+    for (int step = 1; step < 16; step++) begin
+      distance = period_ns;
+      for (int clock_edge = 1; clock_edge <= 4; clock_edge++) begin
+        phase = real'(step) * period_ns / 16.0 + real'(clock_edge) * ADC_PERIOD_NS / 2.0;
+        phase -= period_ns * $floor(phase / period_ns);
+        if (phase < distance)
+          distance = phase;
+        if (period_ns - phase < distance)
+          distance = period_ns - phase;
+      end
+      if (distance > best_distance) begin
+        best = real'(step) * period_ns / 16.0;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
 
   initial begin
     adc_clk = 1'b0;
@@ -289,19 +362,38 @@ module fsi_part_tb;
     adc_parked = 1'b0;
     adc_stream = 1'b0;
     adc_on_core = 1'b0;
+    adc_locked = 1'b0;
+    word_cycles = 6;
+    locked_offset = 0.0;
+    locked_edge = 0;
     adc_gap = 0;
     adc_half_ns = ADC_PERIOD_NS / 2.0;
+    park_when_empty = 1'b0;
+    park_tail = 0;
+    mark_next = 1'b0;
+    marked_frame = 0;
+    marked_edge = 0;
+    bound_ns = 0.0;
+    bound_frame = 0;
     #3.1;
     forever begin
       if (adc_on_core)
         core_slot();
-      else if (adc_run)
+      else if (adc_run) begin
         pin_slot();
-      else begin
+        if (park_when_empty && frame_queue.size() == 0) begin
+          if (park_tail == 0) begin
+            adc_run = 1'b0;
+            park_when_empty = 1'b0;
+          end else
+            park_tail--;
+        end
+      end else begin
         adc_busy = 1'b0;
         adc_parked = 1'b1;
         @(adc_run or adc_on_core);
         adc_parked = 1'b0;
+        locked_edge = grid_edges + 1;
       end
     end
   end
@@ -335,6 +427,16 @@ module fsi_part_tb;
 
   task automatic adc_restart();
     adc_run = 1'b1;
+  endtask
+
+  task automatic adc_lock(input bit lock);
+    adc_stop();
+    adc_locked = lock;
+    if (lock) begin
+      word_cycles = int'($ceil(0.999 * 2.0 * ADC_PERIOD_NS / period_ns));
+      locked_offset = locked_start();
+    end
+    adc_restart();
   endtask
 
   task automatic adc_period(input real period);
@@ -583,31 +685,90 @@ module fsi_part_tb;
   endtask
 
   // DECIMATED POINTS
-  // Between two dec_valid cycles the dec_ outputs hold the last point.
+  // Between two dec_valid cycles the dec_ outputs hold the last point. The
+  // exception is a capture that ends in an abort or that a new swp_start
+  // replaces: a point of it still in the datapath may leave before the next
+  // sweep arms, and then changes the outputs without dec_valid. It must be
+  // the next point of its channel in that sweep, once per channel at most.
+  // The window for such points opens when stat_flag rises or a swp_start
+  // meets a running capture, and it closes ARM_CYCLES edges after the next
+  // swp_start, the latest edge at which that sweep may arm.
+  localparam int ARM_CYCLES = 20;
+
   int          dec_total;
   int          dec_next [4];
   logic [31:0] dec_diff_seen [4][128];
   logic [22:0] dec_mag_seen [4][128];
   logic [63:0] dec_held;
   bit          dec_known;
+  longint      dec_edge [4];             // grid edge of each channel's last valid point
+  int          sweep_next [4];           // valid points of each channel since the last swp_start
+  bit          sweep_started;
+  bit          flag_seen;
+  bit          stray_open;
+  longint      stray_close;              // core edge that ends the window, -1 before the next swp_start
+  int          stray_next [4];
+  bit          stray_seen [4];
+  logic [31:0] stray_diff [4];
+  logic [22:0] stray_mag [4];
+  int          stray_total;
+
+  function automatic void open_strays();
+    stray_open = 1'b1;
+    stray_close = -1;
+    for (int c = 0; c < 4; c++) begin
+      stray_next[c] = sweep_next[c];
+      stray_seen[c] = 1'b0;
+    end
+  endfunction
 
   always @(negedge rst_n)
     dec_known = 1'b0;
 
   always @(posedge core_clk) begin
+    bit start_taken;
+    start_taken = swp_start === 1'b1;
     settle();
     if (rst_n !== 1'b1) begin
       dec_known = 1'b0;
-    end else if (dec_valid === 1'b1) begin
-      if (dec_point !== 7'(dec_next[dec_channel]))
-        fail($sformatf("point %0d of channel %0d came after %0d points of it", dec_point, dec_channel, dec_next[dec_channel]));
-      dec_diff_seen[dec_channel][dec_point] = dec_diff;
-      dec_mag_seen[dec_channel][dec_point] = dec_mag;
-      dec_next[dec_channel]++;
-      dec_total++;
-    end else if (dec_known && {dec_channel, dec_point, dec_diff, dec_mag} !== dec_held) begin
-      fail($sformatf("dec_ outputs changed from 0x%016h to 0x%016h without dec_valid", dec_held,
-                     {dec_channel, dec_point, dec_diff, dec_mag}));
+      sweep_started = 1'b0;
+      flag_seen = 1'b0;
+      stray_open = 1'b0;
+    end else begin
+      if (stray_open && stray_close >= 0 && core_cycles > stray_close)
+        stray_open = 1'b0;
+
+      if (dec_valid === 1'b1) begin
+        if (dec_point !== 7'(dec_next[dec_channel]))
+          fail($sformatf("point %0d of channel %0d came after %0d points of it", dec_point, dec_channel, dec_next[dec_channel]));
+        dec_diff_seen[dec_channel][dec_point] = dec_diff;
+        dec_mag_seen[dec_channel][dec_point] = dec_mag;
+        dec_next[dec_channel]++;
+        dec_total++;
+        sweep_next[dec_channel]++;
+        dec_edge[dec_channel] = grid_edges;
+      end else if (dec_known && {dec_channel, dec_point, dec_diff, dec_mag} !== dec_held) begin
+        if (!stray_open || stray_seen[dec_channel] || dec_point !== 7'(stray_next[dec_channel]))
+          fail($sformatf("dec_ outputs changed from 0x%016h to 0x%016h without dec_valid", dec_held,
+                         {dec_channel, dec_point, dec_diff, dec_mag}));
+        stray_seen[dec_channel] = 1'b1;
+        stray_diff[dec_channel] = dec_diff;
+        stray_mag[dec_channel] = dec_mag;
+        stray_total++;
+      end
+
+      if (stat_flag === 1'b1 && !flag_seen)
+        open_strays();
+      if (start_taken) begin
+        if (sweep_started && stat_capture_done === 1'b0)
+          open_strays();
+        if (stray_open)
+          stray_close = core_cycles + ARM_CYCLES;
+        sweep_started = 1'b1;
+        for (int c = 0; c < 4; c++)
+          sweep_next[c] = 0;
+      end
+      flag_seen = stat_flag === 1'b1;
     end
     if (rst_n === 1'b1) begin
       dec_held = {dec_channel, dec_point, dec_diff, dec_mag};
@@ -699,6 +860,289 @@ module fsi_part_tb;
     grown = longint'(count - count_start);
     if (grown % 4 != 0 || grown > 4 * sent || grown < 4 * (128 * points + taps - 1))
       fail($sformatf("%s: SAMPLE_COUNT grew by %0d with %0d frames sent and %0d points made", what, grown, sent, points));
+  endtask
+
+  // SWEEPS RIGHT AFTER AN ABORT
+  // The next sweep starts RESTART_CYCLES after stat_capture_done rose, with
+  // time for one register read in between, and its first frame follows at
+  // the usual delay. The count of the aborted sweep lies between
+  // aborted_low and aborted_high words.
+  localparam int RESTART_CYCLES = 10;
+
+  task automatic restart_sweep(input bit to_half, input int seed, input logic [31:0] status,
+                               input logic [31:0] count_start, input int aborted_low, input int aborted_high,
+                               input string what);
+    longint done_edge;
+    longint start_edge;
+    logic [31:0] data;
+    int frames;
+    int first_frame;
+
+    done_edge = core_cycles;
+    if (stat_flag !== 1'b1)
+      fail($sformatf("%s: stat_flag low after the aborted capture", what));
+    frames = 128 + taps - 1;
+    fill_words(frames, seed);
+    model_sweep(to_half, 1);
+    cfg_check(PART_STATUS, status, $sformatf("PART_STATUS before %s", what));
+    while (core_cycles < done_edge + RESTART_CYCLES - 1)
+      edge_settle();
+    start_sweep(to_half, 1, frames, first_frame);
+    start_edge = core_cycles - SEND_DELAY;
+    finish_sweep(what);
+    check_points(1, what);
+    cfg_check(START_FRAME, 32'(first_frame), $sformatf("START_FRAME after %s", what));
+    check_status(32'h1, 1'b0, what);
+    cfg_read(SAMPLE_COUNT, data);
+    data = data - count_start - 32'(4 * frames);
+    if (data[1:0] != 2'b00 || data < 32'(4 * aborted_low) || data > 32'(4 * aborted_high))
+      fail($sformatf("%s: the aborted sweep counted %0d samples, expected %0d to %0d", what, data, 4 * aborted_low,
+                     4 * aborted_high));
+    $display("%s: swp_start %0d cycles after stat_capture_done, every point matches", what, start_edge - done_edge);
+  endtask
+
+  // A partition arms at most 20 core cycles after the edge that takes
+  // swp_start, and arm reaches the ADC side through a two-flop synchronizer.
+  // Every frame that begins 20 core cycles and two ADC periods after that
+  // edge or later is therefore after arming, and the first of them is the
+  // latest frame that the sweep may start with.
+  localparam int STREAM_SPARE = 16;
+
+  // The ADC streams the sweep's words without a gap, and swp_start follows
+  // once the first of them is on the pins. The frame before it ended earlier,
+  // while the partition arms no earlier than the second edge after the one
+  // that takes swp_start, so the first frame taken is a streamed word and
+  // tells when the partition armed. Whether that is the word in progress at
+  // swp_start or a later one depends on the core period.
+  task automatic streamed_sweep(input bit to_half, input int points, input int seed, input string what);
+    logic [31:0] count_before;
+    logic [31:0] start_frame;
+    int frames;
+    int offset;
+    int earliest;
+
+    frames = 128 * points + taps - 1;
+    cfg_read(SAMPLE_COUNT, count_before);
+    fill_words(frames + STREAM_SPARE, seed);
+    clear_points();
+    bound_frame = 0;
+    mark_next = 1'b1;
+    queue_words(0, frames + STREAM_SPARE);
+    wait (mark_next == 1'b0);
+    pulse_start(to_half, points);
+    earliest = frames_sent;
+    bound_ns = $realtime - period_ns / 4.0 + real'(ARM_CYCLES) * period_ns + 4.0 * adc_half_ns;
+    bound_frame = -1;
+    edge_settle();
+    if (stat_capture_done !== 1'b0)
+      fail($sformatf("%s: stat_capture_done still high after swp_start", what));
+    wait_level(CAPTURE_DONE, 1'b1, 20 * frames, $sformatf("stat_capture_done after %s", what));
+    core_wait(2);
+    if (bound_frame < 0)
+      fail($sformatf("%s: no frame sent after the arming bound", what));
+    cfg_read(START_FRAME, start_frame);
+    $display("%s: first frame %0d, the first after swp_start %0d, the first after the arming bound %0d", what,
+             start_frame, earliest, bound_frame);
+    if (start_frame < 32'(earliest) || start_frame > 32'(bound_frame))
+      fail($sformatf("%s: START_FRAME %0d, expected %0d to %0d", what, start_frame, earliest, bound_frame));
+    offset = int'(start_frame) - marked_frame;
+    if (offset < 0 || offset > STREAM_SPARE)
+      fail($sformatf("%s: START_FRAME %0d lies outside the streamed words from frame %0d", what, start_frame, marked_frame));
+    for (int n = 0; n < frames; n++)
+      sweep_words[n] = sweep_words[n + offset];
+    model_sweep(to_half, points);
+    check_points(points, what);
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), $sformatf("SAMPLE_COUNT after %s", what));
+    check_status(32'h1, 1'b0, what);
+  endtask
+
+  // RESTARTS WHILE THE DATAPATH IS FULL
+  // With the ADC locked, a two-point sweep is sent the frames of its point 0
+  // alone, so that this point leaves the datapath on the same edge after the
+  // sweep's first frame every time. A first such sweep, which ends on the ADC
+  // stop, measures those edges. In the others a one-cycle swp_abort takes
+  // effect QUICK_LEAD cycles before channel 0's point 0 is on pt_valid, one
+  // cycle after the partition took the last word of that point, and the next
+  // sweep starts QUICK_GAPS[i] cycles after swp_abort falls. At the short gaps
+  // the serializer and filter still hold samples of the aborted sweep when
+  // sweep_start comes, at 13 to 15 the last sample of point 0 is in the unwrap
+  // stages, at 16 channel 0's point is on pt_valid in the sweep_start cycle
+  // itself, and at 17 and 20 one and four points leave before the new sweep
+  // arms, without dec_valid. None of them may count in the new sweep.
+  localparam int QUICK_LEAD = 18;
+  localparam int QUICK_GAPS [10] = '{0, 1, 2, 3, 13, 14, 15, 16, 17, 20};
+  localparam int QUICK_SEED = 44;
+
+  longint      quick_edge [4];           // grid edges from the first frame to each channel's point 0
+  logic [31:0] quick_diff [4];
+  logic [22:0] quick_mag [4];
+
+  task automatic quick_calibrate();
+    int frames;
+    frames = 128 + taps - 1;
+    fill_words(frames, QUICK_SEED);
+    model_sweep(1'b0, 1);
+    for (int c = 0; c < 4; c++) begin
+      quick_diff[c] = 32'(model_diff[c][0]);
+      quick_mag[c] = 23'(model_mag[c][0]);
+    end
+    clear_points();
+    pulse_start(1'b0, 2);
+    core_wait(SEND_DELAY - 1);
+    mark_next = 1'b1;
+    queue_words(0, frames);
+    wait_level(CAPTURE_DONE, 1'b1, frames * word_cycles + 200, "stat_capture_done after point 0 alone");
+    core_wait(2);
+    check_points(1, "point 0 alone");
+    check_status(32'h25, 1'b1, "point 0 alone");
+    for (int c = 0; c < 4; c++)
+      quick_edge[c] = dec_edge[c] - marked_edge;
+    $display("abort: point 0 of channels 0 to 3 leaves %0d, %0d, %0d and %0d grid edges after its first frame",
+             quick_edge[0], quick_edge[1], quick_edge[2], quick_edge[3]);
+  endtask
+
+  task automatic quick_restart(input int gap, input int seed);
+    logic [31:0] count_before;
+    longint abort_edge;
+    longint arm_edge;
+    int frames;
+    int first_frame;
+    bit expected;
+    string what;
+
+    what = $sformatf("a restart %0d cycles after an abort", gap);
+    frames = 128 + taps - 1;
+    fill_words(frames, QUICK_SEED);
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    pulse_start(1'b0, 2);
+    core_wait(SEND_DELAY - 1);
+    mark_next = 1'b1;
+    queue_words(0, frames);
+    wait (mark_next == 1'b0);
+
+    // swp_abort is taken on the edge after abort_edge and acts on the next
+    abort_edge = marked_edge + quick_edge[0] - 1 - QUICK_LEAD - 2;
+    wait (grid_edges >= abort_edge);
+    if (grid_edges != abort_edge)
+      fail($sformatf("%s: the abort for grid edge %0d was planned too late", what, abort_edge));
+    settle();
+    swp_abort = 1'b1;
+    edge_settle();
+    swp_abort = 1'b0;
+    repeat (gap)
+      edge_settle();
+    swp_start = 1'b1;
+    swp_half = 1'b1;
+    swp_points = 8'd1;
+    arm_edge = grid_edges + 3;
+    edge_settle();
+    swp_start = 1'b0;
+    swp_half = 1'b0;
+    swp_points = 8'h54;
+
+    // a point on pt_valid before the arming edge leaves without dec_valid
+    while (grid_edges <= arm_edge + 1)
+      edge_settle();
+    if (dec_total != 0)
+      fail($sformatf("%s: %0d points of the aborted sweep with dec_valid", what, dec_total));
+    for (int c = 0; c < 4; c++) begin
+      expected = marked_edge + quick_edge[c] <= arm_edge;
+      if (stray_seen[c] !== expected)
+        fail($sformatf("%s: point 0 of channel %0d %s without dec_valid", what, c, expected ? "did not leave" : "left"));
+      if (expected && (stray_diff[c] !== quick_diff[c] || stray_mag[c] !== quick_mag[c]))
+        fail($sformatf("%s: point 0 of channel %0d left with D 0x%08h M %0d, expected 0x%08h and %0d", what, c,
+                       stray_diff[c], stray_mag[c], quick_diff[c], quick_mag[c]));
+    end
+
+    fill_words(frames, seed);
+    model_sweep(1'b1, 1);
+    clear_points();
+    core_wait(SEND_DELAY - 5);
+    first_frame = frames_sent;
+    queue_words(0, frames);
+    finish_sweep(what);
+    check_points(1, what);
+    cfg_check(START_FRAME, 32'(first_frame), $sformatf("START_FRAME after %s", what));
+    cfg_check(SAMPLE_COUNT, count_before + 32'(8 * frames), $sformatf("SAMPLE_COUNT after %s", what));
+    check_status(32'h1, 1'b0, what);
+  endtask
+
+  // A NEW SWEEP WHILE THE CAPTURE RUNS
+  // swp_start reaches the partition while its two-point sweep is taking
+  // words, once at each phase of the locked word rate. At one of them the
+  // partition takes a word on the edge that acts on swp_start and arms on the
+  // next, while the serializer still issues that word's samples. The new
+  // one-point sweep takes its words from the same stream. A word reaches the
+  // core about 100 ns and four cycles after its frame begins, so at most
+  // IN_FLIGHT frames sent before swp_start are not taken into the old sweep.
+  localparam int INTERRUPT_FRAMES = 40;
+  localparam int IN_FLIGHT = 3;
+
+  task automatic interrupted_sweep(input int phase, input int seed);
+    logic [31:0] count_before;
+    logic [31:0] start_frame;
+    logic [31:0] count;
+    longint start_edge;
+    longint taken;
+    int frames;
+    int stream;
+    int first_frame;
+    int earliest;
+    string what;
+
+    what = $sformatf("a sweep started at phase %0d of a running capture", phase);
+    frames = 128 + taps - 1;
+    stream = INTERRUPT_FRAMES + STREAM_SPARE + frames;
+    fill_words(stream, seed);
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    pulse_start(1'b0, 2);
+    core_wait(SEND_DELAY - 1);
+    mark_next = 1'b1;
+    queue_words(0, stream);
+    wait (mark_next == 1'b0);
+    first_frame = marked_frame;
+
+    start_edge = marked_edge + INTERRUPT_FRAMES * word_cycles + phase;
+    wait (grid_edges >= start_edge);
+    if (grid_edges != start_edge)
+      fail($sformatf("%s: swp_start for grid edge %0d was planned too late", what, start_edge));
+    settle();
+    swp_start = 1'b1;
+    swp_half = 1'b1;
+    swp_points = 8'd1;
+    edge_settle();
+    swp_start = 1'b0;
+    swp_half = 1'b0;
+    swp_points = 8'h54;
+    earliest = frames_sent;
+    bound_ns = $realtime - period_ns / 4.0 + real'(ARM_CYCLES) * period_ns + 4.0 * adc_half_ns;
+    bound_frame = -1;
+    if (dec_total != 0)
+      fail($sformatf("%s: %0d points of the first sweep", what, dec_total));
+    clear_points();
+    edge_settle();
+    if (stat_capture_done !== 1'b0 || stat_flag !== 1'b0)
+      fail($sformatf("%s: stat_capture_done %b and stat_flag %b after swp_start", what, stat_capture_done, stat_flag));
+    wait_level(CAPTURE_DONE, 1'b1, stream * word_cycles, $sformatf("stat_capture_done after %s", what));
+    core_wait(2);
+    frame_queue.delete();
+
+    cfg_read(START_FRAME, start_frame);
+    if (start_frame < 32'(earliest) || start_frame > 32'(bound_frame))
+      fail($sformatf("%s: START_FRAME %0d, expected %0d to %0d", what, start_frame, earliest, bound_frame));
+    for (int n = 0; n < frames; n++)
+      sweep_words[n] = sweep_words[n + int'(start_frame) - first_frame];
+    model_sweep(1'b1, 1);
+    check_points(1, what);
+    check_status(32'h1, 1'b0, what);
+    cfg_read(SAMPLE_COUNT, count);
+    taken = longint'(count - count_before) / 4 - frames;
+    if ((count - count_before) % 4 != 0 || taken > earliest - first_frame || taken < earliest - first_frame - IN_FLIGHT)
+      fail($sformatf("%s: the first sweep took %0d words with %0d frames sent before swp_start", what, taken,
+                     earliest - first_frame));
+    adc_wait_idle(10_000);
   endtask
 
   // REPLAY
@@ -1283,12 +1727,61 @@ module fsi_part_tb;
         fail($sformatf("stat_capture_done rose %0d cycles after swp_start with no frame sent", core_cycles - start_edge));
     end
     wait_level(CAPTURE_DONE, 1'b1, 60, "stat_capture_done with no frame sent");
-    check_status(32'h25, 1'b1, "a sweep with no frame");
-    cfg_check(START_FRAME, frame_before, "START_FRAME after a sweep with no frame");
-    cfg_check(SAMPLE_COUNT, count_before, "SAMPLE_COUNT after a sweep with no frame");
     if (dec_total != 0)
       fail("points from a sweep with no frame");
+    restart_sweep(1'b1, 38, 32'h25, count_before, 0, 0, "one point right after a sweep with no frame");
     core_wait(100);
+
+    // the same with a stop after the first point, and the clock parked
+    frames = 128 * 2 + taps - 1;
+    fill_words(frames, 39);
+    model_sweep(1'b0, 1);
+    cfg_read(SAMPLE_COUNT, count_before);
+    start_sweep(1'b0, 2, frames, first_frame);
+    wait_frames(first_frame + 200);
+    adc_stop();
+    frame_queue.delete();
+    wait_level(CAPTURE_DONE, 1'b1, STOP_CYCLES, "stat_capture_done after the second ADC stop");
+    check_points(1, "a second sweep whose ADC stops");
+    adc_restart();
+    restart_sweep(1'b0, 40, 32'h25, count_before, 128 + taps - 1, frames_sent - first_frame,
+                  "one point right after an ADC stop");
+    core_wait(100);
+
+    // the clock parked two slots after each sweep and woken with its first frame
+    // Sweeps 1 and 2 end with two spare frames and park right at the end of
+    // the second, which is then still in the capture registers when the next
+    // sweep wakes the clock. It is taken in the edge that starts that sweep,
+    // and the start must win over it.
+    frames = 128 + taps - 1;
+    adc_wait_idle(10_000);
+    adc_stop();
+    for (int i = 0; i < 4; i++) begin
+      fill_words(frames, 41 + i);
+      model_sweep(1'(i % 2), 1);
+      cfg_read(SAMPLE_COUNT, count_before);
+      first_frame = frames_sent;
+      clear_points();
+      pulse_start(1'(i % 2), 1);
+      core_wait(SEND_DELAY);
+      queue_words(0, frames);
+      if (i == 1 || i == 2) begin
+        queue_idle(2);
+        park_tail = 0;
+      end else
+        park_tail = 2;
+      park_when_empty = 1'b1;
+      adc_restart();
+      wait (adc_parked == 1'b0);
+      wait (adc_parked == 1'b1);
+      finish_sweep($sformatf("sweep %0d with the ADC clock parked", i));
+      check_points(1, $sformatf("sweep %0d with the ADC clock parked", i));
+      cfg_check(START_FRAME, 32'(first_frame), $sformatf("START_FRAME of sweep %0d with the ADC clock parked", i));
+      cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames),
+                $sformatf("SAMPLE_COUNT of sweep %0d with the ADC clock parked", i));
+      check_status(32'h1, 1'b0, $sformatf("sweep %0d with the ADC clock parked", i));
+    end
+    adc_restart();
 
     // slots of a wrong pattern inside a sweep are dropped and not counted
     frames = 128 + taps - 1;
@@ -1339,15 +1832,12 @@ module fsi_part_tb;
     adc_period(FAST_PERIOD_NS);
     queue_words(FAST_AFTER, frames - FAST_AFTER);
     wait_level(CAPTURE_DONE, 1'b1, 2000, "stat_capture_done after a FIFO overflow");
-    adc_wait_idle(100_000);
+    frame_queue.delete();
     adc_period(ADC_PERIOD_NS);
-    core_wait(20);
     check_points(2, "a sweep with a FIFO overflow");
-    check_status(32'h39, 1'b1, "a FIFO overflow");
-    check_partial_count(count_before, 2, frames_sent - first_frame, "a FIFO overflow");
+    restart_sweep(1'b1, 14, 32'h39, count_before, 128 * 2 + taps - 1, frames_sent + 1 - first_frame,
+                  "one point right after a FIFO overflow");
     core_wait(100);
-
-    clean_sweep(1'b1, 1, 14, "one point after a FIFO overflow");
 
     // a short stop of the core clock loses nothing
     frames = 128 * 2 + taps - 1;
@@ -1454,6 +1944,36 @@ module fsi_part_tb;
 
     clean_sweep(1'b1, 1, 21, "one point after the aborts");
     replay(1'b1, 1, 0, 0, "replay after the aborts");
+
+    // a streamed sweep started right after an abort in the first point
+    adc_stream = 1'b1;
+    frames = 128 * 2 + taps - 1;
+    fill_words(frames, 42);
+    start_sweep(1'b0, 2, frames, first_frame);
+    wait_frames(first_frame + 100);
+    swp_abort = 1'b1;
+    wait_level(CAPTURE_DONE, 1'b1, 20, "stat_capture_done after an abort in the first point");
+    frame_queue.delete();
+    if (stat_flag !== 1'b1 || dec_total != 0)
+      fail($sformatf("an abort in the first point: stat_flag %b and %0d points", stat_flag, dec_total));
+    swp_abort = 1'b0;
+    streamed_sweep(1'b1, 2, 43, "two streamed points right after an abort");
+    adc_stream = 1'b0;
+    adc_wait_idle(10_000);
+
+    // restarts while the aborted sweep is still in the datapath
+    adc_lock(1'b1);
+    quick_calibrate();
+    foreach (QUICK_GAPS[i])
+      quick_restart(QUICK_GAPS[i], 45 + i);
+    $display("abort: %0d restarts right after an abort match the model, %0d points left without dec_valid",
+             $size(QUICK_GAPS), stray_total);
+
+    // a new sweep while the capture runs, at each phase of the word rate
+    for (int phase = 0; phase < word_cycles; phase++)
+      interrupted_sweep(phase, 55 + phase);
+    adc_lock(1'b0);
+    $display("abort: %0d sweeps started while a capture ran match the model", word_cycles);
   endtask
 
   // RUN: FIT
@@ -1701,6 +2221,195 @@ module fsi_part_tb;
     check_reset_values(1'b1, "a reset after a replay");
   endtask
 
+  // RUN: CLEARING WRITES
+  // With the ADC locked, a sweep's words are taken every word_cycles core
+  // cycles at a fixed phase. Reads of SAMPLE_COUNT
+  // spread over every phase locate it: a read performed at edge X returns the
+  // increments of edges up to X - 1. A clear aimed at that phase then meets
+  // an increment at its own edge, and one aimed an edge earlier does not.
+  localparam int PHASE_READS = 24;
+
+  function automatic longint increments_before(input longint at, input int phase);
+    return (at - 1 - phase) / word_cycles;
+  endfunction
+
+  // cfg_ack of the access rises on core edge ack_at
+  task automatic cfg_access_at(input bit write, input logic [7:0] address, input logic [31:0] data,
+                               input longint ack_at, output logic [31:0] read_data);
+    while (core_cycles < ack_at - 3)
+      edge_settle();
+    if (core_cycles != ack_at - 3)
+      fail($sformatf("an access for core edge %0d planned too late", ack_at));
+    cfg_access(write, address, data, read_data);
+    if (ack_edge != ack_at)
+      fail($sformatf("cfg_ack for 0x%02h rose on core edge %0d, planned for %0d", address, ack_edge, ack_at));
+  endtask
+
+  function automatic longint next_edge(input int phase, input longint after);
+    longint at;
+    at = after + 1;
+    while ((at - phase) % word_cycles != 0)
+      at++;
+    return at;
+  endfunction
+
+  task automatic locate_increments(output int phase, output longint base);
+    logic [31:0] value [PHASE_READS];
+    longint at [PHASE_READS];
+    bit fits;
+    for (int n = 0; n < PHASE_READS; n++) begin
+      cfg_access_at(1'b0, SAMPLE_COUNT, 32'h0, next_edge(n % word_cycles, core_cycles + 3), value[n]);
+      at[n] = ack_edge;
+    end
+    phase = -1;
+    for (int candidate = 0; candidate < word_cycles; candidate++) begin
+      fits = 1'b1;
+      for (int n = 0; n < PHASE_READS; n++)
+        if (longint'(value[n]) - 4 * increments_before(at[n], candidate) !=
+            longint'(value[0]) - 4 * increments_before(at[0], candidate))
+          fits = 1'b0;
+      if (fits) begin
+        if (phase >= 0)
+          fail("reads of SAMPLE_COUNT fit more than one phase of increments");
+        phase = candidate;
+        base = longint'(value[0]) - 4 * increments_before(at[0], candidate);
+      end
+    end
+    if (phase < 0)
+      fail($sformatf("SAMPLE_COUNT does not grow by 4 every %0d cycles at a fixed phase", word_cycles));
+    $display("clear: SAMPLE_COUNT grows on core edges %0d modulo %0d", phase, word_cycles);
+  endtask
+
+  // A clear on edge at, then a read in the next free cycle and one later on
+  task automatic timed_clear(input int phase, input longint at, input logic [31:0] clear_data, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint clear_edge;
+    cfg_access_at(1'b1, SAMPLE_COUNT, clear_data, at, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: the clearing write returned data 0x%08h", what, data));
+    clear_edge = ack_edge;
+    cfg_read(SAMPLE_COUNT, data);
+    expected = 32'(4 * (increments_before(ack_edge, phase) - increments_before(clear_edge + 1, phase)));
+    if (data !== expected)
+      fail($sformatf("%s: SAMPLE_COUNT read 0x%08h on core edge %0d after the clear on edge %0d, expected 0x%08h",
+                     what, data, ack_edge - clear_edge, clear_edge, expected));
+    core_wait(40);
+    cfg_read(SAMPLE_COUNT, data);
+    expected = 32'(4 * (increments_before(ack_edge, phase) - increments_before(clear_edge + 1, phase)));
+    if (data !== expected)
+      fail($sformatf("%s: SAMPLE_COUNT read 0x%08h %0d edges after the clear, expected 0x%08h",
+                     what, data, ack_edge - clear_edge, expected));
+  endtask
+
+  // A clearing write held through a reset is performed in the first cycle
+  // after it, and the next sweep counts from 0.
+  task automatic clear_after_reset(input longint release_edge, input int seed, input string what);
+    wait_level(ACK, 1'b1, 40, $sformatf("cfg_ack of a clear after %s", what));
+    if (core_cycles != release_edge + RELEASE_EDGES + ACK_CYCLES - 1)
+      fail($sformatf("%s: cfg_ack of the clear rose on core edge %0d after rst_n rose, expected %0d", what,
+                     core_cycles - release_edge + 1, RELEASE_EDGES + ACK_CYCLES));
+    if (cfg_rdata !== 32'h0)
+      fail($sformatf("%s: the clearing write returned data 0x%08h", what, cfg_rdata));
+    cfg_req = 1'b0;
+    wait_level(ACK, 1'b0, 40, $sformatf("cfg_ack release after %s", what));
+    cfg_check(SAMPLE_COUNT, 32'h0, $sformatf("SAMPLE_COUNT after a clear after %s", what));
+    wait_level(READY, 1'b1, 200, $sformatf("stat_ready after %s", what));
+    for (int i = 0; i < npairs; i++)
+      coefficient[i] = COEF_RESET[i];
+    clean_sweep(1'b0, 1, seed, $sformatf("one point after a clear after %s", what));
+  endtask
+
+  task automatic held_clear();
+    cfg_we = 1'b1;
+    cfg_addr = SAMPLE_COUNT;
+    cfg_wdata = 32'h0000_0001;
+    cfg_req = 1'b1;
+  endtask
+
+  task automatic run_clear();
+    logic [31:0] data;
+    longint release_edge;
+    longint base;
+    int phase;
+    int second_phase;
+    int first_frame;
+    int frames;
+
+    read_taps();
+    clean_sweep(1'b1, 1, 32, "one point before the clears");
+
+    // a clear with no traffic, and the next sweep counts from 0
+    cfg_write(SAMPLE_COUNT, 32'h0);
+    cfg_check(SAMPLE_COUNT, 32'h0, "SAMPLE_COUNT after a clear");
+    cfg_check(START_FRAME, 32'(frames_sent - 128 - taps + 1), "START_FRAME after a clear");
+    clean_sweep(1'b1, 1, 33, "one point after a clear");
+
+    // clears in the traffic of a locked ADC
+    adc_lock(1'b1);
+    frames = 128 * 3 + taps - 1;
+    fill_words(frames, 34);
+    model_sweep(1'b0, 3);
+    start_sweep(1'b0, 3, frames, first_frame);
+    wait_frames(first_frame + 40);
+    locate_increments(phase, base);
+    timed_clear(phase, next_edge(phase, core_cycles + 10), 32'hFFFF_FFFF, "a clear on the edge of an increment");
+    locate_increments(second_phase, base);
+    if (second_phase != phase)
+      fail($sformatf("increments moved from phase %0d to %0d across a clear", phase, second_phase));
+    timed_clear(phase, next_edge(phase, core_cycles + 10) - 1, 32'hFFFF_FFFF, "a clear an edge before an increment");
+    timed_clear(phase, next_edge(phase, core_cycles + 10) + 1, 32'h1234_5678, "a clear an edge after an increment");
+    finish_sweep("three points with clears");
+    check_points(3, "three points with clears");
+    cfg_read(SAMPLE_COUNT, data);
+    if (data == 32'h0 || data >= 32'(4 * frames))
+      fail($sformatf("SAMPLE_COUNT read %0d after the sweep with clears", data));
+    check_status(32'h1, 1'b0, "three points with clears");
+    adc_lock(1'b0);
+
+    // a clear in the first cycle after each reset ends
+    edge_settle();
+    rst_n = 1'b0;
+    held_clear();
+    #(MIN_RESET_NS);
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    release_edge = core_cycles + 1;
+    clear_after_reset(release_edge, 35, "a reset of both domains");
+
+    adc_stop();
+    edge_settle();
+    rst_n = 1'b0;
+    held_clear();
+    #(MIN_RESET_NS);
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    release_edge = core_cycles + 1;
+    fork
+      clear_after_reset(release_edge, 36, "a reset with the ADC clock stopped");
+      begin
+        core_wait(100);
+        adc_restart();
+      end
+    join
+
+    core_clock(1'b0);
+    edge_settle();
+    rst_n = 1'b0;
+    #(MIN_RESET_NS);
+    frames_sent = 0;
+    edge_settle();
+    rst_n = 1'b1;
+    #(3.0 * ADC_PERIOD_NS);
+    edge_settle();
+    held_clear();
+    core_clock(1'b1);
+    release_edge = core_cycles + 1;
+    clear_after_reset(release_edge, 37, "a reset with the core clock stopped");
+  endtask
+
   // MAIN
   // rst_n falls after time 0, so that every asynchronous reset sees its edge.
   initial begin
@@ -1732,6 +2441,17 @@ module fsi_part_tb;
     request_edge = 0;
     dec_known = 1'b0;
     dec_held = '0;
+    sweep_started = 1'b0;
+    flag_seen = 1'b0;
+    stray_open = 1'b0;
+    stray_close = -1;
+    stray_total = 0;
+    for (int c = 0; c < 4; c++) begin
+      sweep_next[c] = 0;
+      stray_next[c] = 0;
+      stray_seen[c] = 1'b0;
+      dec_edge[c] = 0;
+    end
     clear_points();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sweep";
@@ -1755,6 +2475,7 @@ module fsi_part_tb;
       "abort": run_abort();
       "fit": run_fit();
       "resets": run_resets();
+      "clear": run_clear();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
