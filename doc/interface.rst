@@ -91,7 +91,7 @@ Chip pins
    * - ``sweep_trig``
      - in
      - 1
-     - asynchronous
+     - asynchronous, high and low for at least two core cycles (13.3 ns)
      - a rising edge starts a sweep
    * - ``sweep_dir``
      - in
@@ -277,8 +277,9 @@ as above. For points with ``ref_window`` set:
    Sy  += y_k                                           42 bits, exact
    Sxy += x_k * y_k                                     77 bits, exact
 
-``x_k`` is ``ref_x``. ``stat_fit_done`` rises once the point marked
-``ref_last`` is in the sums, and stays until the next ``ref_start``.
+``x_k`` is ``ref_x``. The first ``ref_valid`` may follow ``ref_start`` in the
+next cycle. ``stat_fit_done`` rises once the point marked ``ref_last`` is in
+the sums, and stays until the next ``ref_start``.
 
 Top datapath
 ------------
@@ -390,8 +391,9 @@ Result record
 The 256-word buffer is a circular queue of 17-word records. A record that
 does not fit whole (more than 255 words would be held) is dropped and
 counted in ``RECORDS_DROPPED``. ``result_ready`` is 1 while a whole record is
-unread. Reading ``RESULT_DATA`` pops one word; reading it with no whole
-record waiting returns 0 and pops nothing.
+unread. A record's words can be read once the whole record is written.
+Reading ``RESULT_DATA`` pops one such word, and with no such word held it
+returns 0 and pops nothing.
 
 Sweeps
 ------
@@ -400,8 +402,10 @@ A rising edge of ``sweep_trig`` (after its synchronizer) with ``ENABLE`` set
 is accepted when no capture is running and the half that the sweep would
 write holds no sweep still waiting for its solve. Halves alternate with each
 accepted sweep. Otherwise the trigger is refused and counted in
-``TRIGGERS_REFUSED``. ``sweep_dir`` is sampled with the trigger and must be
-stable from 20 ns before the rising edge of ``sweep_trig`` to 20 ns after it.
+``TRIGGERS_REFUSED``. A trigger that meets the end of a capture or of a solve
+may be accepted or refused. ``sweep_dir`` is sampled with the trigger and
+must be stable from 20 ns before the rising edge of ``sweep_trig`` to 20 ns
+after it.
 
 An accepted sweep clears the mask of its half and starts capture in every
 partition. Capture ends when every partition has finished or aborted. The
@@ -420,9 +424,9 @@ carried into that sweep's record. A partition's four bits are set by:
   arming),
 - a FIFO overflow or a gap in the word sequence during its capture,
 - its soft reset or forced clock gate while its half is in capture, or
-  between the end of capture and the end of that sweep's solve, because the
-  solver reads the partition's sums through ``fit_sel`` (both halves' masks
-  when both are busy),
+  while that sweep is replayed and solved, because the solver reads the
+  partition's sums through ``fit_sel`` (both halves' masks when both are
+  busy),
 - it not being ready, in soft reset or forced off when the sweep starts (it
   then gets no ``swp_start`` and ``swp_abort`` stays high until the next
   accepted sweep).
@@ -513,7 +517,9 @@ the partition. ``core_clk`` is the partition's gated branch.
    * - ``stat_capture_done``
      - out
      - 1
-     - capture of the last started sweep has ended (also after an abort)
+     - capture of the last started sweep has ended (also after an abort).
+       After a whole capture it rises in the cycle in which the last point
+       leaves on ``dec_``.
    * - ``stat_fit_done``
      - out
      - 1
@@ -531,11 +537,15 @@ the partition. ``core_clk`` is the partition's gated branch.
      - 1, 1, 2, 2
      - test
 
+Request fields are read only with their strobe (``cfg_req``, ``swp_start``,
+``ref_start``, ``ref_valid``) and are free otherwise.
+
 ``cfg_`` is four-phase: the top raises ``cfg_req`` with the other request
 signals held, the partition performs the access once and raises ``cfg_ack``
 with ``cfg_rdata``, the top drops ``cfg_req``, the partition drops
 ``cfg_ack``. A partition in reset holds ``cfg_ack`` at 0, so a request that
-meets a reset waits and is performed in the first cycle after the reset.
+meets a reset waits. It is taken on the first edge after the reset ends and
+acknowledged on the second.
 
 The unwrap stage issues each point to the ``dec_`` outputs one cycle later.
 ``dec_channel``, ``dec_point``, ``dec_diff`` and ``dec_mag`` take every point
@@ -746,9 +756,11 @@ Partition registers
      - ``PART_STATUS``
      - RO
      - 0
-     - bit 0 ADC domain ready (live), 1 not idle, 2 ADC stop, 3 FIFO
-       overflow, 4 sequence gap, 5 aborted for any reason; bits 2 to 5 clear
-       at ``swp_start``, and ``stat_flag`` equals bit 5
+     - bit 0 ADC domain ready (live), 1 capture in progress, 2 ADC stop,
+       3 FIFO overflow, 4 sequence gap, 5 aborted for any reason. Bit 1 is
+       set from ``swp_start`` until ``stat_capture_done`` rises. Bits 2 to 5
+       clear at ``swp_start``, an overflow sets bits 3 and 5 and may set
+       bit 4, and ``stat_flag`` equals bit 5
    * - 0x13
      - ``PART_ID``
      - RO
@@ -774,9 +786,9 @@ every gate directly, so the first gated edge is the fourth core edge after
 the pad's edge is sampled. In ``test_mode`` or with ``scan_en`` every gate is
 open, and every gate is open while the top's ``core_clk`` domain is in reset,
 so that every gated flop sees its reset with a running clock. A partition
-keeps its clock request up until its 64-cycle quiet time after a capture has
-run out. From release 1.2 on, an accepted ``swp_start`` ends the quiet time at
-once, and the new sweep keeps the request up.
+keeps its clock request up until 64 core cycles after it takes a capture's
+last word or aborts. From release 1.2 on, an accepted ``swp_start`` ends
+this quiet time at once, and the new sweep keeps the request up.
 
 The result buffer, ``reg_bank``, ``sweep_ctrl`` and the clock hub run on the
 ungated branch.
@@ -959,15 +971,17 @@ Addresses are 16-bit word addresses on the ring. Addresses ``0x1000 + 0x100 p
      - ``L_ref`` of the last solved sweep
 
 Settings take effect at the next accepted trigger and must not change while
-a sweep is in flight. A trigger with ``ENABLE`` clear is ignored and not
-counted. ``REF_LENGTH`` reads 0 after a failed calibration, and keeps
-``L_ref`` when the solver fails on ``den = 0`` (bit 20 of ``LAST_MASK`` is
-set in both cases). ``START_FRAME`` reads 0 after a soft reset, and is left
-unchanged by a sweep in which the partition took no frame.
+a sweep is in flight. Clearing ``ENABLE`` stops later triggers only, and a
+sweep in flight finishes. A trigger with ``ENABLE`` clear is ignored and not
+counted. The 16-bit counts and the pair number wrap. ``REF_LENGTH`` reads 0
+after a failed calibration, and keeps ``L_ref`` when the solver fails on
+``den = 0`` (bit 20 of ``LAST_MASK`` is set in both cases). ``START_FRAME``
+reads 0 after a soft reset, and is left unchanged by a sweep in which the
+partition took no frame.
 
-Reads of an unmapped address complete with data 0. Writes to a read-only or
-unmapped address complete and change nothing, except the clearing writes
-below.
+Bits that a register does not name read 0 and ignore writes. Reads of an
+unmapped address complete with data 0. Writes to a read-only or unmapped
+address complete and change nothing, except the clearing writes below.
 
 Clearing writes
 ~~~~~~~~~~~~~~~
@@ -991,12 +1005,12 @@ that cycle on is counted from 0, so a read that follows the clearing write
 returns the events after it and nothing from before. A write to a partition
 that is held by ``SOFT_RESET`` or ``FORCE_GATE`` is refused with status error
 and clears nothing, as for any partition access. A write to ``SAMPLE_COUNT``
-that meets the partition's reset waits like any other partition access and
-clears the counter in the first cycle after the reset ends, where it already
-holds 0; a packet that reaches the chip while its ring domain is in reset is
-dropped, as the Resets section says. A clearing write in the first cycle after
-a reset ends clears a counter that holds 0 and leaves it at 0, with every event
-after that cycle counted.
+that meets the partition's reset waits like any other partition access (see
+`Partition ports`_) and clears a counter that already holds 0; a packet
+that reaches the chip while its ring domain is in reset is dropped, as the
+Resets section says. A clearing write in the first cycle after a reset ends
+clears a counter that holds 0 and leaves it at 0, with every event after that
+cycle counted.
 
 Ring
 ----
@@ -1048,13 +1062,14 @@ status:
 
 An accepted access stays pending until the register or the partition has
 acknowledged it, so the ring never reports an access that did not happen. An
-access to a partition that is idle-gated or leaving reset waits for it and
-is performed in the first cycle after its reset. An access to a partition
-that ``SOFT_RESET`` or ``FORCE_GATE`` holds is refused at once and its fetch
-answers error, because only a write to ``CONTROL`` can release the
-partition and the ring takes no new access while one waits. A fetch before
-any access answers done with data 0. A new frame before nibble 13 of an
-accepted packet drops that access.
-Address and data are returned unchanged, except the data of a done fetch.
+access to a partition that is idle-gated or leaving reset waits for it, as
+`Partition ports`_ describes. An access to a partition that ``SOFT_RESET``
+or ``FORCE_GATE`` holds is refused at once and its fetch answers error,
+because only a write to ``CONTROL`` can release the partition and the ring
+takes no new access while one waits. A fetch before any access answers
+done with data 0. A new frame before nibble 13 of an accepted packet drops
+that access.
+Address and data are returned unchanged, except the data of a fetch answered
+done or error.
 Coefficients read back zero-extended to 32 bits.
 Packets that a chip does not take keep all their other nibbles.
