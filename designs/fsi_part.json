@@ -6,6 +6,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sync_cell.sv",
+    "rtl/common/sync_cell_clear.sv",
     "rtl/part/adc_capture.sv",
     "rtl/part/adc_fifo.sv",
     "rtl/part/channel_serializer.sv",

@@ -7,6 +7,7 @@
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_64x64.sv",
     "rtl/common/sync_cell.sv",
+    "rtl/common/sync_cell_clear.sv",
     "rtl/part/adc_capture.sv",
     "rtl/part/adc_fifo.sv",
     "rtl/part/channel_serializer.sv",

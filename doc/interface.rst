@@ -155,17 +155,13 @@ when the frame lane reads 1, 1, 0, 0 over its four bit times. A wrong frame
 pattern drops that frame and is not counted. The ADC stops its clock while
 it sleeps, and restarts it on a frame boundary.
 
-From release 1.2 on, the clock may stop once it has made four rising edges
-after the last frame of a sweep, that is two idle frame slots (80 ns). It
-may then stay stopped for any time and restart with the first frame of the
-next sweep. The partition writes a frame's word into its FIFO on the fourth
-rising edge after the frame, so a clock that stops earlier leaves the last
-words of the sweep inside the partition, and the sweep ends as an ADC stop.
-Releases 1.0 and 1.1 need three idle frame slots (120 ns) after the last
-frame, or a clock that runs again by the time ``swp_start`` reaches the
-partition, because their ADC side starts a sweep only on a rising edge of
-``arm`` and must see ``arm`` low in between (Errata, ADC clock stopped
-between sweeps).
+The clock may stop once it has made four rising edges after the last frame
+of a sweep, that is two idle frame slots (80 ns). It may then stay stopped
+for any time and restart with the first frame of the next sweep, after that
+sweep has armed. The partition writes a frame's word into its FIFO on the
+fourth rising edge after the frame, so a clock that stops earlier leaves the
+last words of the sweep inside the partition, and the sweep ends as an ADC
+stop.
 
 Each partition counts the frames that it takes in a 32-bit frame counter,
 which reset clears. While the partition is not armed (no sweep in capture),
@@ -573,7 +569,9 @@ replaces that capture:
   capture. The old capture is neither flagged nor reported done, so
   ``stat_capture_done`` and ``stat_flag`` stay low until the new sweep ends.
   Its points that left with ``dec_valid`` stay in its half of the sweep
-  buffer, and ``SAMPLE_COUNT`` keeps the words that it took.
+  buffer, and ``SAMPLE_COUNT`` keeps the words that it took. A point of the
+  old capture issued on that edge leaves without ``dec_valid``, so neither the
+  sweep buffer nor the top takes it into the new sweep.
 - Words of the old capture still in the FIFO or on their way are discarded
   while the partition is disarmed. The new sweep arms once the FIFO is empty
   and no word is held, at the earliest on the second edge after the one that
@@ -583,115 +581,100 @@ replaces that capture:
   capture enters the new sweep when a word was taken on the edge that acts on
   ``swp_start`` and the sweep arms on the next edge.
 - The ADC side starts the new sweep on its ``sweep_odd`` code, also when it
-  has not seen ``arm`` low in between. The first word written after that
-  start carries the first flag, and earlier words of the old capture are
-  discarded. ``START_FRAME``, ``PART_STATUS`` and the points of the new sweep
-  follow the rules of every other sweep.
+  has not seen ``arm`` low in between (see `ADC crossing`_). The first word
+  written after that start carries the first flag, and earlier words of the
+  old capture are discarded. ``START_FRAME``, ``PART_STATUS`` and the points
+  of the new sweep follow the rules of every other sweep.
 
 ADC crossing
 ~~~~~~~~~~~~
 
 ``adc_capture`` writes one FIFO word per frame while armed. A word is
-``{first, overflow, tag[3:0], samples[47:0]}`` with channel ``c`` in bits
-``12c + 11 : 12c``. The tag counts every armed frame, written or dropped,
-from 0 at arming. The first flag marks the first word written after arming.
-The sticky overflow bit is set by a write that finds the FIFO full, travels
-with every later word and clears at the next arming. The FIFO holds 8 words
-with Gray-coded pointers.
+``{odd, first, overflow, tag[3:0], samples[47:0]}`` with channel ``c`` in bits
+``12c + 11 : 12c``. ``odd`` is the ``sweep_odd`` value of the sweep that took
+the frame. The tag counts every armed frame, written or dropped, from 0 at
+arming. The first flag marks the first word written after arming. The sticky
+overflow bit is set by a write that finds the FIFO full, travels with every
+later word and clears at the next arming. The FIFO holds 8 words with
+Gray-coded pointers.
 
 The core side counts ``128 P + TAPS - 1`` words and then disarms. It
-discards every word before the first flag and every word while disarmed, so
-stale words never enter a sweep. A word with a tag gap or the overflow bit is
-not taken and aborts the partition's sweep.
+discards every word whose ``odd`` bit is not its own ``sweep_odd``, every word
+before the first flag and every word while disarmed, so stale words never
+enter a sweep. A word with a tag gap or the overflow bit is not taken and
+aborts the partition's sweep.
 
-From release 1.2 on, the core hands a sweep to the ``adc_clk`` domain as a
-two-bit Gray-coded sweep state ``{sweep_odd, arm}``. ``arm`` is high while a
-sweep is armed, and ``sweep_odd`` flips on the core edge after each
-disarming, so that over two sweeps the state steps as follows:
+The core hands a sweep to the ``adc_clk`` domain as the pair ``{sweep_odd,
+arm}``. ``arm`` is high while the sweep is armed. Each bit crosses through
+its own two-flop synchronizer (``u_arm_sync`` and ``u_sweep_odd_sync`` in
+``adc_capture``). The first stage of ``u_arm_sync`` is also cleared while
+``arm`` is low, with no clock edge, so that an arming that it took just before
+the ADC clock stopped is not started after the core has disarmed. The ADC
+side keeps ``sweep_next``, the ``sweep_odd`` value
+of the next sweep that it will start, and starts a sweep at the first
+``adc_clk`` edge at which it reads ``arm`` high and ``sweep_odd`` equal to
+``sweep_next``. Starting a sweep clears the tag and the overflow bit, sets
+the first flag and flips ``sweep_next``. Frames are taken while the
+synchronized ``arm`` is high. A frame that was complete before the start
+edge is not taken, and no word is written on the start edge itself. The first
+frame of a sweep is therefore one whose first rising edge of ``adc_clk`` comes
+no earlier than the edge at which ``u_arm_sync`` first takes the armed pair. A reset clears the pair,
+``sweep_next`` and the core's copy of it together.
+
+The core arms every sweep with the ``sweep_odd`` value that the ADC side will
+start next. It reads ``sweep_next`` and the synchronized pair back through
+three two-flop synchronizers (``u_seen_arm_sync``, ``u_seen_odd_sync`` and
+``u_seen_next_sync`` in ``part_control``). The three bits can change on one
+``adc_clk`` edge, so the core takes a reading only when it is the same on two
+core edges in a row. Every path between the two domains is held under 0.9 of
+the core period (6.0 ns at 6.666 ns), so a reading that mixes old and new
+bits lasts one core edge at most. Its copy is ``sweep_next``, flipped once more while the
+pair shows ``arm`` high with ``sweep_odd`` equal to ``sweep_next``, which is a
+start that the next ``adc_clk`` edge will make. ``sweep_odd`` takes the copy
+on the edge at which ``arm`` rises and holds it until the next arming, and
+``arm`` falls alone. A start on one arming reaches the copy within three
+``adc_clk`` periods and three core cycles, so the core arms no earlier than
+16 core cycles after ``arm`` last fell. While both bits change at an arming, the ADC side can
+read the old ``sweep_odd`` with ``arm`` high, which is not its
+``sweep_next``, or the new one with ``arm`` low. Neither starts a sweep.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - ``sweep_odd``
-     - ``arm``
-   * - reset
-     - 0
-     - 0
-   * - an even sweep arms
-     - 0
-     - 1
-   * - it disarms
-     - 0
-     - 0
-   * - the next edge
-     - 1
-     - 0
-   * - the odd sweep arms
-     - 1
-     - 1
-   * - it disarms
-     - 1
-     - 0
-   * - the next edge
-     - 0
-     - 0
+   * - the ADC side during sweep ``n``, armed with ``sweep_odd = s``
+     - ``sweep_odd`` of sweep ``n + 1``
+   * - starts sweep ``n``
+     - ``!s``
+   * - has its clock stopped for the whole sweep
+     - ``s``
+   * - reads the armed pair, and its clock stops before the edge that would
+       start the sweep
+     - ``!s``
 
-Each bit crosses through its own two-flop synchronizer (``u_arm_sync`` and
-``u_sweep_odd_sync`` in ``adc_capture``). The ADC side keeps ``sweep_next``,
-the ``sweep_odd`` value of the next sweep that it will start, and starts a
-sweep at the first ``adc_clk`` edge at which it reads ``arm`` high and
-``sweep_odd`` equal to ``sweep_next``. Starting a sweep clears the tag and the
-overflow bit, sets the first flag and flips ``sweep_next``. Frames are taken
-while the synchronized ``arm`` is high. A reset clears ``sweep_odd``, ``arm``
-and ``sweep_next`` together.
+The ADC side therefore needs no clock edge while a sweep is disarmed, and
+need not see ``arm`` low between two sweeps. A clock that restarts after the
+next sweep has armed reads the new armed pair and starts that sweep, however
+many sweeps it has slept through. A partition whose clock returns from
+``FORCE_GATE`` can arm for one or two core cycles before ``swp_abort`` or the
+next ``swp_start`` disarms it. The ADC side may start that short arming or
+not, and the next sweep, which arms at least 16 core cycles later, carries the
+``sweep_odd`` that the ADC side starts next.
 
-Outside the one case below, one bit of the state changes on a core edge.
-``sweep_odd`` changes only on the edge after ``arm`` falls. ``arm`` rises no
-earlier than the second edge after the one that takes ``swp_start``, and the
-top sends ``swp_start`` only once the partition's capture has ended or
-``swp_abort`` has disarmed it, so ``arm`` has fallen by then. The fall of
-``arm``, the flip of ``sweep_odd`` and the next rise of ``arm`` therefore lie
-on three different edges. Every path from the core domain into the ``adc_clk``
-domain is held under 0.9 of the core period (6.0 ns at 6.666 ns), so the bits
-also arrive one at a time and in order. Every pair that the synchronizers can
-read is then a state that the core has held, and a pair read late only skips
-states. The argument needs the bound plus the capture window of a
-synchronizer's first flop, and the skew between the first flops of ``arm``
-and ``sweep_odd``, to stay under one core period. A faster core clock must
-scale the bound with its period and check that margin again: at 6.0 ns a
-6.0 ns bound lets two bits launched on consecutive edges land in one capture
-window and start a sweep early, and 5.4 ns does not (``make
-sweep-crossing-grade``).
-
-The ADC side tells a new sweep from the last one by ``sweep_odd`` and not by
-an edge of ``arm``. It need not see ``arm`` low between two sweeps, and it
-needs no clock edge while the sweep is disarmed. A clock that restarts after
-the next sweep has armed reads the new armed state at once and starts that
-sweep.
-
-A partition whose clock returns from ``FORCE_GATE`` just as the next trigger
-is accepted, before it has taken ``swp_abort``, still holds ``arm`` high when
-``swp_start`` arrives. ``arm`` then falls on the edge that acts on
-``swp_start``, and the flip and the next rise may share the edge after it. The
-ADC side can read the disarmed state or the old armed state in between, and
-neither starts a sweep. Only the new ``sweep_odd`` read with the old sweep's
-``arm`` high could start one early, and ``sweep_odd`` flips only after ``arm``
-has fallen. With ``s`` the old sweep's ``sweep_odd``, the ADC side reads
-``{s, 1}``, ``{s, 0}`` and ``{!s, 1}`` in the core's order, and at one
-``adc_clk`` edge at most it can read ``{!s, 0}``, which the core never holds
-there, or ``{s, 1}`` again after ``{s, 0}``. Only ``{!s, 1}`` starts a sweep.
-Release 1.2 can also lose a sweep around a ``FORCE_GATE`` write (Errata, section
-Release 1.2), and the host keeps such writes 40 core cycles clear of a trigger.
+A clock that stops inside a sweep leaves that sweep's frames in the ADC
+side's pipeline and its armed pair in the synchronizers. When the clock
+restarts, such a frame is either written on the first edges with the old
+sweep's ``odd`` bit, which the core discards, or is complete before the next
+start edge and is not taken. The next sweep takes its own frames from its
+first on, with its own ``START_FRAME``.
 
 A partition arms within 20 core cycles of the ``swp_start`` of an accepted
 trigger, also on its first sweep after any reset. Because the ADC-stop count
 runs from arming and a frame takes about 19 core cycles from the pins to the
 core, an ADC must begin the sweep's first frame within 40 core cycles of the
 rising edge of ``sweep_trig``. The partition arms on the second edge after
-the one that takes ``swp_start``, or later once its FIFO is empty and no word
-is held. From release 1.2 on, the bound holds for every accepted trigger, also
-one accepted at once after an abort:
+the one that takes ``swp_start``, or later once its FIFO is empty, no word is
+held and 16 core cycles have passed since ``arm`` last fell. The bound holds for every accepted trigger, also one accepted at once
+after an abort:
 
 - An accepted ``swp_start`` ends the quiet count that follows a capture (see
   `Clocks and gating`_), so that count never delays arming.
@@ -710,14 +693,6 @@ one accepted at once after an abort:
 - A soft reset empties the FIFO, clears the sweep state on both sides and
   leaves the quiet count run out. The partition is not ready, and gets no
   ``swp_start``, until its ``adc_clk`` domain has left reset.
-
-Releases 1.0 and 1.1 instead keep ``arm`` low for at least 64 core cycles
-between two sweeps and only then arm, and their ADC side starts a sweep on a
-rising edge of ``arm``. A trigger accepted within 64 core cycles after a
-capture ends or after ``FORCE_GATE`` is released arms late there, and its
-sweep loses its first frames or starts late. With those releases the host
-must wait 64 core cycles (430 ns) before it triggers (Errata, Late arming
-after an abort).
 
 Frames are numbered from 0 after reset, and every frame is counted, armed
 or not. ``START_FRAME`` is the number of the first armed frame. The core
@@ -787,8 +762,8 @@ the pad's edge is sampled. In ``test_mode`` or with ``scan_en`` every gate is
 open, and every gate is open while the top's ``core_clk`` domain is in reset,
 so that every gated flop sees its reset with a running clock. A partition
 keeps its clock request up until 64 core cycles after it takes a capture's
-last word or aborts. From release 1.2 on, an accepted ``swp_start`` ends
-this quiet time at once, and the new sweep keeps the request up.
+last word or aborts. An accepted ``swp_start`` ends this quiet time at once,
+and the new sweep keeps the request up.
 
 The result buffer, ``reg_bank``, ``sweep_ctrl`` and the clock hub run on the
 ungated branch.

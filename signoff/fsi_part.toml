@@ -45,9 +45,20 @@ from = ["u_adc_fifo.wr_gray", "u_adc_fifo.rd_gray"]
 reason = "Gray-coded FIFO pointers, one bit changing per word"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_part_control.arm"]
-reason = "arm is a level that stays for a whole sweep and low for at least 64 core cycles between sweeps"
+to = ["u_adc_capture.u_arm_sync.stage1"]
+reason = "arm is a level that is high for a whole sweep and qualifies the frames taken; its synchronizer's first stage takes it on adc_clk and also clears while it is low, with no edge, so that it falls at once and rises through two stages like a reset release, and an arming taken before a clock stop dies with the disarming; test mode leaves only the reset on the clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_part_control.sweep_odd"]
+reason = "sweep_odd changes only on the edge at which arm rises, to the sweep_next that the core has read back from the ADC side, and holds until the next arming; a pair read while both bits change holds the old sweep_odd, which is not sweep_next, so it starts nothing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_capture.u_arm_sync.q", "u_adc_capture.u_sweep_odd_sync.q", "u_adc_capture.sweep_next"]
+reason = "the ADC side's synchronized pair and sweep_next, read back as levels that change at most once an ADC period; the core takes a reading only once it is the same on two core edges in a row"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2,16 +2,20 @@
 module adc_capture (
   input  logic        adc_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [11:0] adc_lane,
   input  logic        adc_frame,
 
   input  logic        arm,               // core domain, asynchronous here
   input  logic        sweep_odd,         // core domain, asynchronous here
+  output logic        seen_arm,          // read back by the core
+  output logic        seen_odd,
+  output logic        seen_next,
 
   input  logic        fifo_full,
   output logic        fifo_write,
-  output logic [53:0] fifo_word,         // {first, overflow, tag[3:0], samples[47:0]}
+  output logic [54:0] fifo_word,         // {odd, first, overflow, tag[3:0], samples[47:0]}
 
   output logic [31:0] start_frame
 );
@@ -130,22 +134,25 @@ module adc_capture (
   // ARMING
   // ---------------------------------------------------------------
 
-  // arm and sweep_odd cross as a Gray-coded pair: arm changes at arming and
-  // disarming, sweep_odd one core cycle after each disarming, so one bit
-  // changes at a time. A sweep starts on any armed code whose sweep_odd is the
-  // one that the next sweep carries, so the ADC side needs no edge while the
-  // sweep is disarmed and may have its clock stopped then.
+  // A sweep starts on any armed code whose sweep_odd equals sweep_next, so
+  // this side needs no edge while the sweep is disarmed and may have its
+  // clock stopped then. The core reads sweep_next and the synchronized pair
+  // back, and arms each sweep with the sweep_odd that this side starts next.
+  // The first stage of arm clears while arm is low, so that an arming taken
+  // just before a clock stop is not started after the core has disarmed it.
   logic arm_sync;
   logic armed;
   logic sweep_odd_sync;
   logic sweep_next;                      // sweep_odd of the next sweep to start
   logic arm_rise;                        // a new sweep starts
+  logic start_q;
 
-  sync_cell u_arm_sync (
-    .clk   (adc_clk),
-    .rst_n (rst_n),
-    .d     (arm),
-    .q     (arm_sync)
+  sync_cell_clear u_arm_sync (
+    .clk       (adc_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .d         (arm),
+    .q         (arm_sync)
   );
 
   sync_cell u_sweep_odd_sync (
@@ -156,13 +163,18 @@ module adc_capture (
   );
 
   assign arm_rise = arm_sync && sweep_odd_sync == sweep_next;
+  assign seen_arm = arm_sync;
+  assign seen_odd = sweep_odd_sync;
+  assign seen_next = sweep_next;
 
   always_ff @(posedge adc_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       sweep_next <= 1'b0;
+      start_q <= 1'b0;
     end else begin
       armed <= arm_sync;
+      start_q <= arm_rise;
       if (arm_rise) begin
         sweep_next <= !sweep_next;
       end
@@ -179,7 +191,9 @@ module adc_capture (
   logic       overflow;
   logic [3:0] tag;
 
-  assign take = frame_valid && armed;
+  // A frame that completed before the start may be left over from a clock
+  // stop, so neither it nor a take on the start edge is written.
+  assign take = frame_valid && armed && !start_q;
 
   // The tag counts every armed frame, written or dropped, so that a loss shows as a gap
   always_ff @(posedge adc_clk or negedge rst_n) begin
@@ -208,15 +222,17 @@ module adc_capture (
     end
   end
 
-  // Frames are at least two cycles apart, so fifo_full already counts the previous write
+  // Frames are at least two cycles apart, so fifo_full already counts the
+  // previous write. Each word carries the sweep_odd of the sweep that took it,
+  // and the core drops every word whose sweep_odd is not the armed one.
   always_ff @(posedge adc_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= 1'b0;
       fifo_word <= '0;
     end else begin
-      fifo_write <= take && !fifo_full;
+      fifo_write <= take && !fifo_full && !arm_rise;
       if (take) begin
-        fifo_word <= {first_pending, overflow, tag, samples};
+        fifo_word <= {!sweep_next, first_pending, overflow, tag, samples};
       end
     end
   end

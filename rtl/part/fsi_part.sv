@@ -82,28 +82,37 @@ module fsi_part #(
 
   logic        arm;
   logic        sweep_odd;
+  logic        seen_arm;
+  logic        seen_odd;
+  logic        seen_next;
   logic        fifo_full;
   logic        fifo_write;
-  logic [53:0] fifo_write_word;
+  logic [54:0] fifo_write_word;
   logic [31:0] start_frame;
   logic        fifo_empty;
   logic        fifo_read;
-  logic [53:0] fifo_read_word;
+  logic [54:0] fifo_read_word;
 
   adc_capture u_adc_capture (
     .adc_clk     (adc_clock),
     .rst_n       (adc_rst_n),
+    .test_mode   (test_mode),
     .adc_lane    (adc_lane),
     .adc_frame   (adc_frame),
     .arm         (arm),
     .sweep_odd   (sweep_odd),
+    .seen_arm    (seen_arm),
+    .seen_odd    (seen_odd),
+    .seen_next   (seen_next),
     .fifo_full   (fifo_full),
     .fifo_write  (fifo_write),
     .fifo_word   (fifo_write_word),
     .start_frame (start_frame)
   );
 
-  adc_fifo u_adc_fifo (
+  adc_fifo #(
+    .WIDTH (55)
+  ) u_adc_fifo (
     .wr_clk   (adc_clock),
     .wr_rst_n (adc_rst_n),
     .wr_en    (fifo_write),
@@ -152,6 +161,9 @@ module fsi_part #(
     .adc_rst_n         (adc_rst_n),
     .arm               (arm),
     .sweep_odd         (sweep_odd),
+    .seen_arm          (seen_arm),
+    .seen_odd          (seen_odd),
+    .seen_next         (seen_next),
     .start_frame       (start_frame),
     .fifo_empty        (fifo_empty),
     .fifo_word         (fifo_read_word),

@@ -10,10 +10,13 @@ module part_control #(
   input  logic         adc_rst_n,        // ADC domain reset, asynchronous here
   output logic         arm,
   output logic         sweep_odd,
+  input  logic         seen_arm,         // ADC domain, asynchronous here
+  input  logic         seen_odd,         // ADC domain, asynchronous here
+  input  logic         seen_next,        // ADC domain, asynchronous here
   input  logic [31:0]  start_frame,
 
   input  logic         fifo_empty,
-  input  logic [53:0]  fifo_word,
+  input  logic [54:0]  fifo_word,
   output logic         fifo_read,
 
   output logic         word_load,
@@ -77,9 +80,15 @@ module part_control #(
   // After a capture the clock request stays up this long, so that the filter,
   // CORDIC and unwrap pipeline drains. An accepted swp_start ends the quiet
   // time at once: sweep_start flushes that pipeline, and the ADC side starts
-  // a sweep on the sweep_odd code, so that it needs no low time of arm.
+  // a sweep on its sweep_odd code, so that it needs no low time of arm.
   localparam int QUIET_CYCLES = 64;
   localparam int STOP_CYCLES = 64;
+
+  // A new arming waits this long after arm falls, so that a start that the
+  // ADC side makes on the last arming, up to three ADC periods later, has
+  // reached adc_next. Otherwise a short arming and the next one would share
+  // one start and one sweep_odd.
+  localparam int SETTLE_CYCLES = 16;
 
   // Q1.15 ideal Hilbert coefficients
   localparam logic [15:0] COEF_RESET [10] = '{
@@ -176,10 +185,11 @@ module part_control #(
 
   state_t      state;
   logic        held_valid;
-  logic [53:0] held_word;
+  logic [54:0] held_word;
   logic        seen_first;
   logic [3:0]  expected_tag;
 
+  logic        held_odd;
   logic        held_first;
   logic        held_overflow;
   logic [3:0]  held_tag;
@@ -189,13 +199,14 @@ module part_control #(
   logic        held_consumed;
   logic        accept;
 
+  assign held_odd = held_word[54];
   assign held_first = held_word[53];
   assign held_overflow = held_word[52];
   assign held_tag = held_word[51:48];
   assign word_samples = held_word[47:0];
 
-  // Words before the first flag and words while disarmed are dropped
-  assign held_wanted = held_valid && state == CAPTURE && (seen_first || held_first);
+  // Words of another sweep, words before the first flag and words while disarmed are dropped
+  assign held_wanted = held_valid && state == CAPTURE && held_odd == sweep_odd && (seen_first || held_first);
   assign held_gap = seen_first && held_tag != expected_tag;
   assign held_error = held_wanted && (held_overflow || held_gap);
   assign accept = held_wanted && !held_error && word_ready;
@@ -218,6 +229,59 @@ module part_control #(
   end
 
   // ---------------------------------------------------------------
+  // ADC SIDE SWEEP STATE
+  // ---------------------------------------------------------------
+
+  // Each sweep arms with the sweep_odd value that the ADC side will start
+  // next. That is its sweep_next, flipped once more while its synchronized
+  // pair shows an armed code that it has not started yet, which a clock stop
+  // can hold for any time. The three bits can change on one ADC edge, so a
+  // reading counts only once it is the same on two core edges in a row.
+  logic       seen_arm_sync;
+  logic       seen_odd_sync;
+  logic       seen_next_sync;
+  logic [2:0] seen_last;
+  logic       seen_stable;
+  logic       seen_pending;
+  logic       adc_next;                  // sweep_odd of the ADC side's next sweep
+  logic       adc_next_d;
+
+  sync_cell u_seen_arm_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (seen_arm),
+    .q     (seen_arm_sync)
+  );
+
+  sync_cell u_seen_odd_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (seen_odd),
+    .q     (seen_odd_sync)
+  );
+
+  sync_cell u_seen_next_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (seen_next),
+    .q     (seen_next_sync)
+  );
+
+  assign seen_stable = seen_last == {seen_arm_sync, seen_odd_sync, seen_next_sync};
+  assign seen_pending = seen_arm_sync && seen_odd_sync == seen_next_sync;
+  assign adc_next_d = seen_stable ? seen_next_sync ^ seen_pending : adc_next;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      seen_last <= '0;
+      adc_next <= 1'b0;
+    end else begin
+      seen_last <= {seen_arm_sync, seen_odd_sync, seen_next_sync};
+      adc_next <= adc_next_d;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // SWEEP SEQUENCE
   // ---------------------------------------------------------------
 
@@ -225,6 +289,7 @@ module part_control #(
   logic [14:0] words_left;
   logic [9:0]  points_left;
   logic [6:0]  quiet_count;
+  logic [3:0]  settle_count;
   logic [5:0]  stop_count;
   logic        capture_done;
   logic        aborted;
@@ -236,6 +301,7 @@ module part_control #(
 
   logic [7:0]  points_request;
   logic        quiet_done;
+  logic        settled;
   logic        stop_expired;
   logic        point_live;
   logic        point_valid;
@@ -244,6 +310,7 @@ module part_control #(
 
   assign points_request = (swp_points_q == 8'd0 || swp_points_q > 8'd128) ? 8'd128 : swp_points_q;
   assign quiet_done = quiet_count == 7'(QUIET_CYCLES);
+  assign settled = settle_count == 4'(SETTLE_CYCLES - 1);
   assign stop_expired = state == CAPTURE && !accept && stop_count == 6'(STOP_CYCLES - 1);
   // A point of an aborted sweep that arrives in the sweep_start cycle itself
   // is too late for the flush and must not count in the new sweep.
@@ -256,6 +323,7 @@ module part_control #(
     if (!core_rst_n) begin
       state <= IDLE;
       arm <= 1'b0;
+      sweep_odd <= 1'b0;
       sweep_start <= 1'b0;
       live_half <= 1'b0;
       points <= 8'd128;
@@ -291,9 +359,10 @@ module part_control #(
       end else begin
         case (state)
           QUIET: begin
-            if (quiet_done && fifo_empty && !held_valid) begin
+            if (quiet_done && settled && fifo_empty && !held_valid) begin
               state <= CAPTURE;
               arm <= 1'b1;
+              sweep_odd <= adc_next_d;
               sweep_start <= 1'b1;
             end
           end
@@ -346,6 +415,16 @@ module part_control #(
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      settle_count <= 4'(SETTLE_CYCLES - 1);
+    end else if (arm) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       words_left <= '0;
       points_left <= '0;
       stop_count <= '0;
@@ -370,22 +449,6 @@ module part_control #(
         stop_count <= '0;
       end else begin
         stop_count <= stop_count + 6'd1;
-      end
-    end
-  end
-
-  // sweep_odd steps one cycle after each disarming, so that {sweep_odd, arm}
-  // changes one bit at a time on its way to the ADC side
-  logic arm_q;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      arm_q <= 1'b0;
-      sweep_odd <= 1'b0;
-    end else begin
-      arm_q <= arm;
-      if (arm_q && !arm) begin
-        sweep_odd <= !sweep_odd;
       end
     end
   end
@@ -424,7 +487,8 @@ module part_control #(
   // DECIMATED POINTS
   // ---------------------------------------------------------------
 
-  // Points after an abort reach neither the buffer nor the top
+  // Points after an abort reach neither the buffer nor the top, and a point
+  // of a replaced capture leaves without dec_valid on the edge that ends it.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dec_valid <= 1'b0;
@@ -433,7 +497,7 @@ module part_control #(
       dec_diff <= '0;
       dec_mag <= '0;
     end else begin
-      dec_valid <= point_live;
+      dec_valid <= point_live && !swp_start_q;
       if (point_valid) begin
         dec_channel <= pt_channel;
         dec_point <= pt_index;

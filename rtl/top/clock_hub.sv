@@ -171,10 +171,11 @@ module clock_hub (
   // TRIGGER LATENCY CHECK
   // No testbench can see a gated branch, so the trigger path is checked here. Every enable register not named
   // by FORCE_GATE is loaded with 1 on the second core edge after the synchronizer's first stage has taken a
-  // rising trigger, which is within the three edges the trigger budget allows.
+  // rising trigger, which is within the three edges the trigger budget allows. FORCE_GATE is taken as that
+  // load saw it, one edge before the check, because a write can change it on the loading edge.
   property trigger_opens(logic enable, logic forced);
     @(posedge core_clk) disable iff (!core_rst_n || test_mode)
-    ($past(u_trig_sync.stage1, 2) && !$past(u_trig_sync.stage1, 3)) |-> (enable || forced);
+    ($past(u_trig_sync.stage1, 2) && !$past(u_trig_sync.stage1, 3)) |-> (enable || $past(forced));
   endproperty
 
   assert property (trigger_opens(part_enable[0], force_gate[0]));
