@@ -25,7 +25,6 @@ module sweep_crossing_tb;
   int  seed = int_arg("seed", 1);
   int  sweeps_wanted = int_arg("sweeps", 500);
   int  timeout_us = int_arg("timeout_us", 20000);
-  bit  workaround = $test$plusargs("workaround");
   real adc_phase_ns;                     // ADC edges after the core's, drawn from the seed by default
 
   // RANDOM NUMBERS
@@ -296,7 +295,7 @@ module sweep_crossing_tb;
   );
 
   // FAILURES
-  string kinds [$] = '{"early start", "lost", "pair never held", "pair out of order", "stall", "coverage"};
+  string kinds [$] = '{"early start", "lost", "stale word", "pair never held", "pair out of order", "stall", "coverage"};
   int    failures;
   int    reported [string];
 
@@ -331,18 +330,22 @@ module sweep_crossing_tb;
     bit      by_abort;                   // disarmed by swp_abort
     logic    odd;
     int      starts;
+    realtime started_at;                 // ADC edge of the first start
+    int      words;                      // words taken by the core
   } sweep_t;
 
   state_t states [$];
   sweep_t sweeps [$];
   int     still_armed;                   // swp_start acted on while arm was high
-  int     shared_edges;                  // of those, sweep_odd and arm changed on one edge
+  int     kept_armings;                  // armings that left sweep_odd unchanged
+  int     ahead_armings;                 // armings on a sweep_odd that the ADC side's sweep_next had not reached
   int     abort_disarms;
 
   initial begin
     states.push_back('{at: 0.0, odd: 1'b0, arm: 1'b0, sweep: -1, both: 1'b0});
     still_armed = 0;
-    shared_edges = 0;
+    kept_armings = 0;
+    ahead_armings = 0;
     abort_disarms = 0;
   end
 
@@ -371,9 +374,12 @@ module sweep_crossing_tb;
       next.both = odd !== last.odd && arm !== last.arm;
       next.sweep = -1;
       if (arm && !last.arm) begin
-        sweeps.push_back('{armed_at: edge_at, disarmed_at: 0.0, disarmed: 1'b0, by_start: 1'b0, by_abort: 1'b0, odd: odd, starts: 0});
-        if (next.both)
-          shared_edges++;
+        sweeps.push_back('{armed_at: edge_at, disarmed_at: 0.0, disarmed: 1'b0, by_start: 1'b0, by_abort: 1'b0,
+                           odd: odd, starts: 0, started_at: 0.0, words: 0});
+        if (!next.both)
+          kept_armings++;
+        if (odd !== dut.u_adc_capture.sweep_next)
+          ahead_armings++;
       end
       if (arm)
         next.sweep = sweeps.size() - 1;
@@ -390,21 +396,32 @@ module sweep_crossing_tb;
   end
 
   // ADC SIDE
-  // A read is placed in the core's history at the later source time of its two bits, or at the
-  // last read if that is later, and must match the state held there or a later one. A pair that the
-  // core held in the two states before that place has gone back in the core's order, and any other
-  // pair was not held there at all.
+  // A read is placed in the core's history at the later source time of its two bits, and must be
+  // the state that the core held there. An arming may change both bits, so a read just after it
+  // may pair the new value of one bit with the old value of the other ({old sweep_odd, 1} or
+  // {new sweep_odd, 0}). Such a read is allowed as long as it starts no sweep, because the old
+  // sweep_odd is not the one that the ADC side starts next. A pair that the core held in the two
+  // states before the place has gone back in the core's order, and any other pair was not held.
   realtime adc_edges [$];
-  int      read_index;                   // core state of the last read
   int      last_started;
+  int      armed_sweep;                  // sweep whose arming the last edge read, or -1
   int      starts;
   int      reads;
+  int      mixed_reads;
+  int      cleared_reads;                // disarmed reads with an older sweep_odd
+
+  // Each frame carries its own number on the lanes. A frame taken at an edge is owned by the sweep
+  // whose arming the edge before it read, if that sweep was also the last one started.
+  int      frame_armed [int];
+  int      frame_started [int];
 
   initial begin
-    read_index = 0;
     last_started = -1;
+    armed_sweep = -1;
     starts = 0;
     reads = 0;
+    mixed_reads = 0;
+    cleared_reads = 0;
   end
 
   function automatic int state_at(input realtime at);
@@ -414,61 +431,121 @@ module sweep_crossing_tb;
     return 0;
   endfunction
 
+  function automatic int frame_number(input logic [47:0] samples);
+    logic [11:0] early;
+    logic [11:0] late;
+    for (int c = 0; c < 4; c++)
+      for (int j = 0; j < 3; j++) begin
+        if (samples[12 * c + 4 * j + 3] !== samples[12 * c + 4 * j + 2] ||
+            samples[12 * c + 4 * j + 1] !== samples[12 * c + 4 * j])
+          return -1;
+        early[3 * c + j] = samples[12 * c + 4 * j + 3];
+        late[3 * c + j] = samples[12 * c + 4 * j + 1];
+      end
+    return int'({late, early});
+  endfunction
+
   always @(posedge dut.u_adc_capture.adc_clk) begin
     logic    odd;
     logic    arm;
     logic    start;
-    realtime source_at;
+    realtime arm_at;
+    realtime odd_at;
     int      place;
-    int      found;
+    int      previous;
+    bit      mixed;
     if (dut.adc_rst_n === 1'b1) begin
       adc_edges.push_back($realtime);
       reads++;
-      odd = dut.u_adc_capture.sweep_odd_sync;
-      arm = dut.u_adc_capture.arm_sync;
-      start = dut.u_adc_capture.arm_rise;
-      source_at = dut.u_adc_capture.u_arm_sync.q_launch;
-      if (dut.u_adc_capture.u_sweep_odd_sync.q_launch > source_at)
-        source_at = dut.u_adc_capture.u_sweep_odd_sync.q_launch;
-      place = state_at(source_at);
-      if (read_index > place)
-        place = read_index;
-      found = -1;
-      for (int i = place; i < states.size(); i++) begin
-        if (states[i].odd === odd && states[i].arm === arm) begin
-          found = i;
-          break;
+
+      if (dut.u_adc_capture.take === 1'b1) begin
+        int frame;
+        frame = frame_number(dut.u_adc_capture.samples);
+        if (frame > 0) begin
+          frame_armed[frame] = armed_sweep;
+          frame_started[frame] = last_started;
         end
       end
 
-      if (found < 0) begin
+      odd = dut.u_adc_capture.sweep_odd_sync;
+      arm = dut.u_adc_capture.arm_sync;
+      start = dut.u_adc_capture.arm_rise;
+      arm_at = dut.u_adc_capture.u_arm_sync.q_launch;
+      odd_at = dut.u_adc_capture.u_sweep_odd_sync.q_launch;
+      place = state_at(arm_at > odd_at ? arm_at : odd_at);
+      previous = place > 0 ? place - 1 : 0;
+      mixed = states[place].both && states[place].arm === 1'b1 &&
+              (arm_at > odd_at ? odd === states[previous].odd && arm === states[place].arm
+                               : odd === states[place].odd && arm === states[previous].arm);
+
+      // A clearing first stage lets a fall of arm overtake sweep_odd, so a disarmed read from it is
+      // checked bit by bit.
+      if (dut.u_adc_capture.u_arm_sync.CLEARS && arm === 1'b0 && arm_at > odd_at &&
+          states[state_at(odd_at)].odd === odd && states[state_at(arm_at)].arm === 1'b0) begin
+        if (states[place].odd !== odd)
+          cleared_reads++;
+      end else if (states[place].odd === odd && states[place].arm === arm) begin
+        if (start) begin
+          int sweep;
+          sweep = states[place].sweep;
+          starts++;
+          if (sweep <= last_started)
+            fail("early start", $sformatf("the ADC side started sweep %0d again, after sweep %0d", sweep, last_started));
+          else begin
+            if (sweeps[sweep].starts == 0)
+              sweeps[sweep].started_at = $realtime;
+            sweeps[sweep].starts++;
+            last_started = sweep;
+          end
+        end
+      end else begin
         string kind;
         string where;
         kind = "pair never held";
         for (int i = place - 1; i >= 0 && i >= place - 2; i--)
           if (states[i].odd === odd && states[i].arm === arm)
             kind = "pair out of order";
-        where = $sformatf("read {sweep_odd, arm} = {%b, %b} with source time %0.3f ns, where the core held {%b, %b} from %0.3f ns after {%b, %b}",
-                          odd, arm, source_at, states[place].odd, states[place].arm, states[place].at,
-                          place > 0 ? states[place - 1].odd : 1'b0, place > 0 ? states[place - 1].arm : 1'b0);
+        where = $sformatf("read {sweep_odd, arm} = {%b, %b} with source times %0.3f and %0.3f ns, where the core held {%b, %b} from %0.3f ns after {%b, %b}",
+                          odd, arm, odd_at, arm_at, states[place].odd, states[place].arm, states[place].at,
+                          states[previous].odd, states[previous].arm);
         if (start)
-          fail("early start", $sformatf("the ADC side started a sweep on a %s: %s", kind, where));
+          fail("early start", $sformatf("the ADC side started a sweep on a %s%s: %s",
+                                        mixed ? "mixed " : "", kind, where));
+        else if (mixed)
+          mixed_reads++;
         else
           fail(kind, where);
-      end else begin
-        read_index = found;
-        if (start) begin
-          int sweep;
-          sweep = states[found].sweep;
-          starts++;
-          if (sweep <= last_started)
-            fail("early start", $sformatf("the ADC side started sweep %0d again, after sweep %0d", sweep, last_started));
-          else begin
-            sweeps[sweep].starts++;
-            last_started = sweep;
-          end
-        end
       end
+
+      armed_sweep = arm === 1'b1 ? states[state_at(arm_at)].sweep : -1;
+    end
+  end
+
+  // CORE WORDS
+  // Every word that the core takes must come from a frame that its own sweep took after its start,
+  // and the core must drop no such word while that sweep is armed.
+  always @(posedge dut.core_clk) begin
+    int  frame;
+    int  sweep;
+    bit  known;
+    bit  own;
+    if (dut.u_part_control.held_valid === 1'b1 && dut.u_part_control.arm === 1'b1 && sweeps.size() > 0) begin
+      frame = frame_number(dut.u_part_control.held_word[47:0]);
+      sweep = sweeps.size() - 1;
+      known = frame > 0 && frame_armed.exists(frame);
+      own = known && frame_armed[frame] == sweep && frame_started[frame] == sweep;
+      if (dut.u_part_control.accept === 1'b1) begin
+        sweeps[sweep].words++;
+        if (!known)
+          fail("stale word", $sformatf("sweep %0d took a word of no frame that the ADC side took (frame %0d)", sweep, frame));
+        else if (frame_armed[frame] == sweep && !own)
+          fail("early start", $sformatf("sweep %0d took frame %0d, which the ADC side took before it started the sweep (last start: sweep %0d)",
+                                        sweep, frame, frame_started[frame]));
+        else if (!own)
+          fail("stale word", $sformatf("sweep %0d took frame %0d, which the ADC side took on the arming of sweep %0d (last start: sweep %0d)",
+                                       sweep, frame, frame_armed[frame], frame_started[frame]));
+      end else if (own && dut.u_part_control.held_consumed === 1'b1 && dut.u_part_control.held_wanted !== 1'b1)
+        fail("lost", $sformatf("sweep %0d dropped frame %0d, which the ADC side took for it", sweep, frame));
     end
   end
 
@@ -491,6 +568,10 @@ module sweep_crossing_tb;
       else
         high = middle;
     end
+    // A clearing first stage drops an arming whose fall reaches it before the second stage takes
+    // it, so the second stage's edge must fall inside the arming too.
+    if (dut.u_adc_capture.u_arm_sync.CLEARS)
+      return low + 2 < adc_edges.size() && adc_edges[low + 1] < latest;
     return low < adc_edges.size() && adc_edges[low] < latest && low + 2 < adc_edges.size();
   endfunction
 
@@ -515,23 +596,6 @@ module sweep_crossing_tb;
     if (u_sweep_ctrl.accept === 1'b1)
       accepted++;
 
-  // Core cycles, and the cycle of the last rise at the trigger pad
-  int core_cycles;
-  int last_rise_cycle;
-  bit trigger_hold;                      // the host raises no trigger while a write is in flight
-
-  initial begin
-    core_cycles = 0;
-    last_rise_cycle = -1_000_000;
-    trigger_hold = 1'b0;
-  end
-
-  always @(posedge core_clk)
-    core_cycles++;
-
-  always @(posedge trig_pad)
-    last_rise_cycle = core_cycles;
-
   // TRIGGERS
   // Half follow the end of a capture, half come at any time
   initial begin
@@ -549,8 +613,6 @@ module sweep_crossing_tb;
       if (stopping)
         break;
       edge_settle();
-      while (trigger_hold)
-        edge_settle();
       trig_random = 1'b1;
       core_wait(3);
       edge_settle();
@@ -564,13 +626,11 @@ module sweep_crossing_tb;
   localparam real RING_WRITE_NS = 800.0;
 
   int shortest_hold;
-  int boundary_sets;
-  bit gate_done;
+  int early_sets;                        // holds set between a swp_start and the arming
 
   initial begin
     shortest_hold = int'($ceil(RING_WRITE_NS / core_ns));
-    boundary_sets = 0;
-    gate_done = 1'b0;
+    early_sets = 0;
   end
 
   // Waits, a quarter period after each edge, until the next trigger would be accepted
@@ -586,15 +646,20 @@ module sweep_crossing_tb;
 
   // Holds at random times, and holds over an armed sweep released in the cycle in which the next
   // trigger is accepted, so that swp_start finds the partition still armed
-  task automatic gates_any_time(ref longint unsigned state);
+  initial begin
+    longint unsigned state;
     int waited;
     bit parked_only;
+    state = seed_for(2);
+    force_gate = 4'b0;
+    trig_gate = 1'b0;
+    wait (core_rst_n === 1'b1 && stat_ready === 1'b1);
     while (!stopping) begin
       core_wait(draw(state, 50, 2500));
       if (stopping)
         break;
       gates++;
-      case (draw(state, 0, 3))
+      case (draw(state, 0, 4))
         0: begin
           edge_settle();
           force_gate[0] = 1'b1;
@@ -609,8 +674,8 @@ module sweep_crossing_tb;
           edge_settle();
           force_gate[0] = 1'b0;
         end
-        // With the ADC parked the FIFO stays empty, and the partition arms again on the flip
-        default: begin
+        // With the ADC parked the FIFO stays empty, so the partition can arm at once after the release
+        2, 3: begin
           parked_only = draw(state, 0, 1) == 1;
           waited = 0;
           while ((dut.u_part_control.arm !== 1'b1 || (parked_only && adc_run !== 1'b0)) && waited < 4000 && !stopping) begin
@@ -636,66 +701,26 @@ module sweep_crossing_tb;
           edge_settle();
           trig_gate = 1'b0;
         end
-      endcase
-    end
-    force_gate = 4'b0;
-  endtask
 
-  // HOST RULE
-  // The host writes FORCE_GATE only once HOST_DISTANCE core cycles have passed since its last rise
-  // of sweep_trig, and raises sweep_trig again only after that write has completed. A trigger
-  // reaches swp_start and the partition arms well inside the distance, so the gate never stops the
-  // partition between the two. Holding the trigger over a release keeps every acceptance behind it,
-  // so the partition takes swp_abort on its first edge, before any new swp_start can reach it.
-  localparam int HOST_DISTANCE = 40;
-
-  // Half the writes land in the cycle in which they are issued, so that sets land exactly at the
-  // distance and triggers follow releases by one cycle. The others take up to one packet.
-  function automatic int write_latency(ref longint unsigned state);
-    return draw(state, 0, 1) == 1 ? 0 : draw(state, 1, shortest_hold);
-  endfunction
-
-  task automatic host_gate_write(input logic value, input int latency);
-    trigger_hold = 1'b1;
-    edge_settle();
-    while (core_cycles - last_rise_cycle < HOST_DISTANCE)
-      edge_settle();
-    repeat (latency)
-      edge_settle();
-    force_gate[0] = value;
-    trigger_hold = 1'b0;
-  endtask
-
-  task automatic gates_by_rule(ref longint unsigned state);
-    int waited;
-    bit parked_only;
-    while (!stopping) begin
-      core_wait(draw(state, 50, 2500));
-      if (stopping)
-        break;
-      gates++;
-      case (draw(state, 0, 3))
-        0: begin
-          host_gate_write(1'b1, write_latency(state));
-          core_wait(draw(state, shortest_hold, 3 * shortest_hold));
-          host_gate_write(1'b0, write_latency(state));
-        end
-
-        // over an armed sweep, and released as early as the rule allows with a trigger one cycle later
-        1, 2: begin
-          parked_only = draw(state, 0, 1) == 1;
+        // Set just after a swp_start, so that the partition arms only once its clock returns and
+        // for one or two cycles, until it takes swp_abort or the next swp_start
+        default: begin
+          wait_trigger_free();
+          edge_settle();
+          trig_gate = 1'b1;
           waited = 0;
-          while ((dut.u_part_control.arm !== 1'b1 || (parked_only && adc_run !== 1'b0)) && waited < 4000 && !stopping) begin
+          while (swp_start[0] !== 1'b1 && waited < 10) begin
             edge_settle();
             waited++;
           end
-          if (!parked_only)
-            core_wait(draw(state, 0, 200));
-          host_gate_write(1'b1, write_latency(state));
-          core_wait(draw(state, shortest_hold, 8 * shortest_hold));
-          wait_trigger_free();
-          host_gate_write(1'b0, 0);
-          if (!stopping) begin
+          core_wait(draw(state, 0, 3));
+          edge_settle();
+          force_gate[0] = 1'b1;
+          trig_gate = 1'b0;
+          early_sets++;
+          core_wait(draw(state, shortest_hold, 2 * shortest_hold));
+          if (draw(state, 0, 1) == 1) begin
+            wait_trigger_free();
             edge_settle();
             trig_gate = 1'b1;
             waited = 0;
@@ -703,47 +728,19 @@ module sweep_crossing_tb;
               edge_settle();
               waited++;
             end
-            if (u_sweep_ctrl.accept === 1'b1)
-              aimed_releases++;
+            force_gate[0] = 1'b0;
+            aimed_releases++;
             core_wait(2);
             edge_settle();
             trig_gate = 1'b0;
+          end else begin
+            edge_settle();
+            force_gate[0] = 1'b0;
           end
-        end
-
-        // set exactly at the distance from an accepted trigger
-        default: begin
-          trigger_hold = 1'b1;
-          wait_trigger_free();
-          if (stopping) begin
-            trigger_hold = 1'b0;
-            break;
-          end
-          trig_gate = 1'b1;
-          core_wait(3);
-          edge_settle();
-          trig_gate = 1'b0;
-          host_gate_write(1'b1, 0);
-          boundary_sets++;
-          core_wait(draw(state, shortest_hold, 3 * shortest_hold));
-          host_gate_write(1'b0, write_latency(state));
         end
       endcase
     end
-    host_gate_write(1'b0, 0);
-  endtask
-
-  initial begin
-    longint unsigned state;
-    state = seed_for(2);
     force_gate = 4'b0;
-    trig_gate = 1'b0;
-    wait (core_rst_n === 1'b1 && stat_ready === 1'b1);
-    if (workaround)
-      gates_by_rule(state);
-    else
-      gates_any_time(state);
-    gate_done = 1'b1;
   end
 
   // ADC
@@ -751,6 +748,8 @@ module sweep_crossing_tb;
   // that begins within 40 core cycles, as the interface allows. After a burst come two to four
   // idle slots, then the clock parks or sends filler frames. A short burst ends its sweep as an
   // ADC stop.
+  // A frame sends its own number on the lanes, bits 11:0 in its first clock period and bits 23:12
+  // in its second, so that every word that the core takes can be traced to its frame.
   longint unsigned burst_state;
   int              burst_frames;
 
@@ -774,6 +773,7 @@ module sweep_crossing_tb;
     longint unsigned state;
     int  frames_left;
     int  idle_left;
+    int  next_frame;
     bit  parked;
     bit  streaming;
     state = seed_for(4);
@@ -784,6 +784,7 @@ module sweep_crossing_tb;
     streaming = 1'b1;
     frames_left = 0;
     idle_left = 0;
+    next_frame = 1;
     parks = 0;
 
     // decisions a quarter period before a rising edge, with the grid low
@@ -825,9 +826,43 @@ module sweep_crossing_tb;
       if (!parked)
         adc_run = 1'b1;
       adc_frame = frame;
+      adc_lane = frame ? next_frame[11:0] : '0;
       #(adc_ns);
       adc_frame = 1'b0;
+      adc_lane = frame ? next_frame[23:12] : '0;
+      if (frame)
+        next_frame++;
       #(adc_ns);
+    end
+  end
+
+  // ARM FIRST STAGE OVER PARKS
+  // An arming left in the first stage at a park must not outlive the disarming that comes
+  // before the restart.
+  int  parks_armed;
+  int  parks_cleared;
+  int  stale_restarts;
+  bit  park_armed;
+
+  initial begin
+    parks_armed = 0;
+    parks_cleared = 0;
+    stale_restarts = 0;
+    park_armed = 1'b0;
+  end
+
+  always @(adc_run) begin
+    if (adc_run === 1'b0) begin
+      park_armed = dut.u_adc_capture.u_arm_sync.stage1 === 1'b1;
+      if (park_armed)
+        parks_armed++;
+    end else begin
+      if (park_armed && dut.u_adc_capture.u_arm_sync.stage1 !== 1'b1)
+        parks_cleared++;
+      if (dut.u_adc_capture.u_arm_sync.stage1 === 1'b1 && sweeps.size() > 0 && sweeps[$].disarmed &&
+          $realtime - sweeps[$].disarmed_at > bound_ns)
+        stale_restarts++;
+      park_armed = 1'b0;
     end
   end
 
@@ -865,16 +900,8 @@ module sweep_crossing_tb;
     // last sweep, with the gate open and the ADC streaming
     stopping = 1'b1;
     core_wait(20);
-    if (workaround) begin
-      last_progress = $realtime;
-      while (!gate_done && $realtime - last_progress < 100_000.0)
-        core_wait(100);
-      if (!gate_done)
-        fail("stall", "FORCE_GATE was not released at the end");
-    end else begin
-      edge_settle();
-      force_gate = 4'b0;
-    end
+    edge_settle();
+    force_gate = 4'b0;
     last_progress = $realtime;
     while ((dut.u_part_control.arm !== 1'b0 || capture_running !== 1'b0) && $realtime - last_progress < 100_000.0)
       core_wait(100);
@@ -894,52 +921,63 @@ module sweep_crossing_tb;
                                            k - 1, sweeps[k - 1].armed_at, sweeps[k - 1].disarmed_at) : ""));
     end
 
+    // SUMMARY
     begin
       int required;
       int unsampled;
       int short_by_abort;
       int short_by_start;
+      int words;
+      int with_words;
       required = 0;
       unsampled = 0;
       short_by_abort = 0;
       short_by_start = 0;
+      words = 0;
+      with_words = 0;
       foreach (sweeps[k]) begin
         if (sampled_armed(k))
           required++;
         else if (sweeps[k].starts == 0)
           unsampled++;
-        if (sweeps[k].disarmed && sweeps[k].disarmed_at - sweeps[k].armed_at < 2.5 * core_ns) begin
+        if (sweeps[k].disarmed && sweeps[k].disarmed_at - sweeps[k].armed_at < 3.5 * core_ns) begin
           if (sweeps[k].by_abort)
             short_by_abort++;
           if (sweeps[k].by_start)
             short_by_start++;
         end
+        words += sweeps[k].words;
+        if (sweeps[k].words > 0)
+          with_words++;
       end
       $display("sweeps: %0d accepted by the top, %0d armed by the core, %0d of them sampled armed, %0d started by the ADC side, %0d never sampled",
                accepted, sweeps.size(), required, starts, unsampled);
-      $display("armed for one or two core cycles: %0d ended by swp_abort, %0d by the next swp_start",
+      $display("sweeps with words: %0d, %0d words taken by the core, each traced to its frame", with_words, words);
+      $display("armed for three core cycles or less: %0d ended by swp_abort, %0d by the next swp_start",
                short_by_abort, short_by_start);
+      if (words == 0)
+        fail("coverage", "the core took no word");
     end
-    $display("still-armed starts: %0d, of which sweep_odd and arm changed on one edge: %0d",
-             still_armed, shared_edges);
-    $display("stimulus: %0d FORCE_GATE holds (%0d released on a trigger, %0d set %0d cycles after one), %0d aborts taken armed, %0d ADC parks, %0d ADC reads",
-             gates, aimed_releases, boundary_sets, HOST_DISTANCE, abort_disarms, parks, reads);
+    $display("armings: %0d kept sweep_odd, %0d ahead of the ADC side's sweep_next, %0d mixed reads after an arming, %0d cleared reads ahead of sweep_odd",
+             kept_armings, ahead_armings, mixed_reads, cleared_reads);
+    $display("still-armed starts: %0d", still_armed);
+    $display("stimulus: %0d FORCE_GATE holds (%0d set just after a swp_start, %0d released on a trigger), %0d aborts taken armed, %0d ADC parks, %0d ADC reads",
+             gates, early_sets, aimed_releases, abort_disarms, parks, reads);
     $display("first stages: arm %0d samples inside the window, %0d took the old value; sweep_odd %0d, %0d old",
              dut.u_adc_capture.u_arm_sync.randomized, dut.u_adc_capture.u_arm_sync.took_old,
              dut.u_adc_capture.u_sweep_odd_sync.randomized, dut.u_adc_capture.u_sweep_odd_sync.took_old);
+    $display("parks: %0d with an arming in the first stage of arm, %0d of them cleared before the restart, %0d restarts with it set after the disarming",
+             parks_armed, parks_cleared, stale_restarts);
     $display("ended at %0.1f us", $realtime / 1000.0);
 
     if (parks == 0)
       fail("coverage", "the ADC clock never parked");
-    if (workaround) begin
-      if (abort_disarms == 0)
-        fail("coverage", "no armed sweep was aborted");
-      if (boundary_sets == 0)
-        fail("coverage", "FORCE_GATE was never set at the distance from a trigger");
-      if (aimed_releases == 0)
-        fail("coverage", "no trigger was accepted just after a release");
-    end else if (shared_edges == 0)
-      fail("coverage", "no still-armed start with sweep_odd and arm on one edge");
+    if (still_armed == 0)
+      fail("coverage", "no swp_start found the partition armed");
+    if (mixed_reads == 0)
+      fail("coverage", "no read after an arming paired an old bit with a new one");
+    if (early_sets == 0)
+      fail("coverage", "FORCE_GATE was never set just after a swp_start");
 
     begin
       string counts;

@@ -1,6 +1,6 @@
 # SWEEP STATE CROSSING
-# The 1.2 partition with the top's sweep control and clock hub, and the synchronizer model in
-# place of sync_cell
+# The partition with the top's sweep control and clock hub, and the synchronizer models in place of
+# sync_cell and sync_cell_clear
 SWEEP_CROSSING_DIR = build/sweep_crossing
 SWEEP_CROSSING_SEEDS = 1 2 3 4 5 6
 SWEEP_CROSSING_ARGS = +core_ns=6.666 +bound_ns=6.0
@@ -8,7 +8,7 @@ SWEEP_CROSSING_TIMEOUT = 300            # seconds of wall time for one seed
 SWEEP_CROSSING_GRADE_CORE = 6.0
 SWEEP_CROSSING_GRADE_BOUND = 5.4
 SWEEP_CROSSING_BENCH = tests/unit/sync_cell_model.sv tests/unit/sweep_crossing_tb.sv
-SWEEP_CROSSING_RTL = $(filter-out %/sync_cell.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/part/*.sv)) \
+SWEEP_CROSSING_RTL = $(filter-out %/sync_cell.sv %/sync_cell_clear.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/part/*.sv)) \
 	rtl/top/sweep_ctrl.sv rtl/top/clock_hub.sv
 
 # $(call sweep_crossing_files,folder,source root)
@@ -33,8 +33,8 @@ for seed in $(2); do \
 		> $$log 2>&1; \
 	status=$$?; \
 	echo "seed $$seed:"; \
-	grep -E '^(sweep|armed|still-armed|stimulus|FAIL)' $$log; \
-	counts=$$(grep -E '^failures: early start [0-9]+, lost [0-9]+, pair never held [0-9]+, pair out of order [0-9]+, stall [0-9]+, coverage [0-9]+$$' $$log); \
+	grep -E '^(sweep|armed|armings|still-armed|stimulus|first stages|parks|FAIL)' $$log; \
+	counts=$$(grep -E '^failures: early start [0-9]+, lost [0-9]+, stale word [0-9]+, pair never held [0-9]+, pair out of order [0-9]+, stall [0-9]+, coverage [0-9]+$$' $$log); \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log); \
 	numbers=$$(echo "$$counts" | grep -oE '[0-9]+' | tr '\n' ' '); \
 	total=$$(echo $$numbers | tr ' ' '\n' | awk '{ sum += $$1 } END { print sum + 0 }'); \
@@ -51,58 +51,46 @@ for seed in $(2); do \
 done
 endef
 
-# $(call sweep_crossing_verdict,folder,target,seed count)
+# $(call sweep_crossing_verdict,folder,target,seed count,wanted result)
 define sweep_crossing_verdict
-@awk '$$2 != "pass" { missed = missed " " $$1 " (" $$2 ")" } \
+@awk '$$2 != "$(4)" { missed = missed " " $$1 " (" $$2 ")" } \
 	END { \
-		if (NR != $(3) || missed != "") { print "$(2): " NR " of $(3) seeds ran, not passed:" missed > "/dev/stderr"; exit 1 } \
-		print "$(2): all $(3) seeds passed" \
+		if (NR != $(3) || missed != "") { print "$(2): " NR " of $(3) seeds ran, not $(4):" missed > "/dev/stderr"; exit 1 } \
+		print "$(2): all $(3) seeds $(4)" \
 	}' $(1)/results
 endef
 
-# The full stimulus on release 1.2. It fails there, by the release's errata: a partition that
-# FORCE_GATE stops while it arms loses a later sweep, and the still-armed start lets the ADC side
-# read pairs that the core did not hold.
-sweep-crossing: $(ECO12_SRC_STAMP)
-	$(call sweep_crossing_files,$(SWEEP_CROSSING_DIR)/full,$(ECO12_SRC))
+# The full stimulus, with FORCE_GATE written at any time
+sweep-crossing:
+	$(call sweep_crossing_files,$(SWEEP_CROSSING_DIR)/full,.)
 	$(call sweep_crossing_seeds,$(SWEEP_CROSSING_DIR)/full,$(SWEEP_CROSSING_SEEDS),$(SWEEP_CROSSING_ARGS))
-	$(call sweep_crossing_verdict,$(SWEEP_CROSSING_DIR)/full,$@,$(words $(SWEEP_CROSSING_SEEDS)))
+	$(call sweep_crossing_verdict,$(SWEEP_CROSSING_DIR)/full,$@,$(words $(SWEEP_CROSSING_SEEDS)),pass)
 
-# The same with the host keeping FORCE_GATE writes clear of its triggers
-sweep-crossing-workaround: $(ECO12_SRC_STAMP)
-	$(call sweep_crossing_files,$(SWEEP_CROSSING_DIR)/workaround,$(ECO12_SRC))
-	$(call sweep_crossing_seeds,$(SWEEP_CROSSING_DIR)/workaround,$(SWEEP_CROSSING_SEEDS),+workaround $(SWEEP_CROSSING_ARGS))
-	$(call sweep_crossing_verdict,$(SWEEP_CROSSING_DIR)/workaround,$@,$(words $(SWEEP_CROSSING_SEEDS)))
-
-# The workaround at a faster core clock, with the path bound as a parameter. Every path delay is
-# drawn at 0 or at the bound, and one ADC edge in three is placed midway between the bound and the
-# next core edge (ADC period 20 ns). An arm that falls as late as the bound allows and a sweep_odd
-# that flips on the next edge with no delay then land in one capture window whenever the core
-# period exceeds the bound by no more than the window.
+# The same at a faster core clock, with the path bound as a parameter. Every path delay is drawn at
+# 0 or at the bound, and one ADC edge in three is placed midway between the bound and the next core
+# edge (ADC period 20 ns). A bit that changes as late as the bound allows and one that changes on
+# the next edge with no delay then land in one capture window whenever the core period exceeds the
+# bound by no more than the window.
 SWEEP_CROSSING_GRADE_DIR = $(SWEEP_CROSSING_DIR)/grade-$(strip $(SWEEP_CROSSING_GRADE_BOUND))
 SWEEP_CROSSING_GRADE_PHASE = $(shell awk 'BEGIN { printf "%.3f", 20 - ($(SWEEP_CROSSING_GRADE_CORE) - $(SWEEP_CROSSING_GRADE_BOUND)) / 2 }')
 
-sweep-crossing-grade: $(ECO12_SRC_STAMP)
+sweep-crossing-grade:
 	test -n "$(SWEEP_CROSSING_GRADE_PHASE)"
-	$(call sweep_crossing_files,$(SWEEP_CROSSING_GRADE_DIR),$(ECO12_SRC))
-	$(call sweep_crossing_seeds,$(SWEEP_CROSSING_GRADE_DIR),$(SWEEP_CROSSING_SEEDS),+workaround +end_share=100 \
+	$(call sweep_crossing_files,$(SWEEP_CROSSING_GRADE_DIR),.)
+	$(call sweep_crossing_seeds,$(SWEEP_CROSSING_GRADE_DIR),$(SWEEP_CROSSING_SEEDS),+end_share=100 \
 		+core_ns=$(strip $(SWEEP_CROSSING_GRADE_CORE)) +bound_ns=$(strip $(SWEEP_CROSSING_GRADE_BOUND)) \
 		+adc_phase_ns=$(SWEEP_CROSSING_GRADE_PHASE))
-	$(call sweep_crossing_verdict,$(SWEEP_CROSSING_GRADE_DIR),$@ at a $(strip $(SWEEP_CROSSING_GRADE_CORE)) ns core period and a $(strip $(SWEEP_CROSSING_GRADE_BOUND)) ns bound,$(words $(SWEEP_CROSSING_SEEDS)))
+	$(call sweep_crossing_verdict,$(SWEEP_CROSSING_GRADE_DIR),$@ at a $(strip $(SWEEP_CROSSING_GRADE_CORE)) ns core period and a $(strip $(SWEEP_CROSSING_GRADE_BOUND)) ns bound,$(words $(SWEEP_CROSSING_SEEDS)),pass)
 
-# The copy flips sweep_odd on the edge at which arm falls. The target passes only if the bench
-# fails there with an early start.
-sweep-crossing-bad: $(ECO12_SRC_STAMP)
+# The copy steps sweep_odd on the edge after every disarming and arms on it unchanged. The target
+# passes only if the bench fails on every seed there.
+sweep-crossing-bad:
 	rm -rf $(SWEEP_CROSSING_DIR)/bad_src
 	mkdir -p $(SWEEP_CROSSING_DIR)/bad_src
-	cp -r $(ECO12_SRC)/rtl $(SWEEP_CROSSING_DIR)/bad_src/
+	cp -r rtl $(SWEEP_CROSSING_DIR)/bad_src/
 	cd $(SWEEP_CROSSING_DIR)/bad_src && patch -p1 --forward --no-backup-if-mismatch < $(abspath tests/unit/sweep_crossing_bad.patch)
 	$(call sweep_crossing_files,$(SWEEP_CROSSING_DIR)/bad,$(SWEEP_CROSSING_DIR)/bad_src)
-	$(call sweep_crossing_seeds,$(SWEEP_CROSSING_DIR)/bad,1,$(SWEEP_CROSSING_ARGS))
-	@awk '$$2 == "fail" && $$3 > 0 { found = 1 } \
-		END { \
-			if (NR != 1 || !found) { print "$@: the broken copy did not fail with an early start" > "/dev/stderr"; exit 1 } \
-			print "$@: the broken copy fails with an early start" \
-		}' $(SWEEP_CROSSING_DIR)/bad/results
+	$(call sweep_crossing_seeds,$(SWEEP_CROSSING_DIR)/bad,$(SWEEP_CROSSING_SEEDS),$(SWEEP_CROSSING_ARGS))
+	$(call sweep_crossing_verdict,$(SWEEP_CROSSING_DIR)/bad,$@ on the broken copy,$(words $(SWEEP_CROSSING_SEEDS)),fail)
 
-.PHONY: sweep-crossing sweep-crossing-workaround sweep-crossing-grade sweep-crossing-bad
+.PHONY: sweep-crossing sweep-crossing-grade sweep-crossing-bad
