@@ -265,6 +265,29 @@ trigger-latency:
 
 .PHONY: trigger-latency
 
+# CHIP BENCH RUNS OUTSIDE SIGN-OFF
+# The chip bench's gate_arming run (FORCE_GATE set just after an accepted trigger, then released
+# between sweeps or on the next trigger's enable edge) is too long for sign-off's twelve runs and
+# their time budget, so it runs here in the simulator. Only its PASS line passes the target.
+CHIP_RUN_FILES = $(KIT_MODELS) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv)) tb/fsi_tb_pkg.sv tb/adc_source.sv tb/ring_host.sv tb/fsi_tb.sv
+CHIP_RUN_DIR = build/chip_runs
+
+gate-arming:
+	rm -rf $(CHIP_RUN_DIR)/gate_arming
+	mkdir -p $(CHIP_RUN_DIR)/gate_arming
+	@for file in $(abspath $(CHIP_RUN_FILES)); do \
+		test -f $$file || { echo "gate-arming: $$file is missing" >&2; exit 1; }; \
+		echo $$file; \
+	done > $(CHIP_RUN_DIR)/gate_arming/files.f
+	ln -s $(abspath tests) $(CHIP_RUN_DIR)/gate_arming/tests
+	cd $(CHIP_RUN_DIR)/gate_arming && $(call sim_files,files.f,fsi_tb,4,+test=gate_arming) > sim.log 2>&1 \
+		|| { tail -20 sim.log; exit 1; }
+	grep '^gate:' $(CHIP_RUN_DIR)/gate_arming/sim.log
+	test "$$(tail -n 1 $(CHIP_RUN_DIR)/gate_arming/sim.log)" = "BENCH PASS"
+
+.PHONY: gate-arming
+
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
 # constraints for both modes, and the partition's abstract and timing views, under the names
@@ -352,6 +375,7 @@ ci-checks: ci-flow
 # Both benches at the faster grade's core period, and the sweep-state crossing bench: the full
 # stimulus, at the grade's period with its bound, and on a broken crossing, which it must catch.
 ci-grade:
+	$(MAKE) gate-arming
 	$(MAKE) bench-grade
 	$(MAKE) sweep-crossing sweep-crossing-grade sweep-crossing-bad
 

@@ -51,9 +51,9 @@
       "+test=testreset",
       "+test=testmode",
       "+test=registers",
-      "+test=adcstop",
+      "+test=adcstop,adcsleep,adcshort,stalearm",
       "+test=overflow",
-      "+test=abort",
+      "+test=abort,gateshort,replacehalf",
       "+test=fit",
       "+test=resets",
       "+test=clear"

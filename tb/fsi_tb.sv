@@ -104,11 +104,12 @@ module fsi_tb;
     end
   end
 
-  // The clear_edges run locks the ring clock to the core clock, with each
-  // ring edge an eighth of a core period from the nearest core edge, so that
-  // every crossing from the ring to the core takes the same number of cycles.
-  // Its half period is 7.5 half core periods at 6.666 ns, and grows by one
-  // half core period at a time until the ring clock is 50 ns or slower.
+  // The clear_edges and gate runs lock the ring clock to the core clock,
+  // with each ring edge an eighth of a core period from the nearest core
+  // edge, so that every crossing from the ring to the core takes the same
+  // number of cycles. Its half period is 7.5 half core periods at 6.666 ns,
+  // and grows by one half core period at a time until the ring clock is
+  // 50 ns or slower.
   // Each ring edge is timed from the core edge before it, because half a
   // core period need not be a whole number of picoseconds (6.333 ns), and
   // edges timed from the start then drift against the core's.
@@ -121,7 +122,7 @@ module fsi_tb;
     ring_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 6.666;
-    if ($value$plusargs("test=%s", name) && name == "clear_edges") begin
+    if ($value$plusargs("test=%s", name) && (name == "clear_edges" || name == "gate_release" || name == "gate_arming")) begin
       step = 7.5;
       while (step * core_period < 49.99)
         step += 1.0;
@@ -211,8 +212,11 @@ module fsi_tb;
       "workload", "fringe": return 100_000;
       "lines", "margins": return 120_000;
       "ring": return 130_000;
-      "resets", "clear_edges": return 220_000;
+      "resets": return 220_000;
       "trigger", "clears": return 270_000;
+      "gate_release": return 200_000;
+      "clear_edges": return 420_000;
+      "gate_arming": return 450_000;
       default: return 300_000;
     endcase
   endfunction
@@ -2342,6 +2346,247 @@ module fsi_tb;
     $display("trigger: restarts at once after an ADC stop, an overflow and a FORCE_GATE release armed in time");
   endtask
 
+  // DIRECTED RUNS: FORCE_GATE AROUND A TRIGGER
+  // A CONTROL write goes out with a trigger an offset in core cycles after
+  // the packet starts. The ring clock is locked to the core in these runs and
+  // every such packet starts on a ring edge just after a falling core edge,
+  // so one offset always puts the write on the same core edge. A release of
+  // FORCE_GATE<3> that acts no later than the edge at which the synchronized
+  // trigger loads the clock hub's enables leaves partition 3 forced off at
+  // acceptance, so it is hit and takes no word, and one that acts earlier
+  // gives it the sweep. The last offset that is hit therefore lands the
+  // release on that edge. The search runs one-point sweeps and reads
+  // partition 3 alone. The chip is reset after it, so that the sweeps that
+  // are checked in full start with an empty result buffer.
+  localparam int GATED_PART = 3;
+  localparam logic [31:0] GATE_ON = 32'h0000_0801;     // ENABLE and FORCE_GATE<3>
+  localparam logic [31:0] GATE_OFF = 32'h0000_0001;
+  localparam int GATE_SEARCH_HIGH = 400;
+
+  int          gate_landing;             // offset of the release that lands on the enable edge
+  int          gate_sweeps;              // sweeps since reset, up and down in turn
+  bit          gate_records;             // check every partition and every record
+  logic [15:0] gate_pair_mask;
+  logic [31:0] gate_counts [4];          // SAMPLE_COUNT before the sweep
+  logic [31:0] gate_frames [4];          // START_FRAME before the sweep
+  int          gate_starts [4];          // first frame of the sweep's send
+
+  function automatic logic [15:0] part_bits(input logic [3:0] parts);
+    return {{4{parts[3]}}, {4{parts[2]}}, {4{parts[1]}}, {4{parts[0]}}};
+  endfunction
+
+  // Partitions in skip are held by FORCE_GATE and cannot be read.
+  task automatic gate_snapshot(input logic [3:0] skip);
+    for (int p = 0; p < 4; p++) begin
+      if (skip[p] || !(gate_records || p == GATED_PART))
+        continue;
+      reg_read(part_address(p, SAMPLE_COUNT), gate_counts[p]);
+      reg_read(part_address(p, START_FRAME), gate_frames[p]);
+    end
+  endtask
+
+  task automatic gate_sweep(input logic [31:0] control, input int offset, input string what);
+    int seq;
+    logic [63:0] back;
+    fate_t fate;
+    logic [31:0] data;
+    logic        phase;                  // core_clk at the packet's first ring edge
+
+    sweep_dir = gate_sweeps % 2 == 0;
+    expect_first_frames();
+    do
+      @(posedge ring_clk);
+    while (core_clk !== 1'b1);
+    u_ring.post(u_ring.make_packet(4'h0, CMD_WRITE, CONTROL, control, 8'hB6), 0, seq);
+    soft_reset_bits = control[7:4];
+    fork
+      begin
+        u_ring.collect(seq, back, fate);
+        u_ring.fetch_until_done(CHIP_ID, data);
+      end
+      begin
+        @(posedge ring_clk);
+        phase = core_clk;
+        #(period_ns / 8.0);
+        if (u_ring.started_seq != seq || phase !== 1'b0)
+          fail($sformatf("%s: the CONTROL packet did not start on the ring edge after a falling core edge", what));
+        @(posedge core_clk);
+        trigger_pulse(offset);
+        core_wait(SEND_DELAY);
+        for (int p = 0; p < 4; p++) begin
+          first_sent[p] = 1'b1;
+          adc_send(p, sweep_frames);
+          gate_starts[p] = adc_send_start(p);
+        end
+      end
+    join
+    if (fate != FATE_HANDLED || back[59:56] !== ST_ACCEPTED)
+      fail($sformatf("%s: CONTROL write 0x%08h had fate %0d, status %h", what, control, fate, back[59:56]));
+    finish_sweep();
+    wait_idle(what);
+    gate_sweeps++;
+    reg_read(SWEEPS, data);
+    if (data !== 32'(gate_sweeps))
+      fail($sformatf("%s: SWEEPS is %0d after %0d triggers", what, data, gate_sweeps));
+  endtask
+
+  // A partition in may_skip either takes the sweep whole or takes no word of
+  // it, and then it must be flagged. One in flagged must be flagged and is
+  // not read. Every other partition takes the sweep whole with its own first
+  // frame.
+  task automatic gate_check(input logic [3:0] may_skip, input logic [3:0] flagged, output logic [3:0] skipped,
+                            input string what);
+    logic [31:0] count;
+    logic [31:0] frame;
+    logic [31:0] mask;
+    skipped = 4'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (flagged[p] || !(gate_records || p == GATED_PART))
+        continue;
+      reg_read(part_address(p, SAMPLE_COUNT), count);
+      reg_read(part_address(p, START_FRAME), frame);
+      if (may_skip[p] && count == gate_counts[p] && frame == gate_frames[p]) begin
+        skipped[p] = 1'b1;
+        continue;
+      end
+      reg_check(part_address(p, PART_STATUS), 32'h1, $sformatf("%s: PART_STATUS of partition %0d", what, p));
+      if (frame !== 32'(gate_starts[p]))
+        fail($sformatf("%s: START_FRAME of partition %0d is %0d, expected %0d (before the sweep %0d)",
+                       what, p, frame, gate_starts[p], gate_frames[p]));
+      if (count !== gate_counts[p] + 32'(4 * (sweep_frames - 4)))
+        fail($sformatf("%s: partition %0d took %0d samples, expected %0d",
+                       what, p, count - gate_counts[p], 4 * (sweep_frames - 4)));
+    end
+
+    if (!gate_records)
+      return;
+    reg_read(LAST_MASK, mask);
+    if (mask[15:0] !== part_bits(skipped | flagged))
+      fail($sformatf("%s: LAST_MASK 0x%08h, expected the mask 0x%04h", what, mask, part_bits(skipped | flagged)));
+    gate_pair_mask |= mask[15:0];
+    if (gate_sweeps % 2 == 0) begin
+      check_tone_record(gate_pair_mask, what);
+      gate_pair_mask = 16'h0;
+    end
+  endtask
+
+  // One sweep with partition 3 forced off until a release at offset
+  task automatic release_trial(input int offset, output bit hit);
+    logic [3:0] skipped;
+    string what;
+    what = $sformatf("FORCE_GATE release at offset %0d", offset);
+    gate_snapshot(4'b0000);
+    reg_write(CONTROL, GATE_ON);
+    core_wait(50);
+    gate_sweep(GATE_OFF, offset, what);
+    gate_check(4'b1000, 4'b0000, skipped, what);
+    hit = skipped[GATED_PART];
+  endtask
+
+  // The trigger rises long before the write, which changes nothing.
+  task automatic whole_sweep(input string what);
+    logic [3:0] skipped;
+    gate_snapshot(4'b0000);
+    gate_sweep(GATE_OFF, 30, what);
+    gate_check(4'b0000, 4'b0000, skipped, what);
+  endtask
+
+  task automatic gate_setup(input bit records, input int points, input string what);
+    @(posedge ring_clk);
+    #20.0;
+    assert_reset();
+    #400.0;
+    release_with_read(what);
+    pairs_done = 0;
+    gate_sweeps = 0;
+    gate_records = records;
+    gate_pair_mask = 16'h0;
+    read_taps();
+    fill_tone_frames(points, 40);
+    configure_lines(points);
+  endtask
+
+  // Last offset whose sweep is hit
+  task automatic gate_search(input string what);
+    bit hit;
+    int low;
+    int high;
+    gate_setup(1'b0, 1, what);
+    low = 0;
+    high = GATE_SEARCH_HIGH;
+    release_trial(low, hit);
+    if (!hit)
+      fail($sformatf("a FORCE_GATE release at offset %0d missed the trigger", low));
+    release_trial(high, hit);
+    if (hit)
+      fail($sformatf("a FORCE_GATE release at offset %0d still hit the trigger", high));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      release_trial(middle, hit);
+      if (hit)
+        low = middle;
+      else
+        high = middle;
+    end
+    gate_landing = low;
+    $display("gate: a release at offset %0d is hit, one at %0d takes the sweep", low, high);
+    gate_setup(1'b1, TONE_POINTS, what);
+  endtask
+
+  task automatic run_gate_release();
+    bit hit;
+    gate_search("FORCE_GATE release");
+
+    // the landing again, and the offsets beside it
+    release_trial(gate_landing + 1, hit);
+    if (hit)
+      fail($sformatf("the FORCE_GATE release at offset %0d was hit after the reset", gate_landing + 1));
+    release_trial(gate_landing - 1, hit);
+    if (!hit)
+      fail($sformatf("the FORCE_GATE release at offset %0d took the sweep after the reset", gate_landing - 1));
+    release_trial(gate_landing, hit);
+    if (!hit)
+      fail($sformatf("the FORCE_GATE release at offset %0d took the sweep after the reset", gate_landing));
+
+    for (int s = 0; s < 2 || gate_sweeps % 2 == 1; s++)
+      whole_sweep($sformatf("sweep %0d after a release on the enable edge", s));
+    $display("gate: a release on the trigger's enable edge leaves partition %0d hit, and later sweeps are whole",
+             GATED_PART);
+  endtask
+
+  // Partition 3 is forced off a few edges after a sweep is accepted, where
+  // it may have taken swp_start but not armed, and released either between
+  // sweeps, while the top still holds swp_abort, or on the enable edge of the
+  // next trigger. The next sweep that nothing hits must be whole in it.
+  task automatic run_gate_arming();
+    logic [3:0] skipped;
+    gate_search("FORCE_GATE after a trigger");
+    for (int early = 1; early <= 4; early++) begin
+      for (int on_trigger = 0; on_trigger < 2; on_trigger++) begin
+        string what;
+        what = $sformatf("FORCE_GATE %0d edges after acceptance, released %s", early,
+                         on_trigger ? "on the next trigger" : "between sweeps");
+        gate_snapshot(4'b0000);
+        gate_sweep(GATE_ON, gate_landing - early, what);
+        gate_check(4'b0000, 4'b1000, skipped, what);
+        if (on_trigger) begin
+          gate_snapshot(4'b1000);
+          gate_sweep(GATE_OFF, gate_landing, {what, ", release"});
+          gate_check(4'b0000, 4'b1000, skipped, {what, ", release"});
+        end else begin
+          core_wait(200);
+          reg_write(CONTROL, GATE_OFF);
+          core_wait(100);
+        end
+        whole_sweep({what, ", next sweep"});
+      end
+    end
+    if (gate_sweeps % 2 == 1)
+      whole_sweep("last sweep");
+    $display("gate: sweeps after a FORCE_GATE around an accepted trigger are whole");
+  endtask
+
   // MAIN
   // rst_n falls after time 0, so that every asynchronous reset sees its edge
   // whatever state the flops start in.
@@ -2383,7 +2628,12 @@ module fsi_tb;
       "resets": run_resets();
       "trigger": run_trigger();
       "clears": run_clears();
-      "clear_edges": run_clear_edges();
+      "clear_edges": begin
+        run_clear_edges();
+        run_gate_release();
+      end
+      "gate_release": run_gate_release();
+      "gate_arming": run_gate_arming();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

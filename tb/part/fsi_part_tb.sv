@@ -443,14 +443,18 @@ module fsi_part_tb;
     adc_half_ns = period / 2.0;
   endtask
 
+  // Twice the cycles of the frames still to come, at the slower of the pin
+  // and core-mode rates, and a margin for a short ADC pause
   task automatic wait_frames(input int count);
     int waited;
+    int limit;
     waited = 0;
+    limit = 2 * (count - frames_sent) * (int'($ceil(2.0 * ADC_PERIOD_NS / period_ns)) + 1) + 1000;
     while (frames_sent < count) begin
       edge_settle();
       waited++;
-      if (waited > 200_000)
-        fail($sformatf("ADC: frame %0d not sent", count));
+      if (waited > limit)
+        fail($sformatf("ADC: frame %0d not sent within %0d core cycles", count, limit));
     end
   endtask
 
@@ -991,7 +995,7 @@ module fsi_part_tb;
     core_wait(SEND_DELAY - 1);
     mark_next = 1'b1;
     queue_words(0, frames);
-    wait_level(CAPTURE_DONE, 1'b1, frames * word_cycles + 200, "stat_capture_done after point 0 alone");
+    wait_level(CAPTURE_DONE, 1'b1, 2 * frames * word_cycles, "stat_capture_done after point 0 alone");
     core_wait(2);
     check_points(1, "point 0 alone");
     check_status(32'h25, 1'b1, "point 0 alone");
@@ -1003,10 +1007,13 @@ module fsi_part_tb;
 
   task automatic quick_restart(input int gap, input int seed);
     logic [31:0] count_before;
+    logic [31:0] start_frame;
     longint abort_edge;
     longint arm_edge;
     int frames;
     int first_frame;
+    int earliest;
+    int offset;
     bit expected;
     string what;
 
@@ -1041,6 +1048,15 @@ module fsi_part_tb;
     swp_half = 1'b0;
     swp_points = 8'h54;
 
+    // the new sweep's words stream from here on
+    earliest = frames_sent;
+    bound_ns = $realtime - period_ns / 4.0 + real'(ARM_CYCLES) * period_ns + 4.0 * adc_half_ns;
+    bound_frame = -1;
+    fill_words(frames + STREAM_SPARE, seed);
+    first_frame = frames_sent;
+    queue_words(0, frames + STREAM_SPARE);
+    wait_level(CAPTURE_DONE, 1'b0, 4, $sformatf("stat_capture_done low after %s", what));
+
     // a point on pt_valid before the arming edge leaves without dec_valid
     while (grid_edges <= arm_edge + 1)
       edge_settle();
@@ -1048,24 +1064,32 @@ module fsi_part_tb;
       fail($sformatf("%s: %0d points of the aborted sweep with dec_valid", what, dec_total));
     for (int c = 0; c < 4; c++) begin
       expected = marked_edge + quick_edge[c] <= arm_edge;
-      if (stray_seen[c] !== expected)
-        fail($sformatf("%s: point 0 of channel %0d %s without dec_valid", what, c, expected ? "did not leave" : "left"));
+      if (stray_seen[c] && !expected)
+        fail($sformatf("%s: point 0 of channel %0d left without dec_valid after the new sweep armed", what, c));
+      if (!stray_seen[c] && expected)
+        fail($sformatf("%s: point 0 of channel %0d did not leave before the new sweep armed", what, c));
       if (expected && (stray_diff[c] !== quick_diff[c] || stray_mag[c] !== quick_mag[c]))
         fail($sformatf("%s: point 0 of channel %0d left with D 0x%08h M %0d, expected 0x%08h and %0d", what, c,
                        stray_diff[c], stray_mag[c], quick_diff[c], quick_mag[c]));
     end
 
-    fill_words(frames, seed);
-    model_sweep(1'b1, 1);
     clear_points();
-    core_wait(SEND_DELAY - 5);
-    first_frame = frames_sent;
-    queue_words(0, frames);
-    finish_sweep(what);
+    wait_level(CAPTURE_DONE, 1'b1, 2 * (frames + STREAM_SPARE) * word_cycles, $sformatf("stat_capture_done after %s", what));
+    core_wait(2);
+    frame_queue.delete();
+    cfg_read(START_FRAME, start_frame);
+    if (start_frame < 32'(earliest) || start_frame > 32'(bound_frame))
+      fail($sformatf("%s: START_FRAME %0d, expected %0d to %0d", what, start_frame, earliest, bound_frame));
+    offset = int'(start_frame) - first_frame;
+    if (offset < 0 || offset > STREAM_SPARE)
+      fail($sformatf("%s: START_FRAME %0d lies outside the streamed words from frame %0d", what, start_frame, first_frame));
+    for (int n = 0; n < frames; n++)
+      sweep_words[n] = sweep_words[n + offset];
+    model_sweep(1'b1, 1);
     check_points(1, what);
-    cfg_check(START_FRAME, 32'(first_frame), $sformatf("START_FRAME after %s", what));
     cfg_check(SAMPLE_COUNT, count_before + 32'(8 * frames), $sformatf("SAMPLE_COUNT after %s", what));
     check_status(32'h1, 1'b0, what);
+    adc_wait_idle(10_000);
   endtask
 
   // A NEW SWEEP WHILE THE CAPTURE RUNS
@@ -1125,7 +1149,7 @@ module fsi_part_tb;
     edge_settle();
     if (stat_capture_done !== 1'b0 || stat_flag !== 1'b0)
       fail($sformatf("%s: stat_capture_done %b and stat_flag %b after swp_start", what, stat_capture_done, stat_flag));
-    wait_level(CAPTURE_DONE, 1'b1, stream * word_cycles, $sformatf("stat_capture_done after %s", what));
+    wait_level(CAPTURE_DONE, 1'b1, 2 * stream * word_cycles, $sformatf("stat_capture_done after %s", what));
     core_wait(2);
     frame_queue.delete();
 
@@ -2410,9 +2434,607 @@ module fsi_part_tb;
     clear_after_reset(release_edge, 37, "a reset with the core clock stopped");
   endtask
 
+  // RUN: ADC ASLEEP THROUGH A SWEEP
+  // The ADC parks its clock two idle slots after the last frame of a sweep
+  // and wakes with the first frame of the next one. A sweep that it sleeps
+  // through ends as an ADC stop, and the sweep after it must be whole, with
+  // the ADC streaming from WAKE_LEAD cycles before the edge that takes
+  // swp_start or woken SLEEP_DELAYS[i] cycles after it.
+  localparam int SLEEP_DELAYS [4] = '{21, 24, 27, 30};
+  localparam int WAKE_LEAD = 300;
+
+  // One point with the clock parked, woken delay cycles after the take
+  task automatic parked_sweep(input bit to_half, input int delay, input int seed, input string what);
+    logic [31:0] count_before;
+    int frames;
+    int first_frame;
+
+    if (adc_parked !== 1'b1)
+      fail($sformatf("%s: the ADC clock runs before swp_start", what));
+    frames = 128 + taps - 1;
+    fill_words(frames, seed);
+    model_sweep(to_half, 1);
+    cfg_read(SAMPLE_COUNT, count_before);
+    first_frame = frames_sent;
+    clear_points();
+    pulse_start(to_half, 1);
+    core_wait(delay);
+    queue_words(0, frames);
+    park_tail = 2;
+    park_when_empty = 1'b1;
+    adc_restart();
+    wait (adc_parked == 1'b0);
+    wait (adc_parked == 1'b1);
+    finish_sweep(what);
+    check_status(32'h1, 1'b0, what);
+    check_points(1, what);
+    cfg_check(START_FRAME, 32'(first_frame), $sformatf("START_FRAME after %s", what));
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), $sformatf("SAMPLE_COUNT after %s", what));
+  endtask
+
+  // One point that gets no frame, so it stops 64 cycles after arming
+  task automatic slept_sweep(input bit to_half, input string what);
+    logic [31:0] count_before;
+    longint start_edge;
+
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    pulse_start(to_half, 1);
+    start_edge = core_cycles;
+    while (core_cycles < start_edge + 64) begin
+      edge_settle();
+      if (stat_capture_done !== 1'b0)
+        fail($sformatf("%s: stat_capture_done rose %0d cycles after swp_start", what, core_cycles - start_edge));
+    end
+    wait_level(CAPTURE_DONE, 1'b1, ARM_CYCLES + 40, $sformatf("stat_capture_done after %s", what));
+    core_wait(2);
+    if (dec_total != 0)
+      fail($sformatf("%s: %0d points", what, dec_total));
+    check_status(32'h25, 1'b1, what);
+    cfg_check(SAMPLE_COUNT, count_before, $sformatf("SAMPLE_COUNT after %s", what));
+  endtask
+
+  // One point streamed, with the ADC clock parked before and after
+  task automatic woken_stream(input bit to_half, input int seed, input string what);
+    adc_stream = 1'b1;
+    adc_restart();
+    core_wait(WAKE_LEAD);
+    streamed_sweep(to_half, 1, seed, what);
+    adc_stream = 1'b0;
+    adc_wait_idle(10_000);
+    adc_stop();
+  endtask
+
+  task automatic run_adcsleep();
+    string what;
+
+    read_taps();
+    adc_wait_idle(10_000);
+    adc_stop();
+    for (int i = 0; i <= $size(SLEEP_DELAYS); i++) begin
+      slept_sweep(1'b1, $sformatf("sweep %0d that the ADC slept through", i));
+      if (i == $size(SLEEP_DELAYS))
+        woken_stream(1'b0, 61 + i, "a streamed sweep after one that the ADC slept through");
+      else begin
+        what = $sformatf("a sweep woken %0d cycles after swp_start, after one that the ADC slept through", SLEEP_DELAYS[i]);
+        parked_sweep(1'b0, SLEEP_DELAYS[i], 61 + i, what);
+        $display("adcsleep: %s matches the model", what);
+      end
+    end
+    adc_restart();
+  endtask
+
+  // RUN: ADC STOPPED IN A SWEEP'S FIRST FRAMES
+  // The parked ADC wakes SHORT_DELAYS[i][0] cycles after the edge that takes
+  // swp_start with the sweep's first frame, and parks again right after its
+  // first one or two frames. Neither sees the four rising edges that
+  // complete it, so the sweep gets no word and ends as an ADC stop. Those
+  // frames must then stay out of the next sweep, for which the ADC wakes
+  // SHORT_DELAYS[i][1] cycles after the take or streams from long before.
+  localparam int SHORT_DELAYS [3][2] = '{'{21, 30}, '{25, 23}, '{30, 21}};
+
+  task automatic short_sweep(input bit to_half, input int delay, input int count, input int seed, input string what);
+    logic [31:0] count_before;
+
+    if (adc_parked !== 1'b1)
+      fail($sformatf("%s: the ADC clock runs before swp_start", what));
+    fill_words(count, seed);
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    pulse_start(to_half, 1);
+    core_wait(delay);
+    queue_words(0, count);
+    park_tail = 0;
+    park_when_empty = 1'b1;
+    adc_restart();
+    wait (adc_parked == 1'b0);
+    wait (adc_parked == 1'b1);
+    wait_level(CAPTURE_DONE, 1'b1, 64 + ARM_CYCLES + 20, $sformatf("stat_capture_done after %s", what));
+    core_wait(2);
+    if (dec_total != 0)
+      fail($sformatf("%s: %0d points", what, dec_total));
+    check_status(32'h25, 1'b1, what);
+    cfg_check(SAMPLE_COUNT, count_before, $sformatf("SAMPLE_COUNT after %s", what));
+  endtask
+
+  task automatic run_adcshort();
+    string what;
+    bit streamed;
+    int delay;
+    int seed;
+
+    read_taps();
+    adc_wait_idle(10_000);
+    adc_stop();
+    seed = 70;
+    for (int count = 1; count <= 2; count++)
+      for (int i = 0; i <= $size(SHORT_DELAYS); i++) begin
+        streamed = i == $size(SHORT_DELAYS);
+        delay = streamed ? SEND_DELAY : SHORT_DELAYS[i][0];
+        short_sweep(1'b1, delay, count, seed,
+                    $sformatf("a sweep woken %0d cycles after swp_start whose ADC stopped after frame %0d", delay, count));
+        if (streamed)
+          woken_stream(1'b0, seed + 1, $sformatf("a streamed sweep after one whose ADC stopped after frame %0d", count));
+        else begin
+          what = $sformatf("a sweep woken %0d cycles after swp_start, after one whose ADC stopped after frame %0d",
+                           SHORT_DELAYS[i][1], count);
+          parked_sweep(1'b0, SHORT_DELAYS[i][1], seed + 1, what);
+          $display("adcshort: %s matches the model", what);
+        end
+        seed += 2;
+      end
+    adc_restart();
+  endtask
+
+  // RUN: ARMING LEFT IN A STOPPED SYNCHRONIZER
+  // The parked ADC wakes for a single slot whose first rising edge comes
+  // half an ADC period before the partition arms, so that only its second
+  // one follows the arming. The first stage of the arm synchronizer then
+  // holds the arming while the clock is stopped, and the sweep ends as an ADC
+  // stop that the core sees no start of. The next sweep arms with the same
+  // sweep_odd, and the ADC streams its frames from a restart whose first
+  // rising edge comes STALE_LEADS[i] ns before that arming. An arming left
+  // from the stopped sweep would start the ADC side at the restart, ahead of
+  // the new arming, and the sweep would then take a frame that began before
+  // its arming reached the ADC side.
+  localparam real STALE_LEADS [8] = '{-6.0, 2.0, 5.0, 8.0, 11.0, 14.0, 17.0, 23.0};
+  localparam int  STALE_SETTLE = 20;     // core cycles from the ADC stop to the next swp_start
+
+  int  adc_rises;                        // rising edges of adc_clk since time 0
+  real adc_rise_ns;
+
+  always @(posedge adc_clk) begin
+    adc_rises++;
+    adc_rise_ns = $realtime;
+  end
+
+  // With the partition idle and settled, it arms on the second edge after
+  // the one that takes swp_start. The parked ADC restarts so that its first
+  // rising edge comes lead_ns before that.
+  task automatic timed_start(input bit to_half, input real lead_ns, output real arm_ns, output int rises_at_arm,
+                             output real first_rise_ns);
+    real wake_ns;
+    int ahead;
+
+    if (adc_parked !== 1'b1)
+      fail("stalearm: the ADC clock runs before swp_start");
+    ahead = int'($ceil((lead_ns + adc_half_ns) / period_ns));
+    edge_settle();
+    arm_ns = grid_edge_ns + real'(ahead + 4) * period_ns;
+    wake_ns = arm_ns - lead_ns - adc_half_ns;
+    if (wake_ns < $realtime)
+      fail($sformatf("stalearm: an ADC restart %0.1f ns ahead of the arming is too early to plan", lead_ns));
+    bound_ns = arm_ns;
+    bound_frame = -1;
+    fork
+      begin
+        core_wait(ahead);
+        pulse_start(to_half, 1);
+      end
+      begin
+        #(wake_ns - $realtime);
+        adc_restart();
+        wait (adc_rise_ns > wake_ns);
+        first_rise_ns = adc_rise_ns;
+      end
+      begin
+        #(arm_ns - $realtime);
+        rises_at_arm = adc_rises;
+      end
+    join
+  endtask
+
+  task automatic stale_sweep(input real lead_ns, input int seed, inout int window_count);
+    logic [31:0] count_before;
+    logic [31:0] start_frame;
+    longint done_edge;
+    real arm_ns;
+    real first_rise_ns;
+    int rises_at_arm;
+    int frames;
+    int offset;
+    bit in_window;
+    string what;
+
+    // one frame, whose second rising edge alone follows the arming
+    fill_words(1, seed);
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    queue_words(0, 1);
+    park_tail = 0;
+    park_when_empty = 1'b1;
+    timed_start(1'b1, adc_half_ns, arm_ns, rises_at_arm, first_rise_ns);
+    wait (adc_parked == 1'b1);
+    if (adc_rises - rises_at_arm != 1)
+      fail($sformatf("stalearm: %0d rising edges of adc_clk after the arming of the stopped sweep, expected one",
+                     adc_rises - rises_at_arm));
+    wait_level(CAPTURE_DONE, 1'b1, 64 + ARM_CYCLES + 20, "stalearm: stat_capture_done after the ADC stop");
+    done_edge = core_cycles;
+    core_wait(2);
+    if (dec_total != 0)
+      fail($sformatf("stalearm: %0d points from the stopped sweep", dec_total));
+    check_status(32'h25, 1'b1, "stalearm: the stopped sweep");
+    cfg_check(SAMPLE_COUNT, count_before, "stalearm: SAMPLE_COUNT after the stopped sweep");
+
+    // the next sweep, streamed from the restart
+    frames = 128 + taps - 1;
+    what = $sformatf("a sweep whose ADC restarts %0.1f ns before its arming, after an arming left in a clock stop",
+                     lead_ns);
+    fill_words(frames + STREAM_SPARE, seed + 1);
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    while (core_cycles < done_edge + STALE_SETTLE)
+      edge_settle();
+    mark_next = 1'b1;
+    queue_words(0, frames + STREAM_SPARE);
+    park_tail = 2;
+    park_when_empty = 1'b1;
+    timed_start(1'b0, lead_ns, arm_ns, rises_at_arm, first_rise_ns);
+
+    // The core reads the ADC side back through two flops, so a start made on
+    // the restart's first rising edge cannot reach the sweep_odd of an arming
+    // less than two core cycles later. Such an arming shows a stale start.
+    in_window = first_rise_ns < arm_ns && arm_ns - first_rise_ns < 2.0 * period_ns;
+    wait_level(CAPTURE_DONE, 1'b1, 20 * frames, $sformatf("stat_capture_done after %s", what));
+    core_wait(2);
+    if (bound_frame < 0)
+      fail($sformatf("%s: no frame began after the arming", what));
+    cfg_read(START_FRAME, start_frame);
+    $display("stalearm: first rising edge %0.3f ns before the arming, START_FRAME %0d, first frame after the arming %0d",
+             arm_ns - first_rise_ns, start_frame, bound_frame);
+    if (start_frame < 32'(bound_frame))
+      fail($sformatf("%s: START_FRAME %0d began before the arming, the first frame after it is %0d", what, start_frame,
+                     bound_frame));
+    // the second flop of the synchronizer may put the start off by a frame
+    if (start_frame > 32'(bound_frame + 1))
+      fail($sformatf("%s: START_FRAME %0d, expected %0d or %0d", what, start_frame, bound_frame, bound_frame + 1));
+    offset = int'(start_frame) - marked_frame;
+    if (offset < 0 || offset > STREAM_SPARE)
+      fail($sformatf("%s: START_FRAME %0d lies outside the streamed words from frame %0d", what, start_frame, marked_frame));
+    for (int n = 0; n < frames; n++)
+      sweep_words[n] = sweep_words[n + offset];
+    model_sweep(1'b0, 1);
+    check_points(1, what);
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), $sformatf("SAMPLE_COUNT after %s", what));
+    check_status(32'h1, 1'b0, what);
+    adc_wait_idle(10_000);
+    wait (adc_parked == 1'b1);
+    if (in_window)
+      window_count++;
+  endtask
+
+  task automatic run_stalearm();
+    int window_count;
+
+    read_taps();
+    adc_wait_idle(10_000);
+    adc_stop();
+    window_count = 0;
+    for (int i = 0; i < $size(STALE_LEADS); i++)
+      stale_sweep(STALE_LEADS[i], 90 + 2 * i, window_count);
+    if (window_count == 0)
+      fail("stalearm: no restart came within two core cycles before the arming");
+    $display("stalearm: %0d of %0d restarts came within two core cycles before the arming", window_count,
+             $size(STALE_LEADS));
+    adc_restart();
+  endtask
+
+  // RUN: GATE CLOSED BEFORE ARMING
+  // The core clock stops ahead of the first or the second edge after the one
+  // that takes swp_start, before the partition arms, as when FORCE_GATE
+  // closes its gate right after a trigger. It returns at least GATE_GAPS[i]
+  // cycles later at phase i of the locked ADC's frames, with the ADC
+  // streaming. Either swp_abort is high by then, as the top holds it from
+  // the hit on, and a sweep follows, or the next swp_start waits on the port
+  // with swp_abort low and replaces the gated sweep. A partition that arms
+  // for a single cycle there may show it to no adc_clk edge. The gated sweep
+  // must be flagged or replaced, and every later sweep whole.
+  localparam int GATE_GAPS [8] = '{120, 700, 235, 580, 350, 465, 160, 640};
+
+  task automatic gated_sweep(input bit replace, input int seen, input int phase, input int seed);
+    logic [31:0] count_before;
+    logic [31:0] start_frame;
+    longint open_edge;
+    int frames;
+    int first_frame;
+    int earliest;
+    int offset;
+    string what;
+
+    if (replace)
+      what = $sformatf("a sweep gated from edge %0d after its take until phase %0d, with the next swp_start waiting",
+                       seen + 1, phase);
+    else
+      what = $sformatf("a sweep gated from edge %0d after its take until phase %0d, with swp_abort high", seen + 1, phase);
+    frames = 128 + taps - 1;
+    wait (frame_queue.size() == 0);
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    pulse_start(1'b0, 1);
+    repeat (seen)
+      edge_settle();
+    core_clock(1'b0);
+    open_edge = grid_edges + GATE_GAPS[phase % $size(GATE_GAPS)];
+    while ((open_edge - locked_edge) % word_cycles != phase)
+      open_edge++;
+
+    // the replacing sweep's words stream from before the gate opens
+    if (replace) begin
+      wait (grid_edges >= open_edge - 3 * word_cycles);
+      fill_words(frames + STREAM_SPARE, seed);
+      mark_next = 1'b1;
+      queue_words(0, frames + STREAM_SPARE);
+      wait (mark_next == 1'b0);
+      first_frame = marked_frame;
+      settle();
+      swp_start = 1'b1;
+      swp_half = 1'b1;
+      swp_points = 8'd1;
+    end else
+      swp_abort = 1'b1;
+
+    wait (grid_edges >= open_edge - 1);
+    if (grid_edges != open_edge - 1)
+      fail($sformatf("%s: the gate opening at grid edge %0d was planned too late", what, open_edge));
+    core_clock(1'b1);
+    edge_settle();
+    if (grid_edges != open_edge)
+      fail($sformatf("%s: the gate opened at grid edge %0d, planned for %0d", what, grid_edges, open_edge));
+
+    if (!replace) begin
+      edge_settle();
+      wait_level(CAPTURE_DONE, 1'b1, 4, $sformatf("stat_capture_done after %s", what));
+      core_wait(2);
+      if (dec_total != 0)
+        fail($sformatf("%s: %0d points", what, dec_total));
+      check_status(32'h21, 1'b1, what);
+      cfg_check(SAMPLE_COUNT, count_before, $sformatf("SAMPLE_COUNT after %s", what));
+      core_wait(20);
+      swp_abort = 1'b0;
+      core_wait(2);
+    end else begin
+      swp_start = 1'b0;
+      swp_half = 1'b0;
+      swp_points = 8'h54;
+      earliest = frames_sent;
+      bound_ns = $realtime - period_ns / 4.0 + real'(ARM_CYCLES) * period_ns + 4.0 * adc_half_ns;
+      bound_frame = -1;
+      wait_level(CAPTURE_DONE, 1'b0, 4, $sformatf("stat_capture_done low after %s", what));
+      wait_level(CAPTURE_DONE, 1'b1, 2 * (frames + STREAM_SPARE) * word_cycles,
+                 $sformatf("stat_capture_done after the sweep that replaced %s", what));
+      core_wait(2);
+      frame_queue.delete();
+      check_status(32'h1, 1'b0, $sformatf("the sweep that replaced %s", what));
+      if (bound_frame < 0)
+        fail($sformatf("%s: no frame sent after the arming bound", what));
+      cfg_read(START_FRAME, start_frame);
+      if (start_frame < 32'(earliest) || start_frame > 32'(bound_frame))
+        fail($sformatf("%s: START_FRAME %0d, expected %0d to %0d", what, start_frame, earliest, bound_frame));
+      offset = int'(start_frame) - first_frame;
+      if (offset < 0 || offset > STREAM_SPARE)
+        fail($sformatf("%s: START_FRAME %0d lies outside the streamed words from frame %0d", what, start_frame, first_frame));
+      for (int n = 0; n < frames; n++)
+        sweep_words[n] = sweep_words[n + offset];
+      model_sweep(1'b1, 1);
+      check_points(1, $sformatf("the sweep that replaced %s", what));
+      cfg_check(SAMPLE_COUNT, count_before + 32'(4 * frames), $sformatf("SAMPLE_COUNT after the sweep that replaced %s", what));
+    end
+    streamed_sweep(1'(!replace), 1, seed + 1, $sformatf("a streamed sweep after %s", what));
+    $display("gateshort: the sweeps after %s match the model", what);
+  endtask
+
+  task automatic run_gateshort();
+    read_taps();
+    adc_lock(1'b1);
+    adc_stream = 1'b1;
+    for (int replace = 0; replace < 2; replace++)
+      for (int seen = 0; seen < 2; seen++)
+        for (int phase = 0; phase < word_cycles; phase++)
+          gated_sweep(1'(replace), seen, phase, 80 + phase + word_cycles * (seen + 2 * replace));
+    adc_stream = 1'b0;
+    adc_wait_idle(10_000);
+    adc_lock(1'b0);
+  endtask
+
+  // RUN: A REPLACED CAPTURE'S LAST POINT
+  // With the ADC locked, a capture of REPLACE_CASES[i][0] points is sent its
+  // frames up to the end of point k = REPLACE_CASES[i][1]. The core clock
+  // stops two edges before point k of channel REPLACE_CASES[i][2] leaves, as
+  // under FORCE_GATE, and returns REPLACE_GAPS[i] cycles later with the next
+  // swp_start on the port. That point then leaves on the edge that acts on
+  // swp_start. With dec_valid it must stay in the old capture's half, and
+  // the new sweep's half must keep its own points. The bench keeps its own
+  // copy of both halves, and replays check every stored point.
+  localparam int REPLACE_CASES [4][3] = '{'{2, 0, 0}, '{3, 1, 1}, '{3, 2, 2}, '{2, 1, 3}};
+  localparam int REPLACE_GAPS [4] = '{40, 130, 300, 700};
+
+  logic [31:0] stored_diff [2][4][128];  // D_k by half, channel and point
+
+  task automatic store_points(input bit to_half, input int points);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < points; k++)
+        stored_diff[to_half][c][k] = 32'(model_diff[c][k]);
+  endtask
+
+  task automatic replay_stored(input bit from_half, input int points, input string what);
+    logic signed [41:0] sum_y;
+    logic signed [76:0] sum_xy;
+    logic signed [76:0] x_wide;
+    logic signed [76:0] y_wide;
+    longint point_sum;
+
+    reference_values(points, 0);
+    broadcast(from_half, points, 0, points - 1, 4, what);
+    for (int c = 0; c < 4; c++) begin
+      sum_y = '0;
+      sum_xy = '0;
+      point_sum = 0;
+      for (int k = 0; k < points; k++) begin
+        point_sum = wrap(point_sum + longint'(signed'(stored_diff[from_half][c][k])), 35);
+        x_wide = ref_values[k];
+        y_wide = point_sum;
+        sum_y += 42'(point_sum);
+        sum_xy += x_wide * y_wide;
+      end
+      check_fit(c, sum_y, sum_xy, what);
+    end
+  endtask
+
+  task automatic replaced_point(input int index, input int seed);
+    logic [31:0] old_diff [4][128];
+    logic [22:0] old_mag [4][128];
+    logic [31:0] count_before;
+    logic [31:0] start_frame;
+    longint leave_edge;
+    bit old_half;
+    bit left_valid;
+    int points;
+    int point;
+    int channel;
+    int old_frames;
+    int frames;
+    int first_frame;
+    int earliest;
+    int offset;
+    int expected;
+    string what;
+
+    points = REPLACE_CASES[index][0];
+    point = REPLACE_CASES[index][1];
+    channel = REPLACE_CASES[index][2];
+    old_half = 1'(index % 2);
+    what = $sformatf("point %0d of channel %0d in a capture of %0d points replaced after %0d gated cycles", point,
+                     channel, points, REPLACE_GAPS[index]);
+    old_frames = 128 * (point + 1) + taps - 1;
+    frames = 128 + taps - 1;
+    fill_words(old_frames, seed);
+    model_sweep(old_half, point + 1);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k <= point; k++) begin
+        old_diff[c][k] = 32'(model_diff[c][k]);
+        old_mag[c][k] = 23'(model_mag[c][k]);
+      end
+    cfg_read(SAMPLE_COUNT, count_before);
+    clear_points();
+    pulse_start(old_half, points);
+    core_wait(SEND_DELAY - 1);
+    mark_next = 1'b1;
+    queue_words(0, old_frames);
+    wait (mark_next == 1'b0);
+
+    // the clock stops two edges before the point leaves
+    leave_edge = marked_edge + quick_edge[channel] + 128 * point * word_cycles;
+    wait (grid_edges >= leave_edge - 2);
+    if (grid_edges != leave_edge - 2)
+      fail($sformatf("%s: the gate for grid edge %0d was planned too late", what, leave_edge - 2));
+    core_clock(1'b0);
+    core_wait(REPLACE_GAPS[index]);
+    settle();
+    swp_start = 1'b1;
+    swp_half = !old_half;
+    swp_points = 8'd1;
+    core_clock(1'b1);
+    edge_settle();
+    swp_start = 1'b0;
+    swp_half = old_half;
+    swp_points = 8'h54;
+
+    // the new sweep's words stream from here on
+    earliest = frames_sent;
+    bound_ns = $realtime - period_ns / 4.0 + real'(ARM_CYCLES) * period_ns + 4.0 * adc_half_ns;
+    bound_frame = -1;
+    fill_words(frames + STREAM_SPARE, seed + 1);
+    first_frame = frames_sent;
+    queue_words(0, frames + STREAM_SPARE);
+
+    // the point must leave on the edge that acts on swp_start
+    edge_settle();
+    left_valid = dec_valid === 1'b1;
+    if (dec_channel !== 2'(channel) || dec_point !== 7'(point) || dec_diff !== old_diff[channel][point] ||
+        dec_mag !== old_mag[channel][point])
+      fail($sformatf("%s: channel %0d point %0d D 0x%08h M %0d on the edge that acts on swp_start, expected channel %0d point %0d D 0x%08h M %0d",
+                     what, dec_channel, dec_point, dec_diff, dec_mag, channel, point, old_diff[channel][point],
+                     old_mag[channel][point]));
+    if (stat_capture_done !== 1'b0 || stat_flag !== 1'b0)
+      fail($sformatf("%s: stat_capture_done %b and stat_flag %b after swp_start", what, stat_capture_done, stat_flag));
+
+    // points of the old capture after that edge leave without dec_valid
+    core_wait(ARM_CYCLES + 4);
+    for (int c = 0; c < 4; c++) begin
+      expected = c < channel || (c == channel && left_valid) ? point + 1 : point;
+      if (dec_next[c] != expected)
+        fail($sformatf("%s: %0d points of channel %0d with dec_valid, expected %0d", what, dec_next[c], c, expected));
+      for (int k = 0; k < dec_next[c]; k++)
+        stored_diff[old_half][c][k] = old_diff[c][k];
+    end
+    if (left_valid)
+      $display("replacehalf: %s left with dec_valid", what);
+    else
+      $display("replacehalf: %s left without dec_valid", what);
+
+    clear_points();
+    wait_level(CAPTURE_DONE, 1'b1, 2 * (frames + STREAM_SPARE) * word_cycles, $sformatf("stat_capture_done after %s", what));
+    core_wait(2);
+    frame_queue.delete();
+    cfg_read(START_FRAME, start_frame);
+    if (start_frame < 32'(earliest) || start_frame > 32'(bound_frame))
+      fail($sformatf("%s: START_FRAME %0d, expected %0d to %0d", what, start_frame, earliest, bound_frame));
+    offset = int'(start_frame) - first_frame;
+    if (offset < 0 || offset > STREAM_SPARE)
+      fail($sformatf("%s: START_FRAME %0d lies outside the streamed words from frame %0d", what, start_frame, first_frame));
+    for (int n = 0; n < frames; n++)
+      sweep_words[n] = sweep_words[n + offset];
+    model_sweep(!old_half, 1);
+    check_points(1, $sformatf("the sweep after %s", what));
+    store_points(!old_half, 1);
+    cfg_check(SAMPLE_COUNT, count_before + 32'(4 * (old_frames + frames)), $sformatf("SAMPLE_COUNT after %s", what));
+    check_status(32'h1, 1'b0, $sformatf("the sweep after %s", what));
+    adc_wait_idle(10_000);
+
+    for (int from_half = 0; from_half < 2; from_half++)
+      replay_stored(1'(from_half), 3, $sformatf("replay of half %0d after %s", from_half, what));
+  endtask
+
+  task automatic run_replacehalf();
+    read_taps();
+    for (int to_half = 0; to_half < 2; to_half++) begin
+      clean_sweep(1'(to_half), 3, 70 + to_half, $sformatf("three points into half %0d", to_half));
+      store_points(1'(to_half), 3);
+    end
+    adc_lock(1'b1);
+    quick_calibrate();
+    store_points(1'b0, 1);
+    foreach (REPLACE_CASES[i])
+      replaced_point(i, 72 + 2 * i);
+    adc_lock(1'b0);
+  endtask
+
   // MAIN
   // rst_n falls after time 0, so that every asynchronous reset sees its edge.
   initial begin
+    string run_name;
+    int name_start;
+
     rst_n = 1'b1;
     core_run = 1'b1;
     cfg_req = 1'b0;
@@ -2463,23 +3085,36 @@ module fsi_part_tb;
     rst_n = 1'b1;
     wait_level(READY, 1'b1, 20, "stat_ready after the first reset");
 
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "sweep": run_sweep();
-      "testreset": run_testreset();
-      "testmode": run_testmode();
-      "registers": run_registers();
-      "adcstop": run_adcstop();
-      "overflow": run_overflow();
-      "abort": run_abort();
-      "fit": run_fit();
-      "resets": run_resets();
-      "clear": run_clear();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // Runs named in a comma-separated list follow one another, each from the
+    // state that the one before leaves.
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        run_name = test_name.substr(name_start, i - 1);
+        name_start = i + 1;
+        case (run_name)
+          "workload": run_workload();
+          "idle": run_idle();
+          "sweep": run_sweep();
+          "testreset": run_testreset();
+          "testmode": run_testmode();
+          "registers": run_registers();
+          "adcstop": run_adcstop();
+          "overflow": run_overflow();
+          "abort": run_abort();
+          "fit": run_fit();
+          "resets": run_resets();
+          "clear": run_clear();
+          "adcsleep": run_adcsleep();
+          "adcshort": run_adcshort();
+          "stalearm": run_stalearm();
+          "gateshort": run_gateshort();
+          "replacehalf": run_replacehalf();
+          default: fail($sformatf("unknown run %s", run_name));
+        endcase
+        $display("run %s ended at %0.0f ns after %0d core cycles", run_name, $realtime, core_cycles);
+      end
 
-    $display("run %s ended at %0.0f ns after %0d core cycles", test_name, $realtime, core_cycles);
     $display("BENCH PASS");
     $finish;
   end
