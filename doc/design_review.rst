@@ -7,11 +7,12 @@ failing case, its severity, the fix now in the design and the test or run
 that covers it. Runs named ``+test=NAME`` are runs of the chip testbench;
 ``model`` names the reference model's unit tests.
 
-The E rows cover the two faults of releases 1.0 and 1.1 (Errata) and the
-cases of their fix in release 1.2, whose rule is given in the interface
-specification (ADC lanes, ADC crossing). Runs named ``part +test=NAME`` are
-runs of release 1.2's partition testbench
-(``tb/release12/part/fsi_part_tb.sv``).
+The E rows cover the two faults of releases 1.0 and 1.1 and the five of
+release 1.2 (Errata), and the cases of their fixes in releases 1.2 and 1.3,
+whose rules are given in the interface specification (ADC lanes, ADC
+crossing). Runs named ``part +test=NAME`` are runs of the partition
+testbench (``tb/part/fsi_part_tb.sv``). Rows E1 to E10 name release 1.2's
+ECO targets, which run at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -299,33 +300,35 @@ runs of release 1.2's partition testbench
        ``sweep_odd`` and the next rise of ``arm`` share the edge after it, so
        a synchronizer read can mix an old and a new bit.
      - medium
-     - None in release 1.2. A mixed read gives ``{new sweep_odd, 0}`` or the
-       old armed state again, and neither starts a sweep, but the rule that
-       every pair read is a state the core held fails there (Errata, Mixed
-       sweep state after a still-armed start). The host workaround of the
-       errata removes the case.
-     - ``make sweep-crossing`` (fails on 1.2, seed 2: a pair never held and
-       one out of order, no early start), ``make sweep-crossing-workaround``
-       (passes, no still-armed start)
+     - Release 1.3 changes ``sweep_odd`` only on the edge at which ``arm``
+       rises. A read that mixes the bits of that edge gives the old
+       ``sweep_odd`` with ``arm`` high, which is not the ADC side's
+       ``sweep_next``, or ``arm`` low, and neither starts a sweep (ADC
+       crossing).
+     - ``make sweep-crossing`` (passes on 1.3 with 39 to 46 mixed reads a
+       seed; on 1.2 it failed seed 2 with a pair never held)
    * - E12
      - ``FORCE_GATE`` stops a partition between its taking ``swp_start`` and
        its arming. Once the clock returns, the partition is armed for one or
        two core cycles, which the ADC side may not sample, while
        ``sweep_odd`` still flips at the disarming.
      - high
-     - None in release 1.2: the partition's next sweep is lost as an ADC stop
-       (Errata, Sweep lost after a short arming). The host keeps
-       ``FORCE_GATE`` writes 40 core cycles clear of a trigger until the fix.
-     - ``make sweep-crossing`` (fails on 1.2: one lost sweep on each of seeds
-       2, 4, 5 and 6), ``make sweep-crossing-workaround`` (passes)
+     - Release 1.3 arms each sweep with the ``sweep_odd`` that the ADC side
+       will start next, read back from it, so a short arming that the ADC
+       side missed leaves the next sweep's code unchanged (E16, E20, E21).
+     - ``part +test=gateshort`` (both ways the gate opens; fails on 1.2),
+       chip ``+test=gate_arming``, ``make sweep-crossing`` (FORCE_GATE at any
+       time; fails on 1.2 on every seed)
    * - E13
      - The core runs at 6.0 ns, and the bound on every path from the core
        into the ``adc_clk`` domain stays at 6.0 ns, a whole core period. Two
        bits launched on consecutive core edges can then reach their
        synchronizers in one capture window.
      - high, for a faster grade
-     - The specification states the bound as 0.9 of the core period, less the
-       capture window, and a faster grade must set its own (ADC crossing).
+     - Release 1.3 no longer needs the bits to arrive in order, since a mixed
+       read starts nothing (E11). The specification still holds every path
+       between the domains under 0.9 of the core period, which keeps a mixed
+       reading of the read-back to one core edge (ADC crossing).
      - ``make sweep-crossing-grade`` (6.0 ns core, 5.4 ns bound: passes on six
        seeds); the same with a 6.0 ns bound gave early starts on five of six
        seeds, and with 5.7 ns on four
@@ -349,3 +352,66 @@ runs of release 1.2's partition testbench
      - ``part +test=abort``: a new one-point sweep at each phase of the word
        rate during a running two-point capture, every point checked against
        the model with ``START_FRAME`` inside the arming bound
+   * - E16
+     - An ADC sleeps through a whole sweep and wakes with the next sweep's
+       first frame. The ADC side never sampled the sweep, but the core flips
+       ``sweep_odd`` at every disarming, so the next sweep's code is taken
+       for one already started.
+     - high
+     - The core reads the ADC side's ``sweep_next`` and synchronized pair
+       back and arms every sweep with the ``sweep_odd`` that the ADC side
+       will start next (ADC crossing).
+     - ``part +test=adcsleep``, in the adcstop run (the next sweep took no
+       word on 1.2)
+   * - E17
+     - An ADC stops its clock one or two frames into a sweep and restarts
+       with the next sweep's first frame. A frame of the stopped sweep left
+       in the capture pipeline is written with the first flag when the clock
+       restarts, and the core takes it as the new sweep's first word.
+     - high
+     - Each FIFO word carries the ``sweep_odd`` of the sweep that took it,
+       and the core drops a word of another sweep. A frame complete before a
+       start is not taken, and no word is written on a start edge.
+     - ``part +test=adcshort`` (``k`` of 1 and 2, parked and streaming;
+       PART_STATUS 0x31 on 1.2)
+   * - E18
+     - A replaced capture's point reaches ``dec_`` with ``dec_valid`` on the
+       edge that acts on the new ``swp_start``, and the sweep buffer writes
+       it a cycle later with the new sweep's half. The top also takes it
+       into the new sweep.
+     - medium
+     - A point of the old capture issued on that edge leaves without
+       ``dec_valid`` (Partition ports).
+     - ``part +test=replacehalf`` (the old half's word unchanged on 1.2)
+   * - E19
+     - The clock hub's ``trigger_opens`` check compares an enable loaded on a
+       ``FORCE_GATE`` release edge with the new ``force_gate`` of the next
+       edge, and stops every bench whose trigger lands there.
+     - medium
+     - The check takes ``force_gate`` as the enable's load saw it. The
+       partition counts as hit, as the hardware already did.
+     - chip ``+test=gate_release``, also run at the end of
+       ``+test=clear_edges`` (fails on 1.2 on the assertion)
+   * - E20
+     - Found on the first 1.3 RTL: a short arming is followed within a few
+       cycles by the next one. The ADC side starts the short arming after the
+       core has read ``sweep_next`` back, so both armings carry one
+       ``sweep_odd`` and share one start, and the new sweep takes frames that
+       began before its own arming.
+     - high
+     - The core arms no earlier than 16 core cycles after ``arm`` last fell,
+       by which time such a start has reached the read-back.
+     - ``make sweep-crossing`` (138 early starts on seed 1 with a one-cycle
+       wait)
+   * - E21
+     - Found on the first 1.3 RTL: the first stage of ``arm``'s synchronizer
+       takes an arming just before the ADC parks its clock. The core never
+       sees the ADC side read it and keeps ``sweep_odd`` for the next sweep;
+       on the restart the ADC side starts on the stale arming before the next
+       one has reached it.
+     - high
+     - The first stage of ``u_arm_sync`` is also cleared while ``arm`` is
+       low, so that a stale arming dies with the disarming (ADC crossing).
+     - ``part +test=stalearm`` (``START_FRAME`` one frame early with a
+       first stage that never clears), ``make sweep-crossing`` (138 early
+       starts on seed 4 with a plain synchronizer)

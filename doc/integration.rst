@@ -8,11 +8,11 @@ These notes are for the team that puts the die into its package and system.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the current release, 1.1, from a clean
-checkout into ``build/handoff-1.1/``, one folder for each level, and lists
-every file with its checksum in ``MANIFEST.sha256``. ``make handoff-1.0``
-gives release 1.0's views in ``build/handoff-1.0/`` under the same names.
-Chip integration needs these:
+``make handoff`` builds every view of the current release, 1.3, from a clean
+checkout into ``build/handoff-1.3/``, one folder for each level, and lists
+every file with its checksum in ``MANIFEST.sha256``. The views of releases
+1.0 to 1.2 are built at commit ``9a78875`` (README). Chip integration needs
+these:
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,17 @@ It was made as an ECO on release 1.0's routed layouts, so for the integrator:
   (``runs/eco.rst``), and no released cell moved;
 - the die is timed flat as before, from the new netlists and SPEF.
 
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 repairs the five faults of release 1.2 (``runs/errata.rst``) and
+adds no function. No pin, register address, clock or timing budget changes.
+An ADC may stop its clock two idle frame slots after a sweep's last frame and
+sleep through any number of sweeps, and the host may set or clear
+``FORCE_GATE`` at any time. Both levels are a new run of the same floorplan
+and flow scripts, so every view is new; the die is timed flat from the new
+netlists and SPEF.
+
 Pins and board
 --------------
 
@@ -99,15 +110,13 @@ is out of reset. Each ADC forwards its own 50 MHz clock, and an ADC may stop
 it while it sleeps. The chip flags a sweep that loses its ADC and carries on
 with the others.
 
-Both releases have two known faults here (``runs/errata.rst``). An ADC that
-stops its clock less than three frame slots (120 ns) after a sweep's last
-frame, and restarts it after the next sweep has armed, loses every second
-sweep, which is flagged as an ADC stop. Keep each ADC's clock running for at
-least three frame slots after the last frame of a sweep. A trigger that
-comes less than 64 core cycles (430 ns) after a capture ended or after
-``FORCE_GATE`` was released can arm the partitions late and lose the
-sweep's first frames, so the host must leave that time before the next
-trigger.
+An ADC may stop its clock once it has made four rising edges after a
+sweep's last frame, and must restart it with the next sweep's first frame
+after that sweep has armed, within 40 core cycles of the rising edge of
+``sweep_trig`` (interface specification, ADC lanes and ADC crossing).
+Releases 1.0 and 1.1 need three frame slots of clock after the last frame
+and 64 core cycles between a capture's end and the next trigger
+(``runs/errata.rst``).
 
 Clock and reset figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,9 +129,10 @@ tables, with every figure against its limit. Figures are from functional
 mode at the slow corner, and hold and removal at the fast corner. Insertion
 is counted from the clock's pad, with the 5% late derate, and skew is the
 spread of late arrivals over the sinks that one pad edge triggers. The
-figures below are those of the release run (``make signoff`` on release 1.0),
+figures below are those of release 1.0's release run (``make signoff``),
 which rebuilt both levels from their sources and gave the same layouts as
-top-route-7 and part-route-9.
+top-route-7 and part-route-9; release 1.3's skew and insertion figures are
+in the README (run checks13).
 
 .. list-table:: Clock trees (``make clock-report``)
    :header-rows: 1

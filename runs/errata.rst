@@ -6,11 +6,11 @@ testbenches that the sign-off benches do not make. Both are in releases 1.0
 and 1.1, and both are flagged to the host when they strike. Release 1.2
 fixes both (``runs/eco12.rst``); releases 1.0 and 1.1 keep them.
 
-Two faults of release 1.2's sweep-state crossing were found later by the
-crossing bench (``make sweep-crossing``), and a fault of the clock hub's
-trigger check by the chip bench at a 6.25 ns core clock. Their fix is left to
-the next release, and the runs that show them stay in and fail
-(`Release 1.2`_).
+Five faults of release 1.2 were found later: two of its sweep-state
+crossing by the crossing bench (``make sweep-crossing``), a fault of the
+clock hub's trigger check by the chip bench at a 6.25 ns core clock, and two
+more of the crossing and one of the replaced capture by reasoning on the
+partition's ports. Release 1.3 repairs all five (`Release 1.2`_).
 
 ADC clock stopped between sweeps
 --------------------------------
@@ -272,27 +272,61 @@ and 3, the two that the trial forces. Scratch runs found the edge at offset
 105 at 6.666 ns and 117 at 6.0 ns. The fix is to compare the enable with the
 ``force_gate`` that the trigger's edge saw.
 
-Workaround and fix
-~~~~~~~~~~~~~~~~~~
+ADC asleep through a whole sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host writes ``CONTROL`` with a changed ``FORCE_GATE`` only once 40 core
-cycles have passed since its last rising edge of ``sweep_trig``, and raises
-``sweep_trig`` again only after that write has completed. The gate then never
-closes between ``swp_start`` and arming, and no trigger is accepted before
-the partition has taken ``swp_abort``, so neither crossing fault can arise. No
-trigger reaches the hub on the release's edge either, which also keeps the
-clock hub's check quiet.
-``make sweep-crossing-workaround`` runs the same six seeds under that rule,
-with ``FORCE_GATE`` writes exactly 40 cycles after a trigger and triggers
-one cycle after a release, and passes every seed with no short arming and no
-still-armed start. Six cycles instead of 40 lost 11 to 19 sweeps a seed in a
-scratch run, and ten passed.
+An ADC that parks its clock two idle slots after a sweep, sleeps through the
+whole of the next sweep (which ends as an ADC stop, 0x25, as it should) and
+wakes with the first frame of the sweep after it loses that sweep too: no
+word is taken, ``PART_STATUS`` reads 0x25 and the partition's mask bits are
+set. The ADC side flips ``sweep_next`` only when it starts a sweep, and the
+core flips ``sweep_odd`` at every disarming, so after a sweep that no
+``adc_clk`` edge sampled the ADC side is one sweep behind.
 
-A fix for a later release must stop a disarming from flipping ``sweep_odd``
-unless the ADC side can have started the sweep, for example by holding
-``arm`` for a minimum time or by letting ``sweep_odd`` follow an
-acknowledgement from the ADC side, and must keep the flip off the edge of the
-next rise in the still-armed start.
+ADC stopped one or two frames into a sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ADC that restarts for a sweep, sends one or two frames and stops its clock
+again ends that sweep as an ADC stop. The next sweep then takes one or two
+words and aborts with a tag gap (0x31), and with two frames its
+``START_FRAME`` reads the stopped sweep's first frame. ``adc_capture`` keeps
+its frame pipeline and its synchronizers while the clock is stopped, so on
+the first edges after the restart it writes the stopped sweep's last frame,
+with the first flag that the stopped sweep never used, and the core takes it
+as the new sweep's first word.
+
+Point of a replaced capture in the new half
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a ``swp_start`` replaces a running capture and a point of that capture
+leaves on ``dec_`` on the edge that acts on it, ``dec_valid`` is high and the
+sweep buffer writes the point a cycle later into the new sweep's half, since
+``live_half`` has already changed. The old half keeps the word that was there
+before, and the top takes the point into the new sweep.
+
+Fix
+~~~
+
+Release 1.3 repairs all five faults (interface specification, ADC crossing
+and Partition ports), and drops the host rule of keeping ``FORCE_GATE``
+writes clear of a trigger:
+
+- The core reads the ADC side's ``sweep_next`` and synchronized pair back and
+  arms every sweep with the ``sweep_odd`` that the ADC side will start next,
+  at least 16 core cycles after ``arm`` last fell.
+- Each FIFO word carries the ``sweep_odd`` of the sweep that took it, and the
+  core drops words of another sweep. A frame complete before a start is not
+  taken, and no word is written on a start edge.
+- The first stage of ``arm``'s synchronizer is cleared while ``arm`` is low.
+- A point of a replaced capture issued on the edge that acts on
+  ``swp_start`` leaves without ``dec_valid``.
+- The clock hub's check takes ``force_gate`` as the enable's load saw it.
+
+Each fault has a run that fails on 1.2 and passes on 1.3: the partition
+bench's adcsleep, adcshort, gateshort and replacehalf, the chip bench's
+gate_release (also at the end of its clear_edges run) and ``make
+sweep-crossing``, which now runs the full stimulus with ``FORCE_GATE`` at any
+time (`Tests`_).
 
 Related weaknesses
 ------------------
@@ -315,22 +349,23 @@ Tests
 -----
 
 ``make adc-sleep`` and ``make abort-restart`` apply
-``tests/errata/errata.patch`` and ``errata_runs.svh`` to a copy of the
-partition testbench under ``build/errata``. Each runs once with the
+``tests/errata/errata.patch`` and ``errata_runs.svh`` to a copy of release
+1.0's partition testbench under ``build/errata``. Each runs once with the
 workaround's timing, which passes, and once with the legal timing that the
-fault breaks, which fails, so both targets fail while the faults stand. They
-were listed misses while the faults stood. ``ERRATA_RELEASE`` (default
-1.2) picks the RTL that they run on; on 1.2 both pass, and CI runs them
-there (``make eco12-errata``).
+fault breaks, which fails. ``ERRATA_RELEASE`` picks the RTL of release 1.0,
+1.1 or 1.2; both pass on 1.2. ``make force-gate-trigger`` fails on releases
+1.0 to 1.2. These targets belong to the ECO build of those releases and run
+at the commit that the README names.
 
-``make force-gate-trigger`` fails on releases 1.0 to 1.2 while the clock
-hub's check stands, and is a listed miss in the README.
-
-``make sweep-crossing`` fails on release 1.2 while its two faults stand, and
-is a listed miss in the README. CI runs ``make sweep-crossing-workaround``,
-which must pass, and ``make sweep-crossing-bad``, which passes only when the
-bench catches a crossing that flips ``sweep_odd`` on the edge at which
-``arm`` falls (12 early starts on seed 1).
+From release 1.3 each fault of release 1.2 has its own run in the project's
+benches, which fails on 1.2 and passes on 1.3. The adcstop run of the
+partition bench also runs adcsleep, adcshort and stalearm, its abort run
+gateshort and replacehalf, and the chip bench's clear_edges run ends with
+gate_release; the chip bench's gate_arming runs as ``make gate-arming``.
+``make sweep-crossing`` (full stimulus, ``FORCE_GATE`` at any time) and
+``make sweep-crossing-grade`` must pass, and ``make sweep-crossing-bad``
+passes only when the bench catches a crossing whose core flips
+``sweep_odd`` at every disarming again (lost sweeps on all six seeds).
 
 .. code-block:: text
 
