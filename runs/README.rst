@@ -597,3 +597,73 @@ cells plus macros.
      -
      -
      -
+   * - flow13-1
+     - both levels
+     - first new run of release 1.3's RTL (read-back, word tag, dec_valid,
+       hub check), to GDS; partial sign-off passed, then the crossing bench
+       failed every seed and the RTL changed again
+     - +0.396, +0.401
+     - 0
+     - +0.124, +0.144
+     - 0
+     - 0
+     - 627,600, 614,760 (standard cells)
+     - ``repair13.rst``
+   * - crossing13
+     - partition
+     - the crossing bench on the repaired RTL: all 6 seeds pass at 6.666 and
+       at 6.0 ns, the broken crossing fails all 6; release 1.2 fails all 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair13.rst``, ``errata.rst``
+   * - flow13
+     - both levels
+     - release 1.3's new run with the 16-cycle wait and the clearing first
+       stage, to GDS and fill; partition utilization 65.0%
+     - +0.447, +0.401
+     - 0
+     - +0.130, +0.144
+     - 0
+     - 0
+     - 622,841, 614,760 (standard cells)
+     - ``repair13.rst``
+   * - sign13-part
+     - partition
+     - whole sign-off of flow13 with the benches of the release (adcstop run
+       with stalearm): SIGNOFF PASS, 29 checks
+     - +0.447
+     - 0
+     - +0.130
+     - 0
+     - 0
+     -
+     - ``fsi_part_13_signoff.txt``
+   * - sign13-top
+     - top
+     - whole sign-off of flow13, levels against the partition's run: SIGNOFF
+       PASS, 30 checks; IR 1.95% (VSS 1.79%)
+     - +0.401
+     - 0
+     - +0.144
+     - 0
+     - 0
+     -
+     - ``fsi_top_13_signoff.txt``
+   * - checks13
+     - both levels
+     - the own checks on flow13: four-state reset check, trigger latency
+       3.01 to 3.99 cycles, scan shift of all ten chains, equivalence of both
+       netlists, flat timing (+0.242, +0.102), clock report, fill windows
+       (Metal2 40.63%), idle power 10.46%: all pass
+     - +0.242 (flat)
+     - 0
+     - +0.102 (flat)
+     -
+     -
+     -
+     - ``repair13.rst``
+

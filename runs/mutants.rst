@@ -472,3 +472,25 @@ clears after the resets pass, because the counter already holds 0 there:
    BENCH FAIL a clear on the edge of an increment: SAMPLE_COUNT read 0x00000338 on core edge 5 after the clear on edge 1450, expected 0x00000000
    BENCH FAIL a clear an edge before an increment: SAMPLE_COUNT read 0x000003a8 on core edge 5 after the clear on edge 1617, expected 0x00000004
    BENCH FAIL SAMPLE_COUNT read 2128 after the sweep with clears
+
+Release 1.3
+-----------
+
+Runs sign13-part and sign13-top on release 1.3's RTL and benches. The
+partition's bench catches 27 of 30 mutants (90%) and 20 of 20 in control
+logic. One survivor of the first whole run, ``test_mode`` stuck at 1 in the
+clear of ``sync_cell_clear`` (so that the first stage of ``arm``'s
+synchronizer never clears), got its own run: ``stalearm`` leaves an arming
+in that stage over an ADC clock stop and restarts the ADC just before the
+next arming, and the mutant then takes a frame that began before that
+arming (``START_FRAME 156 began before the arming, the first frame after it
+is 157``). The three survivors left are the two flops without a reset in
+the filter (``in_start``, ``tree_centre``) and bit 28 of the frame counter,
+as before.
+
+The top's bench catches 29 of 30 (97%) and 17 of 20 in control logic. Its
+survivors are the reset synchronizer's first stage without a reset, the fit
+accumulator's ``ref_start`` stuck at 0 in ``u_part1``, bit 2 of the quiet
+count's load in ``u_part0`` and the line finder's ``weight_last`` stuck at 0.
+The bars are met. No run was written for these four in this release, so
+they stand as open items in the README.

@@ -2,19 +2,19 @@ name,figure,value
 fsi_part,bench_idle_end_ns,24005
 fsi_part,bench_idle_start_ns,4007
 fsi_part,bench_samples_per_kcycle,667
-fsi_part,cell_area_um2,618725
+fsi_part,cell_area_um2,622842
 fsi_part,core_area_um2,1.26204e+06
 fsi_part,die_area_um2,1.27764e+06
-fsi_part,excepted_endpoints,9428
+fsi_part,excepted_endpoints,9498
 fsi_part,exceptions,12
-fsi_part,hold_slack_ns,0.127165
+fsi_part,hold_slack_ns,0.130389
 fsi_part,max_delays_ns,29
 fsi_part,period_ns,6.666
-fsi_part,power_mw,49.6109
-fsi_part,setup_slack_ns,0.322777
-fsi_part,synth_cells,31938
-fsi_part,timed_endpoints,28376
-fsi_part,wire_length_um,1.40152e+06
+fsi_part,power_mw,49.0319
+fsi_part,setup_slack_ns,0.447466
+fsi_part,synth_cells,32299
+fsi_part,timed_endpoints,28550
+fsi_part,wire_length_um,1.41941e+06
 fsi_part_eco,bench_idle_end_ns,24005
 fsi_part_eco,bench_idle_start_ns,4007
 fsi_part_eco,bench_samples_per_kcycle,667
@@ -50,19 +50,19 @@ fsi_part_eco12,wire_length_um,1.41182e+06
 fsi_top,bench_idle_end_ns,25862
 fsi_top,bench_idle_start_ns,5864
 fsi_top,bench_samples_per_kcycle,2666
-fsi_top,cell_area_um2,611023
+fsi_top,cell_area_um2,614755
 fsi_top,core_area_um2,6.97546e+06
 fsi_top,die_area_um2,1.12896e+07
 fsi_top,excepted_endpoints,334
 fsi_top,exceptions,27
-fsi_top,hold_slack_ns,0.127717
+fsi_top,hold_slack_ns,0.143561
 fsi_top,max_delays_ns,59.666
 fsi_top,period_ns,6.666
-fsi_top,power_mw,229.52
-fsi_top,setup_slack_ns,0.505501
-fsi_top,synth_cells,29555
+fsi_top,power_mw,228.477
+fsi_top,setup_slack_ns,0.400699
+fsi_top,synth_cells,29710
 fsi_top,timed_endpoints,23577
-fsi_top,wire_length_um,2.64696e+06
+fsi_top,wire_length_um,2.67959e+06
 fsi_top_eco,bench_idle_end_ns,25862
 fsi_top_eco,bench_idle_start_ns,5864
 fsi_top_eco,bench_samples_per_kcycle,2666
