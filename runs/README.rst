@@ -667,3 +667,14 @@ cells plus macros.
      -
      - ``repair13.rst``
 
+   * - ci-7
+     - release 1.3
+     - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``24a7cda``,
+       beside sign13-part: passed in 36 min 14 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
