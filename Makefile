@@ -336,6 +336,15 @@ signoff-checks: | signoff-part handoff
 
 .PHONY: handoff signoff signoff-part signoff-top signoff-checks
 
+# RELEASE IDENTITY
+# Release 1.3 rebuilt from today's sources must give the hand-off that its release run built
+# (runs/handoff/handoff-1.3.sha256), with only the GDS dates and the SPEF *DATE lines free to
+# differ. Releases 1.0 to 1.2 are compared at the commit that the README names.
+release-identity: handoff
+	python3 scripts/handoff_check.py check $(HANDOFF) runs/handoff/handoff-1.3.sha256
+
+.PHONY: release-identity
+
 # CONTINUOUS INTEGRATION
 # The same checks as a landing: the model's tests, sign-off's function groups on both levels,
 # the four-state reset check, the full-size flow to GDS at both levels, sign-off's constraint,

@@ -678,3 +678,15 @@ cells plus macros.
      -
      -
      -
+   * - release-6
+     - release 1.3
+     - ``make signoff`` in a clean clone of ``a1f0195`` with an empty
+       ``HOME``: exit 0 after 1 h 1 min, SIGNOFF PASS at both levels (30 and
+       31 checks), every own check passing; release 1.3 declared
+     - +0.447, +0.401
+     - 0
+     - +0.130, +0.144
+     - 0
+     - 0
+     -
+     - ``release.rst``

@@ -353,3 +353,47 @@ release-2, on the build that the release run had left, passed in 15 min 20 s
 (exit 0), with the partition's mutants at 26 of 30 and the top's passing.
 In a fresh clone of ``f04cefc`` with an empty build folder and an empty
 ``HOME``, ``.ci/run`` passed from scratch in 21 min 58 s (exit 0).
+
+Release-6: release 1.3 declared
+-------------------------------
+
+Release-6 ran ``make signoff`` in a fresh clone of ``a1f0195`` with an empty
+build folder and an empty ``HOME``, and ended with exit 0 after 1 h 1 min
+12 s. Release 1.3 is a new run of both levels from ``rtl/``, so the target
+builds both levels from synthesis, signs off the partition and then the top,
+and runs the own checks beside the top's run. Both configurations gave
+SIGNOFF PASS, with ``record`` passing against the figures of runs
+sign13-part and sign13-top, and every own check passed, so release 1.3 is
+declared on ``a1f0195``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ns)
+     - power (mW), IR drop
+   * - ``fsi_part``
+     - SIGNOFF PASS, 30 passed
+     - +0.447, +0.130
+     - 49.03, 0.07%
+   * - ``fsi_top``
+     - SIGNOFF PASS, 31 passed (levels against the partition's run among
+       them)
+     - +0.401, +0.144
+     - 228.48, 1.95%
+
+The own checks: ``XCHECK PASS``, trigger latency 3.01 to 3.99 core cycles,
+lowest Metal2 window 40.63%, ``SCAN PASS`` on all ten chains of the chip
+(719 and 3,915 flops in each partition, 108 and 4,327 in the top) and both
+of the partition, both netlists equivalent to the RTL, flat timing and the
+clock report passing, and idle power 10.46% for the chip (4.72% for the
+partition alone). The hand-off's manifest, written with the GDS and SPEF
+dates left out, is ``runs/handoff/handoff-1.3.sha256``; the working build of
+the same commit gave the same 19 files (``make release-identity``).
+
+.. code-block:: text
+
+   SIGNOFF PASS fsi_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
+   Exit status: 0

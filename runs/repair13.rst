@@ -124,5 +124,6 @@ The new run closed at both levels with no change to the flow:
      - 10.04%
      - 10.46%
 
-What was not run: a release run of ``make signoff`` in a clean clone, and
-gate-level simulation beyond sign-off's own.
+Release-6 (``release.rst``) then ran ``make signoff`` on ``a1f0195`` in a
+clean clone and declared release 1.3. Gate-level simulation beyond
+sign-off's own was not run.
