@@ -761,9 +761,12 @@ every gate directly, so the first gated edge is the fourth core edge after
 the pad's edge is sampled. In ``test_mode`` or with ``scan_en`` every gate is
 open, and every gate is open while the top's ``core_clk`` domain is in reset,
 so that every gated flop sees its reset with a running clock. A partition
-keeps its clock request up until 64 core cycles after it takes a capture's
-last word or aborts. An accepted ``swp_start`` ends this quiet time at once,
-and the new sweep keeps the request up.
+keeps its clock request up until 64 core cycles after ``arm`` falls, that
+is after it takes a capture's last word or an armed capture aborts. A sweep
+that aborts before the partition has armed puts nothing into the filter,
+CORDIC and unwrap pipeline, and leaves no quiet time. An accepted
+``swp_start`` ends this quiet time at once, and the new sweep keeps the
+request up.
 
 The result buffer, ``reg_bank``, ``sweep_ctrl`` and the clock hub run on the
 ungated branch.
