@@ -13,23 +13,34 @@ TOP_DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/fsi_top/config.mk
 # without it.
 FILL_KEEPOUT = 'RM_IHPSG13_*' 'bondpad_*'
 
+# The seal ring and the fill are redone when the die, the fill script, its settings or the routed
+# GDS change, as the flow's stages are: the stamps name their inputs' content, not their dates.
+text_hash = $(shell echo '$(1)' | sha256sum | cut -c1-16)
+SEALRING_STAMP := $(FILL_OUT)/.sealring-$(call text_hash,$(TOP_DIE_AREA))
+FILL_STAMP := $(FILL_OUT)/.fill-$(call content_hash,scripts/gds_fill.py $(FILL_RULES))-$(call text_hash,$(FILL_KEEPOUT))-$(notdir $(SEALRING_STAMP))-$(notdir $(fsi_top_GDS_STAMP))
+
 # The kit's script puts the seal ring's outer boundary on the die edge.
-$(FILL_OUT)/sealring.gds: flow/fsi_top/config.mk
+$(SEALRING_STAMP):
 	mkdir -p $(FILL_OUT)
-	rm -f $@
+	rm -f $(FILL_OUT)/sealring.gds $(FILL_OUT)/.sealring-*
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
-		-rd width=$(word 3,$(TOP_DIE_AREA)) -rd height=$(word 4,$(TOP_DIE_AREA)) -rd output=$(abspath $@) \
+		-rd width=$(word 3,$(TOP_DIE_AREA)) -rd height=$(word 4,$(TOP_DIE_AREA)) -rd output=$(abspath $(FILL_OUT)/sealring.gds) \
 		> $(FILL_OUT)/sealring.log 2>&1
-	test -s $@
+	test -s $(FILL_OUT)/sealring.gds
+	touch $@
 
 # The flow's GDS stamp, not the GDS itself, is the prerequisite: only the stamp has a rule.
-build/fsi_top/final_filled.gds: $(fsi_top_GDS_STAMP) $(FILL_OUT)/sealring.gds scripts/gds_fill.py
+$(FILL_STAMP): $(fsi_top_GDS_STAMP) $(SEALRING_STAMP)
+	rm -f $(FILL_OUT)/.fill-*
 	python3 scripts/gds_fill.py fill build/fsi_top/final.gds $(FILL_OUT)/fsi_top_filled.gds --rules $(FILL_RULES) \
 		--seal $(FILL_OUT)/sealring.gds --keepout $(FILL_KEEPOUT) --threads $(FILL_THREADS) \
 		--summary $(FILL_OUT)/fsi_top_fill.json > $(FILL_OUT)/fsi_top_fill.log 2>&1 \
 		|| { cat $(FILL_OUT)/fsi_top_fill.log; exit 1; }
 	cat $(FILL_OUT)/fsi_top_fill.log
-	mv $(FILL_OUT)/fsi_top_filled.gds $@
+	mv $(FILL_OUT)/fsi_top_filled.gds build/fsi_top/final_filled.gds
+	touch $@
+
+build/fsi_top/final_filled.gds: $(FILL_STAMP) ;
 
 # $(call density_check,gds,top cell,folder): the kit's density rules alone. The runner's own exit
 # status is not read, so that only the marker database decides, and a run that leaves none fails.
