@@ -494,3 +494,19 @@ accumulator's ``ref_start`` stuck at 0 in ``u_part1``, bit 2 of the quiet
 count's load in ``u_part0`` and the line finder's ``weight_last`` stuck at 0.
 The bars are met. No run was written for these four in this release, so
 they stand as open items in the README.
+
+Reasoning on the top's survivors of release 1.3, after sign13-top (no run):
+mutant 96 sets bit 2 of the value that holds ``quiet_count`` while ``arm``
+is high, so the count starts at 4 and the quiet time after ``arm`` falls is
+60 core cycles instead of 64. Since release 1.2 every arming follows an
+accepted ``swp_start``, which loads the count with its end value on the
+same edge that leaves ``arm`` low, so ``quiet_done`` is always true in the
+state that waits to arm, and that term of the arming condition is
+redundant. The count then only holds ``stat_clk_req`` up, and the mutant
+closes the partition's clock gate four cycles early. No register or pin
+shows the gate. The mutant changes more than the clock's activity only if
+the filter, CORDIC and unwrap pipeline still holds a value between 60 and
+64 cycles after ``arm`` falls. No run of the chip bench shows a
+difference, but the drain time was not measured by itself, so this is
+reasoning, not a proof. The redundant term is listed as a weakness of the
+RTL.
