@@ -73,3 +73,18 @@ density-check:
 	$(call density_check,$(DENSITY_GDS),$(DENSITY_TOP),$(DENSITY_OUT))
 
 .PHONY: top-fill top-windows top-density density-check
+
+# ANTENNA RATIOS WITH THE DIODE THAT EACH LEVEL JOINS
+# The kit's antenna deck, which sign-off runs, counts a gate's diode from the finished net, so a
+# partition input or a gate that a partition output drives, whose driver a higher metal joins,
+# passes unseen. scripts/strict_antenna.py derives a deck that counts a diode only from the level
+# that joins it, and fails on any marker. It reads the whole chip (about 35 minutes at 8 threads).
+ANTENNA_GDS = $(TOP_SIGNOFF_GDS)
+ANTENNA_TOP = fsi_top
+ANTENNA_OUT = $(FILL_OUT)/antenna
+ANTENNA_THREADS = 4
+
+top-antenna: $(TOP_SIGNOFF_GDS)
+	python3 scripts/strict_antenna.py run $(ANTENNA_GDS) $(ANTENNA_TOP) $(ANTENNA_OUT) --threads $(ANTENNA_THREADS)
+
+.PHONY: top-antenna
