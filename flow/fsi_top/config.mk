@@ -83,8 +83,12 @@ export LEVEL_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 # ROUTING
 # The last repair after detailed routing times both modes on extracted wires. Port nets join pad
 # and bond pad where their pins abut, which extraction reads as open unless told to keep them.
+# Diodes beside the gates on partition output nets go in before global routing, and again after
+# the last repair for the buffers that the repairs put on those nets.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
-export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTE_HOOK)
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hook.tcl
+export ROUTE_REPAIR_TCL = $(PNR_ROUTE_HOOK)
+export PARTITION_DIODES_ROUTE_TCL = $(TOP_FLOW)/partition_diodes_route.tcl
 export ROUTE_MODES = func $(TOP_FLOW)/flow.sdc shift $(FSI_ROOT)/constraints/fsi_top.shift.sdc
 export ROUTE_EXTRACT_OPTIONS = $(PNR_EXTRACT_ABUTTED)
 
