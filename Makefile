@@ -292,7 +292,7 @@ gate-arming:
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
 # constraints for both modes, and the partition's abstract and timing views, under the names
 # that the integration notes give.
-HANDOFF = build/handoff-1.3
+HANDOFF = build/handoff-1.4
 PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
 	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
@@ -323,8 +323,8 @@ signoff-part: part-views
 signoff-top: signoff-part handoff
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
 
-RELEASE_CHECKS = xcheck trigger-latency top-windows scan-shift-part scan-shift-chip equiv-part equiv-top \
-	flat-timing clock-report idle-power
+RELEASE_CHECKS = xcheck trigger-latency top-windows top-antenna scan-shift-part scan-shift-chip equiv-part \
+	equiv-top flat-timing clock-report idle-power
 
 # The own checks start once the partition is signed off and both levels are built, and run
 # beside the top's sign-off.
@@ -337,11 +337,11 @@ signoff-checks: | signoff-part handoff
 .PHONY: handoff signoff signoff-part signoff-top signoff-checks
 
 # RELEASE IDENTITY
-# Release 1.3 rebuilt from today's sources must give the hand-off that its release run built
-# (runs/handoff/handoff-1.3.sha256), with only the GDS dates and the SPEF *DATE lines free to
-# differ. Releases 1.0 to 1.2 are compared at the commit that the README names.
+# Release 1.4 rebuilt from today's sources must give the hand-off that its release run built
+# (runs/handoff/handoff-1.4.sha256), with only the GDS dates and the SPEF *DATE lines free to
+# differ. Releases 1.0 to 1.3 are compared at the commits that the README names.
 release-identity: handoff
-	python3 scripts/handoff_check.py check $(HANDOFF) runs/handoff/handoff-1.3.sha256
+	python3 scripts/handoff_check.py check $(HANDOFF) runs/handoff/handoff-1.4.sha256
 
 .PHONY: release-identity
 

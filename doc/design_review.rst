@@ -415,3 +415,14 @@ ECO targets, which run at the commit that the README names.
      - ``part +test=stalearm`` (``START_FRAME`` one frame early with a
        first stage that never clears), ``make sweep-crossing`` (138 early
        starts on seed 4 with a plain synchronizer)
+   * - E22
+     - Found on release 1.3's chip GDS by the stricter antenna check: the
+       timing repairs after global routing put buffers on partition output
+       nets after their diodes were placed, and a buffer that takes over such
+       a net has no diode beside it. Four nets with long Metal4 wires reach
+       cumulative ratios of 208 to 270 against 200; sign-off's deck passes
+       them, since it counts the partition's driver from the finished net.
+     - medium
+     - After the last repair every gate on a partition output net without a
+       diode within 10 um gets one (release 1.4, ``runs/antenna.rst``).
+     - ``make top-antenna`` (32 markers on release 1.3, none on 1.4)

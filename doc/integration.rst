@@ -8,10 +8,11 @@ These notes are for the team that puts the die into its package and system.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the current release, 1.3, from a clean
-checkout into ``build/handoff-1.3/``, one folder for each level, and lists
+``make handoff`` builds every view of the current release, 1.4, from a clean
+checkout into ``build/handoff-1.4/``, one folder for each level, and lists
 every file with its checksum in ``MANIFEST.sha256``. The views of releases
-1.0 to 1.2 are built at commit ``9a78875`` (README). Chip integration needs
+1.0 to 1.2 are built at commit ``9a78875``, and those of release 1.3 at
+commit ``d1a503a`` (README). Chip integration needs
 these:
 
 .. list-table::
@@ -83,6 +84,16 @@ sleep through any number of sweeps, and the host may set or clear
 and flow scripts, so every view is new; the die is timed flat from the new
 netlists and SPEF.
 
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes the top's layout alone: 243 antenna diodes beside the
+top's gates on partition output nets that the timing repairs after global
+routing had left without one, and their nets routed again
+(``runs/antenna.rst``). The partition's views, the function, the pins and
+every timing budget are release 1.3's. The top's GDS, netlist and SPEF are
+new; the die is timed flat from them as before.
+
 Pins and board
 --------------
 
@@ -131,8 +142,8 @@ is counted from the clock's pad, with the 5% late derate, and skew is the
 spread of late arrivals over the sinks that one pad edge triggers. The
 figures below are those of release 1.0's release run (``make signoff``),
 which rebuilt both levels from their sources and gave the same layouts as
-top-route-7 and part-route-9; release 1.3's skew and insertion figures are
-in the README (run checks13).
+top-route-7 and part-route-9; release 1.4's skew and insertion figures are
+in the README (run checks14).
 
 .. list-table:: Clock trees (``make clock-report``)
    :header-rows: 1

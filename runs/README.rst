@@ -690,3 +690,62 @@ cells plus macros.
      - 0
      -
      - ``release.rst``
+
+   * - antenna13
+     - release 1.3
+     - ``make top-antenna`` (antenna ratios with the diode that each level
+       joins) on release 1.3's chip GDS: 32 markers on four top nets from
+       partition outputs, ratios 208.2 to 270.0 against 200
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``antenna.rst``
+   * - flow14
+     - top
+     - release 1.4: release 1.3's top flow with diodes after the last repair
+       beside every gate on a partition output net (243 added), to GDS and
+       fill; the partition is release 1.3's
+     - +0.401
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 616,078 (standard cells)
+     - ``antenna.rst``
+   * - antenna14
+     - top
+     - ``make top-antenna`` on flow14's chip GDS: 0 markers
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``antenna.rst``
+   * - sign14-top
+     - top
+     - whole sign-off of flow14, levels against sign13-part: SIGNOFF PASS,
+       30 checks; IR 1.95% (VSS 1.79%)
+     - +0.401
+     - 0
+     - +0.144
+     - 0
+     - 0
+     -
+     - ``fsi_top_14_signoff.txt``
+   * - checks14
+     - both levels
+     - the own checks on flow14: four-state reset check, trigger latency
+       3.01 to 3.99 cycles, fill windows (Metal2 40.63%), scan shift of all
+       ten chains, equivalence of both netlists, flat timing (+0.242,
+       +0.102), clock report, idle power 10.46%: all pass
+     - +0.242 (flat)
+     - 0
+     - +0.102 (flat)
+     -
+     -
+     -
+     - ``antenna.rst``
