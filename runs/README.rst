@@ -749,3 +749,28 @@ cells plus macros.
      -
      -
      - ``antenna.rst``
+   * - ci-8
+     - release 1.4
+     - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``5ba8d48``,
+       beside release-7: passed in 37 min 48 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-7
+     - release 1.4
+     - ``make signoff`` in a clean clone of ``5ba8d48`` with an empty
+       ``HOME``: exit 0 after 1 h 1 min, SIGNOFF PASS at both levels (30 and
+       31 checks), every own check passing (the stricter antenna check among
+       them); release 1.4 declared. Release 1.3's hand-off rebuilt at
+       ``d1a503a``: HANDOFF CHECK PASS
+     - +0.447, +0.401
+     - 0
+     - +0.130, +0.144
+     - 0
+     - 0
+     -
+     - ``release.rst``

@@ -397,3 +397,56 @@ the same commit gave the same 19 files (``make release-identity``).
    SIGNOFF PASS fsi_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
    Exit status: 0
+
+Release-7: release 1.4 declared
+-------------------------------
+
+Release-7 ran ``make signoff`` in a fresh clone of ``5ba8d48`` with an empty
+build folder and an empty ``HOME``, and ended with exit 0 after 1 h 1 min
+16 s, beside the CI trial ci-8. Release 1.4 is release 1.3 with the top's
+diodes after the last repair (``antenna.rst``); the target rebuilt both
+levels from synthesis, signed off the partition and then the top, and ran
+the own checks, now with ``make top-antenna``, beside the top's run. Both
+configurations gave SIGNOFF PASS, with ``record`` passing against the
+figures of runs sign13-part and sign14-top, and every own check passed, so
+release 1.4 is declared on ``5ba8d48``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ns)
+     - power (mW), IR drop
+   * - ``fsi_part``
+     - SIGNOFF PASS, 30 passed
+     - +0.447, +0.130
+     - 49.03, 0.07%
+   * - ``fsi_top``
+     - SIGNOFF PASS, 31 passed (levels against the partition's run among
+       them)
+     - +0.401, +0.144
+     - 228.48, 1.95%
+
+The own checks: ``XCHECK PASS``, trigger latency 3.01 to 3.99 core cycles,
+lowest Metal2 window 40.63%, the stricter antenna check with 0 markers,
+``SCAN PASS`` on all ten chains of the chip and both of the partition, both
+netlists equivalent to the RTL, flat timing passing (func slow setup
++0.242 ns, func fast hold +0.102 ns, shift fast hold +0.089 ns), the clock
+report passing, and idle power 10.46% for the chip (4.72% for the partition
+alone). The hand-off's manifest, written with the GDS and SPEF dates left
+out, is ``runs/handoff/handoff-1.4.sha256``. Against release 1.3's it
+differs only in the top's GDS and SPEF: the partition's files and the top's
+netlist are the same. The working build of the same commit gave the same 19
+files (``make release-identity``'s comparison, run on the working build's
+hand-off).
+
+Release 1.3's hand-off rebuilt at ``d1a503a`` in a fresh clone with an empty
+build folder (``make release-identity``, 12 min 45 s): ``HANDOFF CHECK PASS``,
+19 files as in ``runs/handoff/handoff-1.3.sha256``.
+
+.. code-block:: text
+
+   SIGNOFF PASS fsi_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
+   Exit status: 0
