@@ -79,6 +79,11 @@ Results
 
 - antenna14 (``make top-antenna`` on flow14's filled GDS, 8 threads,
   about 25 min): 0 markers in all 31 rules of the stricter deck.
+- antenna-part (``python3 scripts/strict_antenna.py run
+  build/fsi_part/final.gds fsi_part DIR --threads 8`` on the partition's GDS
+  alone, as another top would take it, 6 min 37 s): 0 markers. Its inputs'
+  own diodes (``flow/fsi_part/port_diodes.tcl``) are joined on the lower
+  metals, so the partition needs no diode from the level above.
 - sign14-top (``signoff run signoff/fsi_top.toml --record``): SIGNOFF PASS,
   30 checks, the same figures as sign13-top within rounding: setup
   +0.401 ns, hold +0.144 ns, IR drop 1.95% (VSS 1.79%), power 228.48 mW,
