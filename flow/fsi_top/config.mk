@@ -83,12 +83,18 @@ export LEVEL_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 # ROUTING
 # The last repair after detailed routing times both modes on extracted wires. Port nets join pad
 # and bond pad where their pins abut, which extraction reads as open unless told to keep them.
-# Diodes beside the gates on partition output nets go in before global routing, and again after
-# the last repair for the buffers that the repairs put on those nets.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
+# Diodes beside the gates on partition output nets and beside the hardened blocks' inputs go in
+# before global routing, and again after the last repair where the repairs left one without.
+# Then the antenna repair runs again with a margin of ROUTE_ANTENNA_MARGIN percent below the
+# limits (antenna_margin.tcl says why), for at most ROUTE_ANTENNA_ROUNDS rounds.
+export BLOCK_DIODES_COMMON_TCL = $(TOP_FLOW)/block_diodes_common.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/block_diodes.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hook.tcl
 export ROUTE_REPAIR_TCL = $(PNR_ROUTE_HOOK)
-export PARTITION_DIODES_ROUTE_TCL = $(TOP_FLOW)/partition_diodes_route.tcl
+export BLOCK_DIODES_ROUTE_TCL = $(TOP_FLOW)/block_diodes_route.tcl
+export ANTENNA_MARGIN_TCL = $(TOP_FLOW)/antenna_margin.tcl
+export ROUTE_ANTENNA_MARGIN = 25
+export ROUTE_ANTENNA_ROUNDS = 4
 export ROUTE_MODES = func $(TOP_FLOW)/flow.sdc shift $(FSI_ROOT)/constraints/fsi_top.shift.sdc
 export ROUTE_EXTRACT_OPTIONS = $(PNR_EXTRACT_ABUTTED)
 

@@ -17,12 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps down the spine and TopMetal2 straps across the whole core, over the partitions too.
 set ring_width 10.0
 set ring_offset 4.5
+# The VDD and VSS rings are wider than 5.0 um and run side by side the whole core's length, so
+# they keep 5.0 um apart (TM2.bR: lines wider than 5.0 um over a run of more than 50 um).
+set ring_spacing 5.0
 set tm1_width 2.2
 # The whole core's current runs along the TopMetal2 straps to the ring. At 2.2 um they read a
 # static drop of 2.01% (limit 2%) at partition 1, so they are 4.0 um wide.
 set tm2_width 4.0
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
