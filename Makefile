@@ -323,7 +323,7 @@ signoff-part: part-views
 signoff-top: signoff-part handoff
 	$(SIGNOFF) run signoff/fsi_top.toml --out $(SIGNOFF_OUT)/fsi_top
 
-RELEASE_CHECKS = xcheck trigger-latency top-windows top-antenna scan-shift-part scan-shift-chip equiv-part \
+RELEASE_CHECKS = xcheck trigger-latency top-windows top-antenna top-wide-spacing scan-shift-part scan-shift-chip equiv-part \
 	equiv-top flat-timing clock-report idle-power
 
 # The own checks start once the partition is signed off and both levels are built, and run
@@ -379,7 +379,7 @@ ci-netlist: ci-flow
 
 ci-checks: ci-flow
 	python3 -m pytest -q tests/flow
-	$(MAKE) top-windows
+	$(MAKE) top-windows top-wide-spacing
 
 # Both benches at the faster grade's core period, and the sweep-state crossing bench: the full
 # stimulus, at the grade's period with its bound, and on a broken crossing, which it must catch.

@@ -88,3 +88,15 @@ top-antenna: $(TOP_SIGNOFF_GDS)
 	python3 scripts/strict_antenna.py run $(ANTENNA_GDS) $(ANTENNA_TOP) $(ANTENNA_OUT) --threads $(ANTENNA_THREADS)
 
 .PHONY: top-antenna
+
+# SPACE BESIDE WIDE TOPMETAL2 LINES
+# The kit's TopMetal2 rules ask 5.0 um beside a line wider than 5.0 um over a run of more than
+# 50 um (TM2.bR), which the core ring's two 10 um rings must keep. Sign-off's DRC and the kit's
+# own TopMetal2 table both passed them 3.0 um apart, so scripts/wide_spacing.py measures the rule
+# on the merged layer of the chip GDS, and any marker fails.
+WIDE_SPACING_GDS = $(TOP_SIGNOFF_GDS)
+
+top-wide-spacing: $(TOP_SIGNOFF_GDS)
+	python3 scripts/wide_spacing.py $(WIDE_SPACING_GDS) fsi_top --layer 134/0 --width 5.0 --space 5.0 --run 50.0
+
+.PHONY: top-wide-spacing
