@@ -87,7 +87,18 @@ ANTENNA_THREADS = 4
 top-antenna: $(TOP_SIGNOFF_GDS)
 	python3 scripts/strict_antenna.py run $(ANTENNA_GDS) $(ANTENNA_TOP) $(ANTENNA_OUT) --threads $(ANTENNA_THREADS)
 
-.PHONY: top-antenna
+# A survey with the same deck, the metal ratio's limit lowered to ANTENNA_SURVEY_FROM, lists every
+# gate over that with its ratios: the highest cumulative metal ratios, apart for the top's own
+# gates and those inside the partitions. It judges nothing (about 25 minutes).
+ANTENNA_SURVEY_FROM = 120
+ANTENNA_SURVEY_OUT = $(FILL_OUT)/antenna_survey
+
+top-antenna-survey: $(TOP_SIGNOFF_GDS)
+	python3 scripts/strict_antenna.py survey $(ANTENNA_GDS) $(ANTENNA_TOP) $(ANTENNA_SURVEY_OUT) \
+		--from $(ANTENNA_SURVEY_FROM) --threads $(ANTENNA_THREADS) \
+		--def build/fsi_top/final.def --lef build/fsi_part/fsi_part.lef --block fsi_part
+
+.PHONY: top-antenna top-antenna-survey
 
 # SPACE BESIDE WIDE TOPMETAL2 LINES
 # The kit's TopMetal2 rules ask 5.0 um beside a line wider than 5.0 um over a run of more than

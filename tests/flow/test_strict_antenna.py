@@ -150,3 +150,54 @@ def test_changed_kit_deck_fails(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 2
     assert "diode flag" in result.stdout
+
+
+# SURVEY
+def survey(gds, folder, *extra):
+    return subprocess.run([sys.executable, SCRIPT, "survey", str(gds), "TOP", str(folder), "--from", "50",
+                           "--threads", "1", *extra], capture_output=True, text=True)
+
+
+def test_survey_lists_a_gate_under_the_limit(tmp_path):
+    """A 40 um wire passes the check, and the survey from 50 lists it with its ratio."""
+    write_gate(tmp_path / "mid.gds", 40.0, None)
+    assert run(tmp_path / "mid.gds", tmp_path / "check").returncode == 0
+    result = survey(tmp_path / "mid.gds", tmp_path / "out")
+    assert result.returncode == 0, result.stdout + result.stderr
+    line = [text for text in result.stdout.splitlines() if text.startswith("TOP:")]
+    assert len(line) == 1 and "0 at 200 or more" in line[0]
+    highest = float(line[0].split("highest ")[1].split()[0])
+    assert 50.0 < highest < 200.0
+
+
+def test_survey_sorts_by_block(tmp_path):
+    write_gate(tmp_path / "mid.gds", 40.0, None)
+    (tmp_path / "b.lef").write_text("MACRO blk\n  CLASS BLOCK ;\n  SIZE 10 BY 10 ;\nEND blk\n")
+    (tmp_path / "t.def").write_text("UNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 1 ;\n"
+                                    "    - u_b blk + FIXED ( 0 0 ) N ;\nEND COMPONENTS\n")
+    result = survey(tmp_path / "mid.gds", tmp_path / "out", "--def", str(tmp_path / "t.def"),
+                    "--lef", str(tmp_path / "b.lef"), "--block", "blk")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "TOP, inside a blk:" in result.stdout
+
+
+def test_survey_deck_lowers_only_the_metal_limit(tmp_path):
+    text = open(strict_antenna.KIT_DECK).read()
+    deck = strict_antenna.survey_deck(text, "/decks", 120)
+    assert "ant_b_ratio = 120.0" in deck
+    assert deck.replace("ant_b_ratio = 120.0", "") == \
+        strict_antenna.stricter_deck(text, "/decks").replace("ant_b_ratio = drc_rules['Ant_b'].to_f ", "")
+    with pytest.raises(ValueError):
+        strict_antenna.survey_deck(text.replace("ant_b_ratio = drc_rules['Ant_b']", "ant_b = drc_rules['Ant_b']"),
+                                   "/decks", 120)
+
+
+def test_survey_of_a_bad_report_fails(tmp_path):
+    report = tmp_path / "bad.lyrdb"
+    report.write_text("<report-database><categories/><items><item><category>'Ant.b_Metal1'</category>"
+                      "<cell>TOP</cell><values><value>polygon: (0,0;0,1;1,1;1,0)</value></values></item>"
+                      "</items></report-database>")
+    with pytest.raises(ValueError):
+        strict_antenna.survey_ratios(report)
+    missing = survey(tmp_path / "none.gds", tmp_path / "out")
+    assert missing.returncode == 2
