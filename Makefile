@@ -292,7 +292,7 @@ gate-arming:
 # What chip integration takes: each level's GDS, netlist, parasitics for every corner and
 # constraints for both modes, and the partition's abstract and timing views, under the names
 # that the integration notes give.
-HANDOFF = build/handoff-1.4
+HANDOFF = build/handoff-1.5
 PART_VIEWS_HANDOFF = build/fsi_part/fsi_part.lef \
 	$(foreach corner,slow typ fast,build/fsi_part/fsi_part_$(corner).lib build/fsi_part/fsi_part_$(corner).spef) \
 	constraints/fsi_part.func.sdc constraints/fsi_part.shift.sdc
@@ -337,11 +337,11 @@ signoff-checks: | signoff-part handoff
 .PHONY: handoff signoff signoff-part signoff-top signoff-checks
 
 # RELEASE IDENTITY
-# Release 1.4 rebuilt from today's sources must give the hand-off that its release run built
-# (runs/handoff/handoff-1.4.sha256), with only the GDS dates and the SPEF *DATE lines free to
-# differ. Releases 1.0 to 1.3 are compared at the commits that the README names.
+# Release 1.5 rebuilt from today's sources must give the hand-off that its release run built
+# (runs/handoff/handoff-1.5.sha256), with only the GDS dates and the SPEF *DATE lines free to
+# differ. Releases 1.0 to 1.4 are compared at the commits that the README names.
 release-identity: handoff
-	python3 scripts/handoff_check.py check $(HANDOFF) runs/handoff/handoff-1.4.sha256
+	python3 scripts/handoff_check.py check $(HANDOFF) runs/handoff/handoff-1.5.sha256
 
 .PHONY: release-identity
 

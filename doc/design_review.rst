@@ -426,3 +426,30 @@ ECO targets, which run at the commit that the README names.
      - After the last repair every gate on a partition output net without a
        diode within 10 um gets one (release 1.4, ``runs/antenna.rst``).
      - ``make top-antenna`` (32 markers on release 1.3, none on 1.4)
+   * - E23
+     - Found on release 1.4's chip GDS by a measure that counts each driver
+       and diode only from the metal that joins it: gate ``_32566_/A``
+       (net ``net4631``) has a TopMetal1 stub whose driver only TopMetal2
+       joins, at 222 on TopMetal1 against 200. The router and the stricter
+       deck both count 193.3 there and pass it. The stock antenna repair
+       aims at the limit itself, so 132 of release 1.4's ratios were over
+       150 by the router's count (the highest 198.5), and the top's
+       repair cannot judge nets into the hardened blocks or from pads at
+       all, since their abstracts carry no gate area or diffusion.
+     - medium
+     - A diode beside every gate on a net from a partition output or a pad
+       and beside every block input that no standard cell drives from within
+       20 um, before global routing and again after the last repair; then
+       the antenna repair with a margin of 25% and a diode beside each gate
+       that it leaves (release 1.5, ``runs/antenna.rst``).
+     - the flow's margin step (no ratio over 150 by the router's count);
+       ``make top-antenna``
+   * - E24
+     - The core ring's VDD and VSS rings, 10 um wide, run 3.0 um apart along
+       the whole core, and the kit's TopMetal2 rule TM2.bR asks 5.0 um beside
+       a line wider than 5.0 um over a run of more than 50 um: two markers,
+       at (1680.00, 343.10) and (1680.00, 3017.32), on release 1.4. Sign-off's
+       DRC and the kit's own TopMetal2 table pass them.
+     - low
+     - The rings are 5.0 um apart (release 1.5, ``flow/fsi_top/pdn.tcl``).
+     - ``make top-wide-spacing`` (2 markers on release 1.4, none on 1.5)

@@ -8,11 +8,11 @@ These notes are for the team that puts the die into its package and system.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the current release, 1.4, from a clean
-checkout into ``build/handoff-1.4/``, one folder for each level, and lists
+``make handoff`` builds every view of the current release, 1.5, from a clean
+checkout into ``build/handoff-1.5/``, one folder for each level, and lists
 every file with its checksum in ``MANIFEST.sha256``. The views of releases
-1.0 to 1.2 are built at commit ``9a78875``, and those of release 1.3 at
-commit ``d1a503a`` (README). Chip integration needs
+1.0 to 1.2 are built at commit ``9a78875``, those of release 1.3 at commit
+``d1a503a`` and those of release 1.4 at commit ``0694d29`` (README). Chip integration needs
 these:
 
 .. list-table::
@@ -84,6 +84,19 @@ sleep through any number of sweeps, and the host may set or clear
 and flow scripts, so every view is new; the die is timed flat from the new
 netlists and SPEF.
 
+Changes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the top's layout alone. The core's VDD and VSS rings on
+TopMetal1 and TopMetal2 stand 5.0 um apart (3.0 um before), as the kit's
+TopMetal2 rule TM2.bR asks beside lines wider than 5.0 um, so the outer ring
+lies 2.0 um nearer the pads. The top has diodes beside the gates on nets
+from partition outputs and pads and beside the hardened blocks' inputs, and
+its antenna ratios are held 25% below their limits by the router's count
+(``runs/antenna.rst``). The partition's views, the function, the pins and
+every timing budget are release 1.3's. The top's GDS, netlist and SPEF are
+new; the die is timed flat from them as before.
+
 Changes in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -142,8 +155,8 @@ is counted from the clock's pad, with the 5% late derate, and skew is the
 spread of late arrivals over the sinks that one pad edge triggers. The
 figures below are those of release 1.0's release run (``make signoff``),
 which rebuilt both levels from their sources and gave the same layouts as
-top-route-7 and part-route-9; release 1.4's skew and insertion figures are
-in the README (run checks14).
+top-route-7 and part-route-9; release 1.5's skew and insertion figures are
+in the README (run checks15).
 
 .. list-table:: Clock trees (``make clock-report``)
    :header-rows: 1

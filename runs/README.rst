@@ -774,3 +774,110 @@ cells plus macros.
      - 0
      -
      - ``release.rst``
+   * - wide14
+     - top
+     - ``scripts/wide_spacing.py`` on release 1.4's chip GDS: 2 markers,
+       the core rings 3.0 um apart at (1680.00, 343.10) and
+       (1680.00, 3017.32); the kit's ``run_drc.py --table topmetal1
+       --table topmetal2`` (recommended rules on) on the same GDS: no marker
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``antenna.rst``
+   * - survey14
+     - top
+     - ``strict_antenna.py survey`` from 120 on release 1.4's chip GDS: the
+       top's own gates up to 198.5 (188 shapes at 150 or more), the
+       partitions' up to 199.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``antenna.rst``
+   * - flow15
+     - top
+     - release 1.5 (``6cbb5ad``): core rings 5.0 um apart, diodes beside
+       gates on nets from partition outputs and pads and beside block inputs
+       (1,940 before global routing, 518 after the last repair), antenna
+       repair with a 25% margin (none over it after two rounds); 2,462 diodes
+       in all
+     - +0.574
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 613,245 (standard cells)
+     - ``antenna.rst``
+   * - antenna15
+     - top
+     - ``make top-antenna`` on flow15's chip GDS: 0 markers
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``antenna.rst``
+   * - survey15
+     - top
+     - ``make top-antenna-survey`` on flow15's chip GDS: the top's own gates
+       up to 149.9 (none at 150), the partitions' up to 199.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``antenna.rst``
+   * - wide15
+     - top
+     - ``make top-wide-spacing`` on flow15's chip GDS: 0 markers; the kit's
+       TopMetal1 and TopMetal2 tables: no marker
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``antenna.rst``
+   * - sign15-part
+     - partition
+     - whole sign-off of the unchanged partition: SIGNOFF PASS, 30 checks,
+       its recorded figures matched
+     - +0.447
+     - 0
+     - +0.130
+     - 0
+     - 0
+     -
+     - ``fsi_part_15_signoff.txt``
+   * - sign15-top
+     - top
+     - whole sign-off of flow15, levels against sign15-part: SIGNOFF PASS,
+       30 checks; IR 1.95% (VSS 1.79%), power 227.68 mW
+     - +0.574
+     - 0
+     - +0.136
+     - 0
+     - 0
+     -
+     - ``fsi_top_15_signoff.txt``
+   * - checks15
+     - both levels
+     - the own checks on flow15: four-state reset check, trigger latency
+       3.01 to 3.99 cycles, fill windows (Metal2 40.55%), scan shift of all
+       ten chains, equivalence of both netlists, flat timing (+0.242,
+       +0.061), clock report (func slow: ``core_clk`` skew 0.140 and
+       0.273 ns, insertion 4.016 ns), idle power 10.39%: all pass
+     - +0.242 (flat)
+     - 0
+     - +0.061 (flat)
+     -
+     -
+     -
+     - ``antenna.rst``

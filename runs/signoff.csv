@@ -50,19 +50,19 @@ fsi_part_eco12,wire_length_um,1.41182e+06
 fsi_top,bench_idle_end_ns,25862
 fsi_top,bench_idle_start_ns,5864
 fsi_top,bench_samples_per_kcycle,2666
-fsi_top,cell_area_um2,616078
+fsi_top,cell_area_um2,613245
 fsi_top,core_area_um2,6.97546e+06
 fsi_top,die_area_um2,1.12896e+07
-fsi_top,excepted_endpoints,334
+fsi_top,excepted_endpoints,344
 fsi_top,exceptions,27
-fsi_top,hold_slack_ns,0.143561
+fsi_top,hold_slack_ns,0.136438
 fsi_top,max_delays_ns,59.666
 fsi_top,period_ns,6.666
-fsi_top,power_mw,228.478
-fsi_top,setup_slack_ns,0.401022
+fsi_top,power_mw,227.678
+fsi_top,setup_slack_ns,0.574089
 fsi_top,synth_cells,29710
-fsi_top,timed_endpoints,23577
-fsi_top,wire_length_um,2.68069e+06
+fsi_top,timed_endpoints,23582
+fsi_top,wire_length_um,2.66287e+06
 fsi_top_eco,bench_idle_end_ns,25862
 fsi_top_eco,bench_idle_start_ns,5864
 fsi_top_eco,bench_samples_per_kcycle,2666
