@@ -881,3 +881,28 @@ cells plus macros.
      -
      -
      - ``antenna.rst``
+   * - ci-9
+     - release 1.5
+     - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``8964a4c``,
+       beside release-8: passed in 46 min 30 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-8
+     - release 1.5
+     - ``make signoff`` in a clean clone of ``8964a4c`` with an empty
+       ``HOME``: exit 0 after 1 h 12 min, SIGNOFF PASS at both levels (30 and
+       31 checks), every own check passing (the stricter antenna check and
+       the wide-line spacing among them); release 1.5 declared. Release
+       1.4's hand-off rebuilt at ``0694d29``: HANDOFF CHECK PASS
+     - +0.447, +0.574
+     - 0
+     - +0.130, +0.136
+     - 0
+     - 0
+     -
+     - ``release.rst``

@@ -8,7 +8,8 @@ fills the top and writes the hand-off, runs the sign-off command in full on
 the partition and then on the top, and last the project's own checks (the
 four-state reset check, the trigger latency, the fill's windows, the scan
 shift of both levels, equivalence of both netlists, flat timing, the clock
-report and idle power).
+report and idle power; since release 1.4 the stricter antenna check, and
+since release 1.5 the space beside wide TopMetal2 lines).
 
 First attempts
 --------------
@@ -444,6 +445,62 @@ hand-off).
 Release 1.3's hand-off rebuilt at ``d1a503a`` in a fresh clone with an empty
 build folder (``make release-identity``, 12 min 45 s): ``HANDOFF CHECK PASS``,
 19 files as in ``runs/handoff/handoff-1.3.sha256``.
+
+.. code-block:: text
+
+   SIGNOFF PASS fsi_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fsi_top: 31 passed; not applicable: frozen, rebuilt, faults
+   Exit status: 0
+
+Release-8: release 1.5 declared
+-------------------------------
+
+Release-8 ran ``make signoff`` in a fresh clone of ``8964a4c`` with an empty
+build folder and an empty ``HOME``, and ended with exit 0 after 1 h 12 min
+1 s, beside the CI trial ci-9 and, for its last quarter hour, release 1.4's
+identity run. Release 1.5 is release 1.4 with the top's core rings 5.0 um
+apart and its antenna steps (``antenna.rst``); the target rebuilt both
+levels from synthesis, signed off the partition and then the top, and ran
+the own checks, now with ``make top-wide-spacing``, beside the top's run.
+Both configurations gave SIGNOFF PASS, with ``record`` passing against the
+figures of runs sign13-part and sign15-top, and every own check passed, so
+release 1.5 is declared on ``8964a4c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, hold (ns)
+     - power (mW), IR drop
+   * - ``fsi_part``
+     - SIGNOFF PASS, 30 passed
+     - +0.447, +0.130
+     - 49.03, 0.07%
+   * - ``fsi_top``
+     - SIGNOFF PASS, 31 passed (levels against the partition's run among
+       them)
+     - +0.574, +0.136
+     - 227.68, 1.95%
+
+The own checks: ``XCHECK PASS``, trigger latency 3.01 to 3.99 core cycles,
+lowest Metal2 window 40.55%, the stricter antenna check with 0 markers, the
+wide-line spacing with 0 markers, ``SCAN PASS`` on all ten chains of the
+chip and both of the partition, both netlists equivalent to the RTL, flat
+timing passing (func slow setup +0.242 ns, hold at the fast corner
++0.061 ns in both modes), the clock report passing (func slow:
+``core_clk`` skew 0.140 ns in each partition and 0.273 ns die-wide,
+insertion 4.016 ns), and idle power 10.39% for the chip (4.72% for the
+partition alone). The hand-off's manifest, written with the GDS and SPEF
+dates left out, is ``runs/handoff/handoff-1.5.sha256``. Against release
+1.4's it differs only in the top's GDS, netlist and SPEF: the partition's
+files and every constraint are the same. The working build of the same
+flow gave the same 19 files (``make release-identity`` on the working
+build: ``HANDOFF CHECK PASS``).
+
+Release 1.4's hand-off rebuilt at ``0694d29`` in a fresh clone with an empty
+build folder (``make release-identity``, 13 min 26 s): ``HANDOFF CHECK PASS``,
+19 files as in ``runs/handoff/handoff-1.4.sha256``.
 
 .. code-block:: text
 

@@ -102,9 +102,9 @@ top-antenna-survey: $(TOP_SIGNOFF_GDS)
 
 # SPACE BESIDE WIDE TOPMETAL2 LINES
 # The kit's TopMetal2 rules ask 5.0 um beside a line wider than 5.0 um over a run of more than
-# 50 um (TM2.bR), which the core ring's two 10 um rings must keep. Sign-off's DRC and the kit's
-# own TopMetal2 table both passed them 3.0 um apart, so scripts/wide_spacing.py measures the rule
-# on the merged layer of the chip GDS, and any marker fails.
+# 50 um (TM2.bR), which the core ring's two 10 um rings must keep. Neither sign-off's DRC nor the
+# kit's own TopMetal2 table flags two such rings 3.0 um apart, so scripts/wide_spacing.py measures
+# the rule on the merged layer of the chip GDS, and any marker fails.
 WIDE_SPACING_GDS = $(TOP_SIGNOFF_GDS)
 
 top-wide-spacing: $(TOP_SIGNOFF_GDS)
